@@ -1,0 +1,3 @@
+from . import frl, sdi, stream
+
+__all__ = ["frl", "sdi", "stream"]
