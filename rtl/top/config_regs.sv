@@ -1,0 +1,73 @@
+// Pending and active configuration registers, written by vendor-specific packets.
+module config_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic [1:0]  write,
+  input  logic [31:0] write_data,   // address [15:8] and value [7:0] of each write
+  input  logic        commit,
+  input  logic        discard,
+  input  logic        load,
+  output logic [71:0] cfg_active,   // byte a holds register address a
+  output logic        ev_cfg_write
+);
+
+  // CE CA 00 01 50 01 0A 0B 03 from address 0 up
+  localparam logic [71:0] RESET_VALUES = 72'h03_0B_0A_01_50_01_00_CA_CE;
+  localparam int          REGISTERS    = 9;
+
+  logic [71:0] staged;              // pending set plus the writes of the open packet
+  logic [71:0] pending;
+  logic [71:0] staged_next;
+  logic [1:0]  known;
+  logic [2:0]  staged_writes;
+  logic [3:0]  packet_writes;
+  logic [5:0]  owed;
+
+  // WRITES TO THE STAGED SET
+  always_comb begin
+    logic [7:0] address;
+    staged_next = staged;
+    for (int j = 0; j < 2; j++) begin
+      address  = write_data[16*j + 8 +: 8];
+      known[j] = write[j] && address < 8'(REGISTERS);
+      if (known[j]) begin
+        staged_next[8*address[3:0] +: 8] = write_data[16*j +: 8];
+      end
+    end
+    packet_writes = {1'b0, staged_writes} + 4'(known[0]) + 4'(known[1]);
+  end
+
+  // A packet that ends in the cycle of an FS goes into the active set with it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged        <= RESET_VALUES;
+      pending       <= RESET_VALUES;
+      cfg_active    <= RESET_VALUES;
+      staged_writes <= 3'd0;
+    end else begin
+      if (commit) begin
+        pending <= staged_next;
+      end
+      staged        <= (discard || flush) && !commit ? pending : staged_next;
+      staged_writes <= commit || discard || flush ? 3'd0 : packet_writes[2:0];
+      if (load) begin
+        cfg_active <= commit ? staged_next : pending;
+      end
+    end
+  end
+
+  // WRITE PULSES
+  always_ff @(posedge clk) begin
+    logic [6:0] total;
+    total = {1'b0, owed} + (commit ? 7'(packet_writes) : 7'd0);
+    if (!rst_n) begin
+      owed         <= 6'd0;
+      ev_cfg_write <= 1'b0;
+    end else begin
+      ev_cfg_write <= total != 7'd0;
+      owed         <= total > 7'd64 ? 6'd63 : 6'(total - 7'(total != 7'd0));
+    end
+  end
+
+endmodule

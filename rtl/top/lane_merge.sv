@@ -1,0 +1,282 @@
+// Deskews the four lanes on their markers and merges them into one character stream.
+module lane_merge (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic [3:0]   rd_req,
+  input  logic [3:0]   rd_ready,
+  input  logic [3:0]   rd_valid,
+  input  logic [255:0] rd_data,
+  input  logic [15:0]  rd_ctrl,
+  input  logic [15:0]  rd_mark,
+  input  logic [3:0]   rd_marker,
+  input  logic [3:0]   lane_up,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [63:0]  out_data,     // stream character 4k+l of the step in [16l+15:16l]
+  output logic [3:0]   out_ctrl,
+  output logic [3:0]   out_mark,
+  output logic         flush,        // clears the stream path behind the merge
+  output logic         merge_flush
+);
+
+  typedef enum logic [1:0] {
+    FLUSH,
+    ALIGN,
+    MERGE
+  } merge_state_t;
+
+  localparam logic [47:0] MARKER_CODES = 48'h72C9_1D2E_E8B4;
+  localparam logic [7:0]  MARKER_TAG   = 8'h9B;
+
+  // LANE WORD QUEUES
+  logic [71:0] slot [4][2];          // {mark, ctrl, data}
+  logic [1:0]  slot_good [4];        // the slot holds a correct marker word
+  logic [3:0]  arriving_good;
+  logic [3:0]  write_ptr;
+  logic [3:0]  read_ptr;
+  logic [1:0]  count [4];
+  logic [3:0]  flight [4];           // accepted requests, one bit per cycle of latency
+  logic [3:0]  request;
+
+  // MERGE CONTROL
+  merge_state_t state;
+  merge_state_t next_state;
+  logic [3:0]   lane_up_q;
+  logic         started;
+  logic         failed;              // the previous marker check failed
+  logic         at_marker;           // the next step is a marker position
+  logic [4:0]   block_word;
+  logic [1:0]   block;
+  logic [1:0]   slice;
+  logic         compare_valid;
+  logic         seq_equal_q;
+  logic [3:0]   behind_q;
+
+  logic [71:0]  head [4];
+  logic [7:0]   head_seq [4];        // flop copy of the head's seq
+  logic [3:0]   head_valid;
+  logic [3:0]   head_good;           // flop copy of the head's marker flag
+  logic [3:0]   behind;
+  logic         seq_equal;
+  logic         all_valid;
+  logic         lanes_up;
+  logic         load;
+  logic         last_slice;
+  logic         check_pass;
+  logic [3:0]   accept;
+  logic [3:0]   pop;
+  logic         emit;
+  logic         marker_step;
+  logic         align_done;
+  logic         enter_flush;
+
+  assign rd_req = request;
+  assign accept = request & rd_ready;
+
+  // HEAD EVALUATION
+  // Marker words are recognized as they arrive and each head's flag and seq
+  // are kept in flops, which keeps the read pointer fanout and the compare
+  // out of the pop and request paths.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      arriving_good[i] = rd_marker[i]
+                      && rd_mark[4*i +: 4] == 4'h0
+                      && rd_ctrl[4*i +: 4] == 4'hF
+                      && rd_data[64*i + 56 +: 8] == MARKER_TAG
+                      && rd_data[64*i +: 48] == MARKER_CODES;
+      head[i]          = slot[i][read_ptr[i]];
+      head_valid[i]    = count[i] != 2'd0;
+    end
+  end
+
+  always_comb begin
+    logic [7:0] lead;
+    for (int i = 0; i < 4; i++) begin
+      behind[i] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        lead = head_seq[j] - head_seq[i];
+        if (j != i && lead != 8'd0 && !lead[7]) begin
+          behind[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign seq_equal  = head_seq[0] == head_seq[1] && head_seq[0] == head_seq[2] && head_seq[0] == head_seq[3];
+  assign check_pass = &head_good && seq_equal;
+  assign all_valid  = &head_valid;
+  assign lanes_up   = &lane_up_q;
+  assign load       = !out_valid || out_ready;
+  assign last_slice = (block_word == 5'd24) ? slice == 2'd1 : slice == 2'd3;
+
+  // STATE DECISION
+  always_comb begin
+    next_state  = state;
+    pop         = 4'b0000;
+    emit        = 1'b0;
+    marker_step = 1'b0;
+    align_done  = 1'b0;
+    enter_flush = 1'b0;
+    case (state)
+      FLUSH: begin
+        pop = head_valid;
+        if (lanes_up) begin
+          next_state = ALIGN;
+        end
+      end
+
+      ALIGN: begin
+        if (!lanes_up) begin
+          enter_flush = 1'b1;
+        end else if (compare_valid) begin
+          // Lanes that no other lane leads are already at the newest marker;
+          // if none is behind (a damaged seq), all move on together.
+          if (seq_equal_q) begin
+            pop        = 4'b1111;
+            align_done = 1'b1;
+            next_state = MERGE;
+          end else if (behind_q != 4'b0000) begin
+            pop = behind_q;
+          end else begin
+            pop = 4'b1111;
+          end
+        end else begin
+          pop = head_valid & ~head_good;
+        end
+      end
+
+      MERGE: begin
+        if (!lanes_up) begin
+          enter_flush = 1'b1;
+        end else if (all_valid && at_marker) begin
+          marker_step = 1'b1;
+          pop         = 4'b1111;
+          if (!check_pass && failed) begin
+            enter_flush = 1'b1;
+          end
+        end else if (all_valid && load) begin
+          emit = 1'b1;
+          if (last_slice) begin
+            pop = 4'b1111;
+          end
+        end
+      end
+
+      default: begin
+        enter_flush = 1'b1;
+      end
+    endcase
+    if (enter_flush) begin
+      next_state = FLUSH;
+    end
+  end
+
+  // READ REQUESTS AND QUEUES
+  always_ff @(posedge clk) begin
+    logic [1:0] count_next;
+    logic [3:0] flight_next;
+    for (int i = 0; i < 4; i++) begin
+      if (rd_valid[i]) begin
+        slot[i][write_ptr[i]]      <= {rd_mark[4*i +: 4], rd_ctrl[4*i +: 4], rd_data[64*i +: 64]};
+        slot_good[i][write_ptr[i]] <= arriving_good[i];
+      end
+      if (rd_valid[i] && write_ptr[i] == (read_ptr[i] ^ pop[i])) begin
+        head_good[i] <= arriving_good[i];
+        head_seq[i]  <= rd_data[64*i + 48 +: 8];
+      end else begin
+        head_good[i] <= slot_good[i][read_ptr[i] ^ pop[i]];
+        head_seq[i]  <= slot[i][read_ptr[i] ^ pop[i]][55:48];
+      end
+    end
+    if (!rst_n) begin
+      write_ptr <= 4'b0000;
+      read_ptr  <= 4'b0000;
+      request   <= 4'b0000;
+      for (int i = 0; i < 4; i++) begin
+        count[i]  <= 2'd0;
+        flight[i] <= 4'b0000;
+      end
+    end else begin
+      write_ptr <= write_ptr ^ rd_valid;
+      read_ptr  <= read_ptr ^ pop;
+      for (int i = 0; i < 4; i++) begin
+        count_next  = count[i] + {1'b0, rd_valid[i]} - {1'b0, pop[i]};
+        flight_next = {flight[i][2:0], accept[i]};
+        count[i]    <= count_next;
+        flight[i]   <= flight_next;
+        request[i]  <= {1'b0, count_next} + flight_next[0] + flight_next[1] + flight_next[2] + flight_next[3] < 3'd2;
+      end
+    end
+  end
+
+  // STATE AND POSITION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= FLUSH;
+      lane_up_q     <= 4'b0000;
+      started       <= 1'b0;
+      flush         <= 1'b0;
+      merge_flush   <= 1'b0;
+      failed        <= 1'b0;
+      at_marker     <= 1'b0;
+      block_word    <= 5'd0;
+      block         <= 2'd0;
+      slice         <= 2'd0;
+      compare_valid <= 1'b0;
+      seq_equal_q   <= 1'b0;
+      behind_q      <= 4'b0000;
+    end else begin
+      state         <= next_state;
+      lane_up_q     <= lane_up;
+      started       <= 1'b1;
+      flush         <= enter_flush || !started;
+      merge_flush   <= flush;
+      compare_valid <= state == ALIGN && all_valid && &head_good && pop == 4'b0000;
+      seq_equal_q   <= seq_equal;
+      behind_q      <= behind;
+
+      if (align_done) begin
+        failed     <= 1'b0;
+        at_marker  <= 1'b0;
+        block_word <= 5'd0;
+        block      <= 2'd0;
+        slice      <= 2'd0;
+      end
+
+      if (marker_step) begin
+        failed    <= !check_pass;
+        at_marker <= 1'b0;
+      end
+
+      if (emit) begin
+        slice <= last_slice ? 2'd0 : slice + 2'd1;
+        if (last_slice) begin
+          block_word <= (block_word == 5'd24) ? 5'd0 : block_word + 5'd1;
+          if (block_word == 5'd24) begin
+            block     <= block + 2'd1;
+            at_marker <= block == 2'd3;
+          end
+        end
+      end
+    end
+  end
+
+  // OUTPUT SLICE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (enter_flush) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= emit;
+    end
+    if (emit) begin
+      for (int l = 0; l < 4; l++) begin
+        out_data[16*l +: 16] <= head[l][16*slice +: 16];
+        out_ctrl[l]          <= head[l][7'd64 + {5'd0, slice}];
+        out_mark[l]          <= head[l][7'd68 + {5'd0, slice}];
+      end
+    end
+  end
+
+endmodule
