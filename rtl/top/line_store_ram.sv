@@ -1,0 +1,26 @@
+// One line store bank: 256 words of 240 bits on the 256-bit SRAM macro.
+module line_store_ram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [239:0] write_data,
+  output logic [239:0] read_data
+);
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [255:0] macro_read;  // bits 255 to 240 unused
+  // verilator lint_on UNUSEDSIGNAL
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   ({16'h0000, write_data}),
+    .rd_out  (macro_read)
+  );
+
+  assign read_data = macro_read[239:0];
+
+endmodule
