@@ -45,6 +45,7 @@ module link_fifo (
 
   // FLUSH HANDSHAKE
   logic flush_seen;                       // SDI view of the request, returned as the acknowledge
+  logic core_stop;
   logic core_hold;
   logic sdi_hold;
   logic [5:0] write_gray;
@@ -64,7 +65,10 @@ module link_fifo (
     .q     (flush_ack)
   );
 
-  assign core_hold = !rst_n || sdi_down || flush_request || flush_ack;
+  // The write side stops at the request but keeps its pointer until the acknowledge, so the
+  // SDI side sees the flush before it could see an emptied pointer and read stale words.
+  assign core_stop = !rst_n || sdi_down || flush_request || flush_ack;
+  assign core_hold = !rst_n || sdi_down || flush_ack;
   assign sdi_hold  = !sdi_rst_n || core_down_sdi || flush_seen;
 
   // WRITE SIDE
@@ -73,7 +77,7 @@ module link_fifo (
   logic [5:0] read_binary_core;
   logic       store;
 
-  assign store = write && !core_hold;
+  assign store = write && !core_stop;
 
   always_ff @(posedge clk) begin
     if (core_hold) begin

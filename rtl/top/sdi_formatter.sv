@@ -174,7 +174,7 @@ module sdi_formatter (
   logic good;
 
   assign active_line = line >= ALIGN_LINE && line <= LAST_ACTIVE;
-  assign take        = aligned && active_line && cycle >= ACTIVE_CYCLE;
+  assign take        = aligned && !sdi_flush && active_line && cycle >= ACTIVE_CYCLE;
   assign first_word  = cycle == ACTIVE_CYCLE;
   assign misplaced   = fifo_data[40] != first_word || fifo_data[41] != (first_word && line == ALIGN_LINE);
   assign fault       = take && (!fifo_valid || misplaced);
