@@ -8,40 +8,58 @@ that the specification now holds, and the test or run that covers it. A run
 named here is a run of the top-level testbench (``+test=NAME``) or a stage of
 the flow.
 
-=====  ========  =================================================  =================================================  ==========================
-id     severity  failing case                                       fix                                                covered by
-=====  ========  =================================================  =================================================  ==========================
-DR1    serious   The link raster was not 12G-SDI: TRS every 2,200   Sixteen streams, four per HD sub-image, each with  bench ``raster``, all
-                 cycles with 2,250 line numbers.                    its own EAV, SAV, line numbers and CRC on 1,125    runs' sink checks
+=====  ========  =================================================  ===================================================  ==========================
+id     severity  failing case                                       fix                                                  covered by
+=====  ========  =================================================  ===================================================  ==========================
+DR1    serious   The link raster was not 12G-SDI: TRS every 2,200   Sixteen streams, four per HD sub-image, each with    bench ``raster``, all
+                 cycles with 2,250 line numbers.                    its own EAV, SAV, line numbers and CRC on 1,125      runs' sink checks
                                                                     lines of 1,100 words.
-DR2    serious   Whole-line slots overflowed the store while four   21 segments of 120 words on a free list, freed     bench ``workload``,
-                 lines are read together and three more start.      once all four readers have passed them.            ``skew``: peak printed
-DR3    serious   Chroma completion mixed 2 x 2 blocks and fringed   Line 2k takes Cr from 2k+1, line 2k+1 takes Cb     bench ``config``
-                 every horizontal edge.                             from 2k.                                           (colour edge)
-DR4    serious   The output raster phase against the input was      The raster is aligned 3,480 sdi_clk cycles after   bench ``raster``: phase
-                 not set, so links 3 and 4 read line 4j+3 before    a new frame start, in the middle of the 0 to       measured
+DR2    serious   Whole-line slots overflowed the store while four   21 segments of 120 words on a free list, freed       bench ``workload``,
+                 lines are read together and three more start.      once all four readers have passed them.              ``skew``: peak printed
+DR3    serious   Chroma completion mixed 2 x 2 blocks and fringed   Line 2k takes Cr from 2k+1, line 2k+1 takes Cb       bench ``config``
+                 every horizontal edge.                             from 2k.                                             (colour edge)
+DR4    serious   The output raster phase against the input was      The raster is aligned 3,480 sdi_clk cycles after     bench ``raster``: phase
+                 not set, so links 3 and 4 read line 4j+3 before    a new frame start, in the middle of the 0 to         measured
                  it was written.                                    5,650 core cycle window.
-DR5    serious   A reset of one domain alone broke every pointer    Each reset clears both sides of its crossings,     bench resets runs
+DR5    serious   A reset of one domain alone broke every pointer    Each reset clears both sides of its crossings,       bench resets runs
                  crossing, and a short reset could be missed.       synchronized into the other clock; ports open
                                                                     only with both sides out of reset; minimum
                                                                     lengths given.
-DR6    serious   lane_merge aligned once, so a lane that lost lock  Marker check on all heads every super-block,       bench ``lock_loss``
+DR6    serious   lane_merge aligned once, so a lane that lost lock  Marker check on all heads every super-block,         bench ``lock_loss``
                  left the lanes merged out of step.                 FLUSH and ALIGN after two failures or any lock or
                                                                     reset change, restart at the next frame start.
-DR7    serious   Crossings inside a partition failed hold in        The partition's shift SDC gives the top's          flat shift timing
-                 shift, since scan_clk reaches its two clock pins   arrival at each clock pin as source latency.       (not yet run)
+DR7    serious   Crossings inside a partition failed hold in        The partition's shift SDC gives the top's            flat shift timing
+                 shift, since scan_clk reaches its two clock pins   arrival at each clock pin as source latency.         (not yet run)
                  about 225 ps apart.
-DR8    serious   The top's hold-buffer budget did not close with    SDI outputs timed at the pin, SRAM clock pins      per-corner hold reports
-                 outputs timed from the mean arrival.               clocked early, write data on a bus.                (not yet run)
-DR9    serious   The core cycle budget was about 120 ps             Budget restated at about 610 ps; fill registers    placed timing of both
-                 optimistic, and the pacing path crosses the top.   copied beside the arbiter.                         levels
-DR10   serious   Lane and SDI insertion could not be met with       Lane clocks at the west end and sdi_clk at the     insertion and skew
-                 clock pins in the middle of the south edge.        east end of the south edge.                        script (not yet run)
-DR11   minor     Code errors and uncorrectable blocks passed as     Words of an uncorrectable block are marked, and    bench ``rs_errors``
+DR8    serious   The top's hold-buffer budget did not close with    SDI outputs timed at the pin, SRAM clock pins        per-corner hold reports
+                 outputs timed from the mean arrival.               clocked early, write data on a bus.                  (not yet run)
+DR9    serious   The core cycle budget was about 120 ps             Budget restated at about 610 ps; fill registers      placed timing of both
+                 optimistic, and the pacing path crosses the top.   copied beside the arbiter.                           levels
+DR10   serious   Lane and SDI insertion could not be met with       Lane clocks at the west end and sdi_clk at the       insertion and skew
+                 clock pins in the middle of the south edge.        east end of the south edge.                          script (not yet run)
+DR11   minor     Code errors and uncorrectable blocks passed as     Words of an uncorrectable block are marked, and      bench ``rs_errors``
                  good data, and a damaged packet wrote the          packets with a marked character are dropped.
                  configuration.
-DR12   minor     The lane buffer budget left out gaps in the        Budget row of 29 words (90 of 128); the writer     bench ``skew``: peak
-                 burst term.                                        wins arbitration.                                  occupancy printed
-DR13   minor     Partition M6 straps did not fit between reserved   Reserved third in bands; straps in the             floorplan check
-                 tracks, and top nets used the chip's tracks.       partition's own bands.                             (not yet run)
-=====  ========  =================================================  =================================================  ==========================
+DR12   minor     The lane buffer budget left out gaps in the        Budget row of 29 words (90 of 128); the writer       bench ``skew``: peak
+                 burst term.                                        wins arbitration.                                    occupancy printed
+DR13   minor     Partition M6 straps did not fit between reserved   Reserved third in bands; straps in the               floorplan check
+                 tracks, and top nets used the chip's tracks.       partition's own bands.                               (not yet run)
+R1     serious   Restarting the raster at every input frame start   The raster runs freely at 1,125 x 4,400 cycles and   bench ``raster``: link
+                 gives frames of varying length, since the frame    is aligned only at start-up and after a restart;     lines exactly 4,400
+                 start leaves a lane after its block is decoded.    later frame starts are only checked.                 cycles apart, no move
+R2     serious   All sixteen streams send TRS together, so a zero   Sync bits: TRS ``3FF`` and ``000`` words of streams  every run: sync bits and
+                 scrambler state gives 320 bits without a           1 to 15 are sent as ``3FD`` and ``002``.             longest run (19 bits at
+                 transition.                                                                                             the scrambler, 22 at pins)
+R3     serious   RS repairs the bytes of a character whose header   The header code has distance two; a character with   bench ``rs_errors``:
+                 was damaged, but its control flag stays wrong and  an invalid header takes its type from its            header errors in gaps,
+                 shifts the rest of the line.                       corrected payload.                                   video and control
+R4     serious   Recovery in mid-frame leaves segments, reader      Every restart flushes both sides of the link FIFOs,  bench ``lock_loss``,
+                 positions and FIFO words in place.                 frees all 21 segments and restarts writer,           ``raster`` and the reset
+                                                                    readers and formatters at one frame start.           runs
+R5     serious   After one lane relocks, lane_merge can pair        Markers carry a super-block number; lane_merge       bench ``lock_loss``
+                 markers of different super-blocks still held in    discards on all lanes while any is unlocked and      (10 us outage),
+                 the other lanes' buffers.                          pairs only equal numbers.                            ``overflow``
+R6     serious   A four-entry correction queue overflows at full    Eight entries of one block each, with two            bench ``skew``: two
+                 skew with two errors in every block.               corrections and the block's release; 128 words       errors in every block at
+                                                                    hold at most five released blocks.                   64 characters of skew
+=====  ========  =================================================  ===================================================  ==========================

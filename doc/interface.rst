@@ -10,18 +10,20 @@ specification). Times are at the block's pins.
 Top ports
 ---------
 
+``N`` runs from 0 to 3 for the lanes and for the links.
+
 =======================  ====  =====  ==========  ========================================
 port                     dir   width  clock       description
 =======================  ====  =====  ==========  ========================================
-``frl_data_0`` to ``_3`` in    72     lane_clk_N  lane word, valid 0.2 to 2.4 ns after
+``frl_data_N``           in    72     lane_clk_N  lane word, valid 0.2 to 2.4 ns after
                                                   the rising edge at the pin
-``lane_clk_0`` to ``_3`` in    1                  FRL CDR clock, 166.67 MHz
-``lane_rst_n_0`` to _3   in    1      async       lane reset, at least 21 ns low
+``lane_clk_N``           in    1                  FRL CDR clock, 166.67 MHz
+``lane_rst_n_N``         in    1      async       lane reset, at least 21 ns low
 ``core_clk``             in    1                  core clock, 1.125 GHz
 ``core_rst_n``           in    1      async       core reset, at least 21 ns low
 ``sdi_clk``              in    1                  SDI clock, 297 MHz
 ``sdi_rst_n``            in    1      async       SDI reset, at least 13 ns low
-``sdi_data_0`` to ``_3`` out   40     sdi_clk     scrambled NRZI link word, bit 0 first
+``sdi_data_N``           out   40     sdi_clk     scrambled NRZI link word, bit 0 first
                                                   on the line; stable from 1.5 ns before
                                                   to 0.15 ns after the edge at the pin
 ``scan_clk``             in    1                  tester clock, 100 MHz, used in shift
@@ -41,9 +43,9 @@ Partition ports
 
 ``frl_lane`` has these ports. Core-side outputs leave registers.
 
-================  ====  =====  ========  ================================================
+================  ====  =====  ========  =======================================================
 port              dir   width  clock     description
-================  ====  =====  ========  ================================================
+================  ====  =====  ========  =======================================================
 ``lane_clk``      in    1                lane clock
 ``lane_rst_n``    in    1      async     raw lane reset from the pin
 ``frl_data``      in    72     lane_clk  lane word
@@ -68,7 +70,7 @@ port              dir   width  clock     description
 ``scan_en``       in    1      static    shift enable
 ``scan_in``       in    12     scan_clk  chain inputs
 ``scan_out``      out   12     scan_clk  chain outputs
-================  ====  =====  ========  ================================================
+================  ====  =====  ========  =======================================================
 
 A request is accepted in a cycle where both ``rd_req`` and ``rd_ready`` are 1.
 Its word leaves with ``rd_valid`` exactly four cycles later. Requests may be
@@ -83,9 +85,9 @@ All registers are eight bits. Writes come from configuration packets and go
 to the pending set. The active set takes the pending set at every frame start
 and is what the formatters use.
 
-=======  ===============  =======  ================================================
+=======  ===============  =======  ===========================================================
 address  name             reset    use
-=======  ===============  =======  ================================================
+=======  ===============  =======  ===========================================================
 ``00``   ``PID0``         ``CE``   payload ID byte 1
 ``01``   ``PID1``         ``CA``   payload ID byte 2
 ``02``   ``PID2``         ``00``   payload ID byte 3
@@ -95,7 +97,7 @@ address  name             reset    use
 ``06``   ``PID_LINE``     ``0A``   link line of the payload ID (0: none)
 ``07``   ``STATUS_LINE``  ``0B``   link line of the status packet (0: none)
 ``08``   ``CONTROL``      ``03``   bit 0 payload ID on, bit 1 status packet on
-=======  ===============  =======  ================================================
+=======  ===============  =======  ===========================================================
 
 Other addresses are ignored. Bits 7 to 2 of ``CONTROL`` are stored and have
 no effect.

@@ -12,14 +12,14 @@ notes (Bowral-FSC interface).
 Levels and sizes
 ----------------
 
-=================  =========================  ====================================
+=================  =========================  ===========================================
 level              planned cells              macros
-=================  =========================  ====================================
+=================  =========================  ===========================================
 ``frl_lane``       19,000                     one ``fakeregfile_128x64`` (8.36 x 33.6 um)
 ``bowral_fsc``     18,000 of its own          ten ``fakeram7_256x256`` (33.25 x 84.0 um),
                                               four ``fakeregfile_32x46`` (6.08 x 16.8 um)
 whole block        94,000                     18 SRAMs
-=================  =========================  ====================================
+=================  =========================  ===========================================
 
 The locked limits allow 1.5 times the planned cells at synthesis, with the
 partition planned at 38,000 and the top at 36,000 in those files. The cell
@@ -51,15 +51,15 @@ Core cycle budget
 
 At SS, 0.63 V and 100 C the core period is 888.8 ps:
 
-=======================================  ======
+=======================================  =========
 item                                     ps
-=======================================  ======
+=======================================  =========
 setup uncertainty                        25
 skew between distant branches            100
 5% OCV on unshared clock and data        70
 scan flop clock to output and setup      85
 logic and wire                           about 610
-=======================================  ======
+=======================================  =========
 
 About 610 ps is 20 ASAP7 gate stages. After a line store read (240 ps with
 the derate) about 450 ps remain. Two paths are fixed by the function and set

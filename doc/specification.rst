@@ -60,14 +60,14 @@ Control codes
 
 Control payloads, after descrambling:
 
-==========  ==========  ==============================================
-name        payload     use
-==========  ==========  ==============================================
+==========  ============  ==============================================
+name        payload       use
+==========  ============  ==============================================
 ``GAP``     ``16'hC3C3``  fill; removed by gap_filter
 ``LS``      ``16'h96A5``  start of an active line other than line 0
 ``FS``      ``16'h69B4``  frame start: start of active line 0
 ``PK``      ``16'hA55A``  start of a data-island packet
-==========  ==========  ==============================================
+==========  ============  ==============================================
 
 A control character with any other payload outside a marker word is marked
 (see lane_read).
@@ -146,9 +146,9 @@ lane_align keeps the previous lane word and, in every lane cycle, compares the
 fixed 64 marker bits at all 72 bit offsets of the 144-bit window made of the
 previous word (low bits) and the current word. The states are:
 
-==========  ==============================================================
+==========  ==================================================================
 state       behaviour
-==========  ==============================================================
+==========  ==================================================================
 SEARCH      A match at any offset (the lowest offset if several) fixes the
             offset and goes to VERIFY with one hit.
 VERIFY      101 words after the last hit, a match at the same offset adds a
@@ -158,7 +158,7 @@ LOCKED      Every 101 words the word at the marker position is checked. A
             match clears the miss count and a mismatch adds one. The fourth
             miss in a row returns to SEARCH. A missed marker position is still
             a super-block start.
-==========  ==============================================================
+==========  ==================================================================
 
 Lock is lost also on a buffer overflow. On a loss of lock the super-block in
 progress is discarded (none of its blocks is released) and the lane's write
@@ -235,9 +235,9 @@ the group). It drops marker words and check characters.
 
 lane_merge states:
 
-==========  ==============================================================
+==========  ==================================================================
 state       behaviour
-==========  ==============================================================
+==========  ==================================================================
 FLUSH       Reads and discards every released word of every lane. Held while
             any lane is in reset or unlocked.
 ALIGN       Reads and discards words of each lane until a marker word is at
@@ -247,7 +247,7 @@ ALIGN       Reads and discards words of each lane until a marker word is at
             are compared again.
 MERGE       Reads all four lanes in step. Every 101 words it checks that all
             four heads are marker words with equal ``seq``.
-==========  ==============================================================
+==========  ==================================================================
 
 Two failed checks in a row, or a change of any lane's lock or reset, go to
 FLUSH. Each entry into FLUSH restarts the output path (see Recovery).
@@ -463,21 +463,21 @@ synchronized into the other clock, where it holds both pointers and their
 synchronizers at zero. A port takes transfers only when both sides are out of
 reset.
 
-===============  =========================================================  ===========
-reset            alone, it does                                             minimum low
-===============  =========================================================  ===========
-``lane_rst_n_N`` Lane ``N``: aligner to SEARCH, buffer and correction       21 ns
-                 queue empty on both sides, solver idle. lane_merge goes
-                 to FLUSH, so the output path restarts.
-``core_rst_n``   Every core register, the core sides of all crossings,      21 ns
-                 and the lane and SDI sides of those crossings. Lane
-                 aligners keep their lock. Lane writes resume at the next
-                 marker word after the core side leaves reset.
-``sdi_rst_n``    Formatters: raster to line 1, cycle 0, unaligned,          13 ns
-                 scrambler and NRZI zero. The SDI side of the link FIFOs
-                 and the status handshake. The core restarts the output
-                 path.
-===============  =========================================================  ===========
+================  =========================================================  ===========
+reset             alone, it does                                             minimum low
+================  =========================================================  ===========
+``lane_rst_n_N``  Lane ``N``: aligner to SEARCH, buffer and correction       21 ns
+                  queue empty on both sides, solver idle. lane_merge goes
+                  to FLUSH, so the output path restarts.
+``core_rst_n``    Every core register, the core sides of all crossings,      21 ns
+                  and the lane and SDI sides of those crossings. Lane
+                  aligners keep their lock. Lane writes resume at the next
+                  marker word after the core side leaves reset.
+``sdi_rst_n``     Formatters: raster to line 1, cycle 0, unaligned,          13 ns
+                  scrambler and NRZI zero. The SDI side of the link FIFOs
+                  and the status handshake. The core restarts the output
+                  path.
+================  =========================================================  ===========
 
 Each minimum is three cycles of the slowest clock that the reset reaches and
 three of the core clock, rounded up. All six may be asserted together.

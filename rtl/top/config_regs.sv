@@ -25,14 +25,19 @@ module config_regs (
   logic [5:0]  owed;
 
   // WRITES TO THE STAGED SET
+  logic [7:0] address [2];
+
   always_comb begin
-    logic [7:0] address;
-    staged_next = staged;
     for (int j = 0; j < 2; j++) begin
-      address  = write_data[16*j + 8 +: 8];
-      known[j] = write[j] && address < 8'(REGISTERS);
-      if (known[j]) begin
-        staged_next[8*address[3:0] +: 8] = write_data[16*j +: 8];
+      address[j] = write_data[16*j + 8 +: 8];
+      known[j]   = write[j] && address[j] < 8'(REGISTERS);
+    end
+    staged_next = staged;
+    for (int r = 0; r < REGISTERS; r++) begin
+      for (int j = 0; j < 2; j++) begin
+        if (known[j] && address[j] == 8'(r)) begin
+          staged_next[8*r +: 8] = write_data[16*j +: 8];
+        end
       end
     end
     packet_writes = {1'b0, staged_writes} + 4'(known[0]) + 4'(known[1]);
@@ -58,9 +63,11 @@ module config_regs (
   end
 
   // WRITE PULSES
+  logic [6:0] total;
+
+  assign total = {1'b0, owed} + (commit ? 7'(packet_writes) : 7'd0);
+
   always_ff @(posedge clk) begin
-    logic [6:0] total;
-    total = {1'b0, owed} + (commit ? 7'(packet_writes) : 7'd0);
     if (!rst_n) begin
       owed         <= 6'd0;
       ev_cfg_write <= 1'b0;

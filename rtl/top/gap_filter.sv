@@ -17,7 +17,9 @@ module gap_filter (
   localparam logic [15:0] GAP = 16'hC3C3;
 
   // SLICE QUEUE
-  logic [17:0] entry_char [2][4];   // {mark, ctrl, data}, kept characters first, head in entry 0
+  // Entries are packed vectors, since Yosys read a two-dimensional unpacked array of characters
+  // here as zeros.
+  logic [71:0] entry_char [2];      // four {mark, ctrl, data}, kept characters first, head in entry 0
   logic [3:0]  entry_fill [2];      // thermometer of kept characters
   logic [1:0]  entries;
 
@@ -27,7 +29,7 @@ module gap_filter (
 
   logic [17:0] inserted [6];
   logic [5:0]  insert;
-  logic [17:0] kept_char [4];
+  logic [71:0] kept_char;
   logic [3:0]  kept_fill;
   logic        slice_write;
   logic        slice_move;
@@ -37,19 +39,26 @@ module gap_filter (
   logic [5:0]  moved_fill;
 
   // COMPACTION
+  logic [3:0] keep;
+  logic [1:0] slot [4];
+
   always_comb begin
-    logic [2:0] kept;
-    kept = 3'd0;
-    for (int p = 0; p < 4; p++) begin
-      kept_char[p] = 18'd0;
-    end
     for (int j = 0; j < 4; j++) begin
-      if (!(in_ctrl[j] && in_data[16*j +: 16] == GAP)) begin
-        kept_char[kept[1:0]] = {in_mark[j], in_ctrl[j], in_data[16*j +: 16]};
-        kept = kept + 3'd1;
+      keep[j] = !(in_ctrl[j] && in_data[16*j +: 16] == GAP);
+    end
+    slot[0] = 2'd0;
+    slot[1] = 2'(keep[0]);
+    slot[2] = 2'(keep[0]) + 2'(keep[1]);
+    slot[3] = 2'(keep[0]) + 2'(keep[1]) + 2'(keep[2]);
+    for (int p = 0; p < 4; p++) begin
+      kept_char[18*p +: 18] = 18'd0;
+      for (int j = p; j < 4; j++) begin
+        if (keep[j] && slot[j] == 2'(p)) begin
+          kept_char[18*p +: 18] = {in_mark[j], in_ctrl[j], in_data[16*j +: 16]};
+        end
       end
     end
-    kept_fill = 4'b1111 >> (3'd4 - kept);
+    kept_fill = 4'b1111 >> (3'd4 - (3'(keep[0]) + 3'(keep[1]) + 3'(keep[2]) + 3'(keep[3])));
   end
 
   // QUEUE ADVANCE
@@ -104,7 +113,7 @@ module gap_filter (
       insert[s]   = 1'b0;
       for (int r = 0; r < 5; r++) begin
         if (remain[r] && s >= r && s - r < 4) begin
-          inserted[s] = inserted[s] | entry_char[0][2'(s - r)];
+          inserted[s] = inserted[s] | entry_char[0][18*(s - r) +: 18];
           insert[s]   = slice_move;
         end
       end
