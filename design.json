@@ -112,8 +112,7 @@
   "flow": {
     "config": "flow/bowral_fsc/config.mk",
     "sdc": [
-      "sdc/bowral_fsc.func.sdc",
-      "sdc/bowral_fsc.shift.sdc"
+      "sdc/bowral_fsc.func.sdc"
     ]
   },
   "goal": {

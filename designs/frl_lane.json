@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/frl_lane/config.mk",
     "sdc": [
-      "sdc/frl_lane.func.sdc",
-      "sdc/frl_lane.shift.sdc"
+      "sdc/frl_lane.func.sdc"
     ]
   },
   "goal": {

@@ -14,6 +14,13 @@ sdc = ["sdc/bowral_fsc.func.sdc"]
 name = "shift"
 sdc = ["sdc/bowral_fsc.shift.sdc"]
 
+# PORT BUDGETS
+# In shift the SDI outputs are launched by scan_clk, and they are held to the scan outputs' budget.
+[[timing.port]]
+name = "sdi_data_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "frl_lane"
 lef = "build/frl_lane/results/asap7/frl_lane/base/frl_lane.lef"

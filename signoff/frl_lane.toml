@@ -14,6 +14,61 @@ sdc = ["sdc/frl_lane.func.sdc"]
 name = "shift"
 sdc = ["sdc/frl_lane.shift.sdc"]
 
+# PORT BUDGETS
+# The partition's budgets come from the top's: FRL data at the pin as at the top, core-side inputs from a top
+# register within 30% of the period, core-side outputs leaving 60% of the period to the top's logic column.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "frl_data*"
+input_ns = [0.2, 2.4]
+against = "pin"
+
+[[timing.port]]
+name = "rd_req"
+input_ns = [0.025, 0.2666]
+
+[[timing.port]]
+name = "st_clear"
+input_ns = [0.025, 0.2666]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.025, 0.2666]
+
+[[timing.port]]
+name = "rd_*"
+output_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "st_*"
+output_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "lane_up"
+output_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.5, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# In shift the top's scan_clk reaches the lane pin and the core pin at different times, so each pin has a clock of
+# its own with that arrival as source latency; both keep the locked scan_clk figures.
+[[timing.clock]]
+name = "scan_clk_lane"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]

@@ -1,0 +1,40 @@
+# TOP FLOW
+# Eight threads unless NUM_CORES is given on the command line
+BOWRAL_FSC_NUM_CORES ?= $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),8)
+BOWRAL_FSC_WORK    = build/bowral_fsc
+BOWRAL_FSC_CONFIG  = flow/bowral_fsc/config.mk
+BOWRAL_FSC_RESULTS = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/base
+
+# Partition abstract and timing views, as the partition flow writes them
+BOWRAL_FSC_LANE_VIEWS ?= build/frl_lane/results/asap7/frl_lane/base
+
+# The platform sets its own list, so DFFHQx4, which has no scan twin, is barred here.
+BOWRAL_FSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BOWRAL_FSC_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BOWRAL_FSC_CONFIG) \
+  WORK_HOME=$(BOWRAL_FSC_WORK) \
+  NUM_CORES=$(BOWRAL_FSC_NUM_CORES) \
+  BOWRAL_FSC_LANE_VIEWS=$(BOWRAL_FSC_LANE_VIEWS) \
+  DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)"
+
+.PHONY: bowral_fsc-synth bowral_fsc-floorplan bowral_fsc-place bowral_fsc-check-floorplan
+
+# Without the partition's abstract the flow stops at the netlist, which holds frl_lane as a black box.
+bowral_fsc-synth: $(BOWRAL_FSC_WORK)/frl_lane_ports.sv
+	$(BOWRAL_FSC_FLOW) $(if $(wildcard $(BOWRAL_FSC_LANE_VIEWS)/frl_lane.lef),synth,$(BOWRAL_FSC_RESULTS)/1_2_yosys.v)
+
+# Port list of the partition for a black-box synthesis before its views exist
+$(BOWRAL_FSC_WORK)/frl_lane_ports.sv: rtl/lane/frl_lane.sv
+	mkdir -p $(@D)
+	sed -n '1,/^);/p' $< > $@
+	echo endmodule >> $@
+
+bowral_fsc-floorplan: bowral_fsc-synth
+	$(BOWRAL_FSC_FLOW) floorplan
+
+bowral_fsc-place: bowral_fsc-floorplan
+	$(BOWRAL_FSC_FLOW) place
+
+bowral_fsc-check-floorplan: bowral_fsc-place
+	openroad -no_splash -exit -db $(BOWRAL_FSC_RESULTS)/3_place.odb scripts/check_floorplan_top.tcl

@@ -1,0 +1,78 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = bowral_fsc
+export DESIGN_NICKNAME = bowral_fsc
+
+TOP_FLOW_DIR = flow/bowral_fsc
+
+# PARTITION VIEWS
+BOWRAL_FSC_LANE_VIEWS ?= build/frl_lane/results/asap7/frl_lane/base
+LANE_LEF  = $(BOWRAL_FSC_LANE_VIEWS)/frl_lane.lef
+LANE_SLOW = $(BOWRAL_FSC_LANE_VIEWS)/frl_lane_slow.lib
+LANE_FAST = $(BOWRAL_FSC_LANE_VIEWS)/frl_lane_fast.lib
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
+export SDC_FILE      = sdc/bowral_fsc.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# MACROS
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram7_256x256.lef \
+                         $(MACRO_LEF_DIR)/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram7_256x256.lib \
+                         $(MACRO_LIB_DIR)/fakeregfile_32x46.lib
+ifneq ($(wildcard $(LANE_LEF)),)
+export ADDITIONAL_LEFS += $(LANE_LEF)
+export ADDITIONAL_LIBS += $(LANE_SLOW)
+LANE_SLOW_VIEW = $(LANE_SLOW)
+LANE_FAST_VIEW = $(LANE_FAST)
+else
+# Until the partition is hardened a copy of its port list stands in as a black box.
+export VERILOG_FILES   += build/bowral_fsc/frl_lane_ports.sv
+export SYNTH_BLACKBOXES = frl_lane
+endif
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(MACRO_LIB_DIR)/fakeram7_256x256.lib \
+                        $(MACRO_LIB_DIR)/fakeregfile_32x46.lib \
+                        $(LANE_SLOW_VIEW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(MACRO_LIB_DIR)/fakeram7_256x256.lib \
+                        $(MACRO_LIB_DIR)/fakeregfile_32x46.lib \
+                        $(LANE_FAST_VIEW)
+
+# SYNTHESIS
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/die_area.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pin_place.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/bumps.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# PLACEMENT
+export PLACE_DENSITY     = 0.45
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT   = 100
+export SKIP_REPORT_METRICS = 1
+
+# RESTART POINTS
+# The stock rules do not know the stage hooks, so each hook is a prerequisite of its stage.
+top_results = $(or $(WORK_HOME),.)/results/asap7/bowral_fsc/$(or $(FLOW_VARIANT),base)
+$(top_results)/2_1_floorplan.odb: $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/die_area.tcl $(TOP_FLOW_DIR)/pin_place.tcl
+$(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
+$(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl

@@ -1,0 +1,54 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = frl_lane
+export DESIGN_NICKNAME = frl_lane
+
+lane_flow = flow/frl_lane
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(sort $(wildcard rtl/lane/*.sv)) \
+                            $(sort $(wildcard rtl/lib/*.sv)) \
+                            rtl/models/fakeregfile_128x64.sv
+export SDC_FILE           = sdc/frl_lane.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# SKEW RAM MACRO
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# The macro Liberty is in ns and pF, so it follows the cell libraries and the session keeps their ps and fF.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export DIE_AREA            = 0 0 119.772 59.904
+export CORE_AREA           = 1.08 0.54 118.692 59.40
+export M6_BAND_TRACKS      = 26
+export POST_FLOORPLAN_TCL  = $(lane_flow)/floorplan.tcl
+export IO_CONSTRAINTS      = $(lane_flow)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(lane_flow)/macro.tcl
+export MACRO_PLACE_HALO    = 2 2
+export PDN_TCL             = $(lane_flow)/pdn.tcl
+export MAX_ROUTING_LAYER   = M6
+
+# PLACEMENT
+export PLACE_DENSITY                = 0.60
+export HOLD_SLACK_MARGIN            = 20
+
+# RESTART POINTS
+# The flow's own rules know neither this file nor the stage hooks, so each is made a prerequisite of its stage.
+# A change to the synthesis settings above still needs the flow's clean_synth.
+lane_results = $(or $(WORK_HOME),.)/results/asap7/frl_lane/$(or $(FLOW_VARIANT),base)
+$(lane_results)/2_1_floorplan.odb: $(lane_flow)/config.mk $(lane_flow)/floorplan.tcl $(lane_flow)/bands.tcl
+$(lane_results)/2_4_floorplan_pdn.odb: $(lane_flow)/bands.tcl

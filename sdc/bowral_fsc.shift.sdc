@@ -1,0 +1,36 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# Shift mode: test_mode is tied high, so every clock_mux passes scan_clk to its tree.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: scan_en is tied high, so the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are stopped while the tester shifts.
+set_case_analysis 0 [get_ports {lane_clk_* core_clk sdi_clk}]
+# The tester holds every reset released while it shifts.
+set_case_analysis 1 [get_ports {lane_rst_n_* core_rst_n sdi_rst_n}]
+# The tester holds the lane inputs low while it shifts.
+set_case_analysis 0 [get_ports frl_data_*]
+
+# PORT LOADS AND DRIVERS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The SRAM and FIFO macros have a typical view only, so their delays take a wider derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeregfile_32x46}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeregfile_32x46}]
+
+# TESTER TIMING
+# The tester strobes every output with the chain timing while it shifts, the links included.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 3000 [get_ports scan_in*]
+set_input_delay {*}$tester -min 500 [get_ports scan_in*]
+set_output_delay {*}$tester -max 3000 [get_ports {scan_out* sdi_data_*}]
+set_output_delay {*}$tester -min 0 [get_ports {scan_out* sdi_data_*}]
