@@ -35,4 +35,62 @@ frl_lane-timing: frl_lane-place
 	$(lane_flow) run RUN_SCRIPT=flow/common/placed_timing.tcl TIMING_ODB=$(lane_placed) \
 	  TIMING_SDC=sdc/frl_lane.shift.sdc RUN_LOG_NAME_STEM=3_place_timing_shift
 
+# Abstract and timing views for the top, from the stage named here (6_final once the partition is routed).
+lane_views_stage ?= 3_place
+lane_views_dir = build/frl_lane/results/asap7/frl_lane/base
+lane_views_odb = $(lane_views_dir)/$(lane_views_stage).odb
+lane_views_run = $(lane_flow) run RUN_SCRIPT=flow/frl_lane/views.tcl VIEW_ODB=$(lane_views_odb)
+
+.PHONY: frl_lane-views
+frl_lane-views: $(lane_views_dir)/frl_lane.lef $(lane_views_dir)/frl_lane_slow.lib $(lane_views_dir)/frl_lane_fast.lib
+
+# The database is a file prerequisite, not frl_lane-place, so the views never start the partition flow.
+$(lane_views_dir)/frl_lane.lef: $(lane_views_odb) flow/frl_lane/views.tcl
+	$(lane_views_run) VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_abstract
+
+# Each Liberty view in a session of its own, with its one corner loaded.
+$(lane_views_dir)/frl_lane_%.lib: $(lane_views_odb) flow/frl_lane/views.tcl sdc/frl_lane.func.sdc
+	$(lane_views_run) VIEW_FILE=$@ VIEW_SDC=sdc/frl_lane.func.sdc CORNERS=$* RUN_LOG_NAME_STEM=views_$*
+
+# The top takes the views from the partition's database where there is one, and otherwise synthesizes it as a black box.
+bowral_fsc-synth: $(if $(wildcard $(lane_views_odb)),frl_lane-views)
+
 -include flow/bowral_fsc/bowral_fsc.mk
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Each signoff run has a folder of its own, since a run empties its folder.
+ci_out = build/ci
+lane_placed = build/frl_lane/results/asap7/frl_lane/base/3_place.odb
+top_netlist = build/bowral_fsc/results/asap7/bowral_fsc/base/1_2_yosys.v
+
+.PHONY: ci ci-model ci-bench ci-lane ci-top
+
+ci: ci-model ci-bench ci-lane ci-top
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-bench:
+	signoff run signoff/bowral_fsc.toml --only lock,design,bench,mutants --out $(ci_out)/bowral_fsc -j $(NUM_CORES)
+	signoff run signoff/frl_lane.toml --only lock,design,bench --out $(ci_out)/frl_lane -j $(NUM_CORES)
+
+ci-lane: frl_lane-place
+	openroad -no_init -no_splash -exit -db $(lane_placed) scripts/check_placed.tcl
+	openroad -no_init -no_splash -exit -db $(lane_placed) scripts/check_floorplan.tcl
+	signoff run signoff/frl_lane.toml --early $(lane_placed) --out $(ci_out)/frl_lane_early -j $(NUM_CORES)
+
+ci-top: bowral_fsc-synth
+	signoff run signoff/bowral_fsc.toml --early $(top_netlist) --out $(ci_out)/bowral_fsc_early -j $(NUM_CORES)
+
+# LAYOUT PICTURES
+# One colour per unit, drawn from the placed databases into runs/.
+.PHONY: pictures
+pictures: runs/frl_lane_place.png runs/bowral_fsc_place.png
+
+runs/frl_lane_place.png: build/frl_lane/results/asap7/frl_lane/base/3_place.odb scripts/placement_boxes.tcl scripts/layout_picture.py
+runs/bowral_fsc_place.png: build/bowral_fsc/results/asap7/bowral_fsc/base/3_place.odb scripts/placement_boxes.tcl scripts/layout_picture.py
+
+runs/%_place.png:
+	mkdir -p build/pictures
+	BOXES=build/pictures/$*.boxes openroad -no_init -no_splash -exit -db $< scripts/placement_boxes.tcl
+	klayout -zz -rd boxes=build/pictures/$*.boxes -rd png=$@ -rd width=900 -r scripts/layout_picture.py

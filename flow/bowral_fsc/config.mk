@@ -67,6 +67,7 @@ export MAX_ROUTING_LAYER   = M7
 # PLACEMENT
 export PLACE_DENSITY     = 0.45
 export HOLD_SLACK_MARGIN = 15
+export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export TNS_END_PERCENT   = 100
 export SKIP_REPORT_METRICS = 1
 

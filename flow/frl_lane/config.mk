@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER   = M6
 # PLACEMENT
 export PLACE_DENSITY                = 0.60
 export HOLD_SLACK_MARGIN            = 20
+export POST_DETAIL_PLACE_TCL        = flow/common/supply_connect.tcl
 
 # RESTART POINTS
 # The flow's own rules know neither this file nor the stage hooks, so each is made a prerequisite of its stage.
