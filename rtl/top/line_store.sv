@@ -178,9 +178,10 @@ module line_store (
   // PACING
   // The fill counts words committed at each reader's first read of a store word, so reads in flight
   // never need a separate count; a stale popped count only makes the fill look higher.
+  // Only the comparison of the fill is registered, so that the decision starts from one flop a reader.
   logic [5:0] committed  [4];
   logic [5:0] count_copy [4];
-  logic [5:0] fill       [4];
+  logic [3:0] fill_low;             // fill of at most 24 words, room for one more store word
   logic [3:0] eligible;
 
   always_ff @(posedge clk) begin
@@ -196,7 +197,7 @@ module line_store (
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       count_copy[r] <= read_count[6*r +: 6];
-      fill[r]       <= committed[r] - count_copy[r];
+      fill_low[r]   <= committed[r] - count_copy[r] <= 6'd24;
     end
   end
 
@@ -212,7 +213,7 @@ module line_store (
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      eligible[r] = request_valid[r] && (!request_first[r] || fill[r] <= 6'd24);
+      eligible[r] = request_valid[r] && (!request_first[r] || fill_low[r]);
     end
   end
 

@@ -36,6 +36,8 @@ module link_reader (
   logic        frame_wait;         // HD line 1079 done, writer not yet in the next frame
   logic        frame_parity;
   logic [10:0] group;              // HD line
+  logic [10:0] group_following;
+  logic        group_final;
   logic [1:0]  quarter;
   logic [3:0]  row_index;
   logic [3:0]  bank;
@@ -78,14 +80,21 @@ module link_reader (
           end
         end
         if (word_last) begin
-          group      <= group == LAST_GROUP ? 11'd0 : group + 11'd1;
-          frame_wait <= group == LAST_GROUP;
+          group      <= group_following;
+          frame_wait <= group_final;
         end
       end
     end else if (frame_wait && written_frame != frame_parity) begin
       frame_wait   <= 1'b0;
       frame_parity <= !frame_parity;
     end
+  end
+
+  // The next HD line is registered ahead, so that the grant only loads it and stays off the carry
+  // chain of the increment.
+  always_ff @(posedge clk) begin
+    group_following <= group == LAST_GROUP ? 11'd0 : group + 11'd1;
+    group_final     <= group == LAST_GROUP;
   end
 
   // WRITTEN CHECK
@@ -247,21 +256,28 @@ module link_reader (
     end
   end
 
+  // The hold registers sit near the banks and the FIFO at the east spine, so the selected word is
+  // registered once on the way; the fill counts from the grant and does not see the extra cycle.
+  logic        staged_valid;
+  logic [41:0] staged_word;
+
   always_ff @(posedge clk) begin
     if (!rst_n || begin_path) begin
-      fifo_write <= 1'b0;
+      staged_valid <= 1'b0;
+      fifo_write   <= 1'b0;
     end else begin
-      fifo_write <= emit;
+      staged_valid <= emit;
+      fifo_write   <= staged_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fifo_word[39:30] <= chroma_red[emit_group][10*emit_pair +: 10];
-    fifo_word[29:20] <= chroma_blue[emit_group][10*emit_pair +: 10];
-    fifo_word[19:0]  <= luma[emit_group][20*emit_pair +: 20];
-    fifo_word[40]    <= line_first && emit_index == 3'd0;
-    fifo_word[41]    <= line_first && frame_first && emit_index == 3'd0;
-    fifo_word[45:42] <= 4'd0;
+    staged_word[39:30] <= chroma_red[emit_group][10*emit_pair +: 10];
+    staged_word[29:20] <= chroma_blue[emit_group][10*emit_pair +: 10];
+    staged_word[19:0]  <= luma[emit_group][20*emit_pair +: 20];
+    staged_word[40]    <= line_first && emit_index == 3'd0;
+    staged_word[41]    <= line_first && frame_first && emit_index == 3'd0;
+    fifo_word          <= {4'd0, staged_word};
   end
 
 endmodule

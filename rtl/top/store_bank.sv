@@ -14,42 +14,38 @@ module store_bank (
 );
 
   // ARBITRATION
-  logic [1:0] last_granted;
-  logic [1:0] candidate;
-  logic       found;
+  // The rotating order is taken as a fixed-priority pick, first among the requests above the last
+  // granted reader and then among all, so that the late requests pass only a few gates.
+  logic [3:0] after_last;          // readers numbered above the one last granted
+  logic [3:0] upper_request;
+  logic [3:0] upper_pick;
+  logic [3:0] lower_pick;
+  logic [3:0] pick;
   logic [7:0] granted_row;
 
-  always_comb begin
-    reader_grant = '0;
-    found        = writer_claim;
-    for (int n = 1; n <= 4; n++) begin
-      candidate = last_granted + 2'(n);
-      if (!found && reader_request[candidate]) begin
-        reader_grant[candidate] = 1'b1;
-        found                   = 1'b1;
-      end
-    end
-  end
+  assign upper_request = reader_request & after_last;
+  assign upper_pick    = upper_request & ~{|upper_request[2:0], |upper_request[1:0], upper_request[0], 1'b0};
+  assign lower_pick    = reader_request & ~{|reader_request[2:0], |reader_request[1:0], reader_request[0], 1'b0};
+  assign pick          = upper_request != 4'd0 ? upper_pick : lower_pick;
+  assign reader_grant  = writer_claim ? 4'd0 : pick;
 
+  // Without a claim or a pick the bank is idle and its row is of no use
   always_comb begin
-    granted_row = writer_row;
+    granted_row = '0;
     for (int r = 0; r < 4; r++) begin
-      if (reader_grant[r]) begin
-        granted_row = reader_row[8*r +: 8];
-      end
+      granted_row = granted_row | (pick[r] ? reader_row[8*r +: 8] : 8'd0);
+    end
+    if (writer_claim) begin
+      granted_row = writer_row;
     end
   end
 
   // Reader 0 comes first after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_granted <= 2'd3;
-    end else begin
-      for (int r = 0; r < 4; r++) begin
-        if (reader_grant[r]) begin
-          last_granted <= 2'(r);
-        end
-      end
+      after_last <= '0;
+    end else if (reader_grant != 4'd0) begin
+      after_last <= {|reader_grant[2:0], |reader_grant[1:0], reader_grant[0], 1'b0};
     end
   end
 
