@@ -204,6 +204,7 @@ module bowral_fsc_tb;
   int skew_chars [4] = '{0, 0, 0, 0};
   int bit_offset [4] = '{0, 0, 0, 0};
   bit errors_every_block = 0;
+  int sweep_position [4] = '{0, 0, 0, 0};
   bit model_compare = 0;
   int model_required = 0;
   bit line_cycles_figure = 0;
@@ -288,10 +289,11 @@ module bowral_fsc_tb;
   int damage_lane [8];
   int damage_word [8];
   bit damage_seq [8];                 // seq one behind, instead of a broken fixed bit
-  int slip_lane = -1;
-  int slip_from = 0;
-  int slip_to = 0;
-  int slip_bits = 0;
+  int slip_count = 0;
+  int slip_lane [4];
+  int slip_from [4];
+  int slip_to [4];
+  int slip_bits [4];
 
   // Video characters sent damaged by an uncorrectable block
   logic [15:0] override_mask [longint];
@@ -406,6 +408,14 @@ module bowral_fsc_tb;
     damage_word[damage_count] = (word / WORDS_PER_SUPERBLOCK) * WORDS_PER_SUPERBLOCK;
     damage_seq[damage_count] = seq;
     damage_count++;
+  endfunction
+
+  function automatic void add_slip(int lane, real from, real to, int words);
+    slip_lane[slip_count] = lane;
+    slip_from[slip_count] = $rtoi(from);
+    slip_to[slip_count] = $rtoi(to);
+    slip_bits[slip_count] = 72 * words;
+    slip_count++;
   endfunction
 
   function automatic void add_quiet(real from, real to);
@@ -626,13 +636,26 @@ module bowral_fsc_tb;
     if (errors_every_block) begin
       int first;
       int second;
-      first = random_range(0, 199);
-      second = random_range(0, 198);
-      if (second >= first)
-        second++;
-      flip_byte(first, random_range(1, 255));
-      flip_byte(second, random_range(1, 255));
-      expect_corrected[iv][lane]++;
+      int video;
+      video = 0;
+      for (int k = 0; k < 98; k++)
+        if (work_chars[k].kind == 4'(K_VIDEO) && work_chars[k].frame == 8'd1)
+          video++;
+      // Single errors walk over all 200 byte positions in the video blocks of frame 1, where a
+      // correction at the wrong byte shows in the picture; all other blocks take two errors.
+      if (video >= 60 && sweep_position[lane] < 200) begin
+        flip_byte(sweep_position[lane], random_range(1, 255));
+        sweep_position[lane]++;
+        expect_corrected[iv][lane]++;
+      end else begin
+        first = random_range(0, 199);
+        second = random_range(0, 198);
+        if (second >= first)
+          second++;
+        flip_byte(first, random_range(1, 255));
+        flip_byte(second, random_range(1, 255));
+        expect_corrected[iv][lane]++;
+      end
     end
     for (int i = 0; i < injection_count; i++) begin
       int k;
@@ -776,8 +799,9 @@ module bowral_fsc_tb;
     int offset;
     logic [143:0] window;
     first_bit = 72 * (cycle - SOURCE_LEAD) - (18 * skew_chars[lane] + bit_offset[lane]);
-    if (lane == slip_lane && cycle - SOURCE_LEAD >= slip_from && cycle - SOURCE_LEAD < slip_to)
-      first_bit -= slip_bits;
+    for (int k = 0; k < slip_count; k++)
+      if (lane == slip_lane[k] && cycle - SOURCE_LEAD >= slip_from[k] && cycle - SOURCE_LEAD < slip_to[k])
+        first_bit -= slip_bits[k];
     if (first_bit < 0)
       return '0;
     n = first_bit / 72;
@@ -1005,8 +1029,10 @@ module bowral_fsc_tb;
         fail($sformatf("status interval %0d: lane %0d uncorrectable blocks %0d, expected %0d", iv, n, user[6 * n + 4],
                        expect_uncorrectable[iv][n]));
     end
-    if (expect_overflow[iv] && (user[0] & 63) + (user[6] & 63) + (user[12] & 63) + (user[18] & 63) == 0)
-      fail($sformatf("status interval %0d: no lane buffer overflow counted", iv));
+    // The lanes in step with a slipped lane fill together, so each of them counts its overflow
+    for (int n = 0; n < 4; n++)
+      if (expect_overflow[iv] && (user[6 * n] & 63) == 0)
+        fail($sformatf("status interval %0d: no buffer overflow counted on lane %0d", iv, n));
     if (expect_flush[iv] && (user[27] == 0 || user[28] == 0))
       fail($sformatf("status interval %0d: no lane_merge flush or restart counted", iv));
     // Every frame start of these runs begins a new output frame, so none checks the raster
@@ -1583,6 +1609,7 @@ module bowral_fsc_tb;
   // eight lines), or inside the active part of a link line, where they cut it.
   localparam real SAFE_FS_4 = 7.45;
   localparam real SAFE_FS_8 = 11.6;
+  localparam real SAFE_FS_12 = 15.45;
 
   function automatic void setup_workload();
     int last;
@@ -1688,17 +1715,17 @@ module bowral_fsc_tb;
     bit_offset = '{13, 50, 2, 71};
     errors_every_block = 1;
     preamble(43, 42, 3);
-    last = add_frame(1, 8, 0, real'(fs1_word));
+    last = add_frame(1, 12, 0, real'(fs1_word));
     address = '{6, 0, 0, 0, 0, 0, 0};
     value = '{0, 0, 0, 0, 0, 0, 0};
     attach(last, config_packet(1, address, value));
-    fs2 = $rtoi(word_time(fs1_word, SAFE_FS_8));
+    fs2 = $rtoi(word_time(fs1_word, SAFE_FS_12));
     void'(add_frame(2, 4, 0, real'(fs2)));
     // Blocks before lock are counted by the bench but never reach the counters
     corrected_tolerance[1] = 255;
     for (int k = 2; k < 32; k++)
       corrected_tolerance[k] = 2;
-    required_video[1] = 2;
+    required_video[1] = 3;
     required_status[2] = 1;
     run_end = source_time(fs2) + ALIGN_DELAY + 6000.0;
   endfunction
@@ -1776,8 +1803,8 @@ module bowral_fsc_tb;
     run_end = source_time(fs2) + ALIGN_DELAY + 4.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
-  // Lane 1 slips 100 words behind the others for about 12 us, more than the lane buffers
-  // can hold, and then slips back.
+  // Lane 1 and then lane 0 slip 100 words behind the others for about 6 us, more than the
+  // lane buffers can hold, and then slip back. Every lane overflows at least once.
   function automatic void setup_overflow();
     int fs2;
     int slot;
@@ -1785,10 +1812,8 @@ module bowral_fsc_tb;
     bit_offset = '{14, 29, 52, 6};
     preamble(42, 42, 3);
     void'(add_frame(1, 4, 0, real'(fs1_word)));
-    slip_lane = 1;
-    slip_from = $rtoi(word_time(fs1_word, 1.2));
-    slip_to = $rtoi(word_time(fs1_word, 4.5));
-    slip_bits = 72 * 100;
+    add_slip(1, word_time(fs1_word, 1.2), word_time(fs1_word, 2.8), 100);
+    add_slip(0, word_time(fs1_word, 3.6), word_time(fs1_word, 5.0), 100);
     for (int y = 0; y < 2; y++) begin
       slot = add_slot(SLOT_BLANK, 0, 0, word_time(fs1_word, 5.6 + real'(y)));
       attach(slot, standard_config(42));
@@ -1796,7 +1821,7 @@ module bowral_fsc_tb;
     end
     fs2 = $rtoi(word_time(fs1_word, 7.45));
     void'(add_frame(2, 4, 0, real'(fs2)));
-    add_quiet(source_time(slip_from), source_time(fs2) + 3000.0);
+    add_quiet(source_time(slip_from[0]), source_time(fs2) + 3000.0);
     loose_interval[2] = 1;
     for (int n = 0; n < 4; n++)
       loose_lane[2][n] = 1;
@@ -1820,7 +1845,8 @@ module bowral_fsc_tb;
     int control;
     reset_kind = kind;
     skew_chars = '{4, 1, 0, 7};
-    bit_offset = '{22, 45, 8, 63};
+    // Each reset run locks the aligners at other bit offsets
+    bit_offset = '{22 + 7 * kind, 45 - 9 * kind, 8 + 11 * kind, 63 - 13 * kind};
     // Without the payload ID after a lane reset, without status after an sdi reset
     control = (kind == 0) ? 8'hFE : (kind == 2) ? 8'h01 : 8'h03;
     preamble(42, 42, 3);
@@ -1958,6 +1984,10 @@ module bowral_fsc_tb;
       for (int l = 0; l < 4; l++)
         if (!pid_seen[required_pid_frame][l])
           fail($sformatf("no payload ID on link %0d in frame %0d", l, required_pid_frame));
+    if (errors_every_block)
+      for (int l = 0; l < 4; l++)
+        if (sweep_position[l] < 200)
+          fail($sformatf("lane %0d: single byte errors reached only %0d of 200 positions", l, sweep_position[l]));
     for (int i = 0; i < injection_count; i++)
       if (!injection_done[i])
         fail($sformatf("injection %0d (kind %0d) found no target", i, injection_kind[i]));
