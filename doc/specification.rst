@@ -187,6 +187,11 @@ burst of one active line, with gaps    29
 total, of 128                          90
 =====================================  =====
 
+The budget is for steady traffic. While lane_merge aligns again after a lane
+relocks, the other lanes wait at a marker and hold up to one more super-block.
+The bench run ``lock_loss`` measured peaks of 107 to 116 words then, with no
+overflow.
+
 The solver decodes each block in at most 16 lane cycles after its last word
 arrives, and then releases the block to the core side as one entry of the
 correction queue. An entry holds the block's last word address, whether the
