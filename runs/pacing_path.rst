@@ -38,11 +38,20 @@ run                    core_clk    TNS          endpoints
 =====================  ==========  ===========  =========
 before                 -51.5 ps    -2,340 ps    95
 after                  -25.8 ps    -43.9 ps     3
+after, rebuilt         -25.6 ps    -25.6 ps     1
 =====================  ==========  ===========  =========
 
+The last row is ``make bowral_fsc-timing`` on the committed RTL with the
+partition's views from its placed database::
+
+    slow  max  core_clk       worst     -25.6 ps  tns       -25.6 ps  failing endpoints 1
+    slow  max  sdi_clk        worst    1517.7 ps  tns         0.0 ps  failing endpoints 0
+    slow  max  lane_clk_0     worst    3384.9 ps  tns         0.0 ps  failing endpoints 0
+
 The bank requests now have about 140 ps of slack and the worst bank row
-register 162 ps, set by the writer's free-segment path. The three endpoints
-left are the partitions' ``core_rst_n`` inputs, which miss their 30% input
-budget from the top's reset register by 6 to 26 ps. That is within the 5% of
+register 162 ps, set by the writer's free-segment path. The endpoints left
+start at the top's reset register ``lane_core_rst_n[0]``: the partitions'
+``core_rst_n`` inputs against their 30% input budget, and in the rebuilt run
+the core reset synchronizer of the SDI side. That is within the 5% of
 the period that placement is held to, and is left for the clock tree stage,
 where the reset registers can be placed beside each partition.

@@ -9,9 +9,11 @@ run                level, stage           WNS (ps)    TNS (ps)   hold (ps)  over
 =================  =====================  ==========  =========  =========  ========  =====  ========
 trial_netlist      frl_lane, detailed pl  +155.8      0          -11.9      n/a       n/a    3,413
 trial_netlist      bowral_fsc, detailed   -51.5       -2,340     n/a        n/a       n/a    n/a
-pacing_path        bowral_fsc, detailed   -25.8       -43.9      n/a        n/a       n/a    n/a
+pacing_path        bowral_fsc, detailed   -25.6       -25.6      -19.0      n/a       n/a    n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
-Hold is at the fast corner. The top's hold before the clock tree was not read
-as a figure, since the partitions' views carried no clock latency yet. No run
+Hold is at the fast corner, core_clk only. At the top sdi_clk hold reads
+-109.7 ps before any tree, on the SDI outputs against their pin window. The
+first top run's hold was not read as a figure, since its partition views were
+interim ones. No run
 has reached global routing, so there is no overflow or DRC count.

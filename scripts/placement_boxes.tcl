@@ -14,7 +14,26 @@ foreach inst [$block getInsts] {
     continue
   } else {
     set name [$inst getName]
-    set group [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "buffers"}]
+    # A flattened netlist keeps the hierarchy in the names of registers only, with dots in
+    # place of slashes, so a gate takes the unit of a named neighbour on one of its nets.
+    if {![regexp {^([^/.]+)[/.]} $name -> group]} {
+      set group buffers
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[regexp {^([^/.]+)[/.]} [[$other getInst] getName] -> neighbour]} {
+            set group $neighbour
+            break
+          }
+        }
+        if {$group ne "buffers"} {
+          break
+        }
+      }
+    }
     # Generate loops and synchronizers are drawn as one group each
     regsub {\\?\[[0-9]+\\?\]} $group "" group
     if {[string match "*sync*" $group]} {

@@ -38,3 +38,11 @@ bowral_fsc-place: bowral_fsc-floorplan
 
 bowral_fsc-check-floorplan: bowral_fsc-place
 	openroad -no_splash -exit -db $(BOWRAL_FSC_RESULTS)/3_place.odb scripts/check_floorplan_top.tcl
+
+# Placed timing in both modes; the logs land in build/bowral_fsc/logs.
+.PHONY: bowral_fsc-timing
+bowral_fsc-timing: bowral_fsc-place
+	$(BOWRAL_FSC_FLOW) run RUN_SCRIPT=flow/common/placed_timing.tcl TIMING_ODB=$(BOWRAL_FSC_RESULTS)/3_place.odb \
+	  TIMING_SDC=sdc/bowral_fsc.func.sdc RUN_LOG_NAME_STEM=3_place_timing_func
+	$(BOWRAL_FSC_FLOW) run RUN_SCRIPT=flow/common/placed_timing.tcl TIMING_ODB=$(BOWRAL_FSC_RESULTS)/3_place.odb \
+	  TIMING_SDC=sdc/bowral_fsc.shift.sdc RUN_LOG_NAME_STEM=3_place_timing_shift
