@@ -28,8 +28,8 @@ depends on an SRAM is an estimate, since the macros have only a typical view.
 | target | limit | measured | state |
 |---|---|---|---|
 | setup, core_clk, partition | WNS >= 0 | +155.8 ps (placed, func) | met at placement |
-| setup, core_clk, top | WNS >= 0 | -25.8 ps (placed, func; run `pacing_path`) | open, within 5% of the period |
-| setup, lane_clk and sdi_clk | WNS >= 0 | +3,403 ps, +1,319 ps (placed) | met at placement |
+| setup, core_clk, top | WNS >= 0 | -25.6 ps, one endpoint (placed, func; run `pacing_path`) | open, within 5% of the period |
+| setup, lane_clk and sdi_clk | WNS >= 0 | +3,385 ps, +1,518 ps (top, placed) | met at placement |
 | hold at SS, TT and FF, both modes | >= 0 | not measured (no clock tree) | open |
 | hold buffers, partition and top | 8% and 10% of cell area | not measured | open |
 | core_clk insertion, skew | 595 ps, 100 ps | no tree yet | open |
