@@ -79,8 +79,8 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 2:1, about 104 x 52 um at 50% utilization, sized from the
-first synthesis. FRL pins are on its west edge. The lane logic fills the west
+The partition is 2:1 at 50% utilization. The first synthesis (25,912 cells)
+sized it at 119.772 x 59.904 um, where it places at 49.3%. FRL pins are on its west edge. The lane logic fills the west
 half and the core side the east half. The skew RAM stands between them with
 its pin edge facing west, so that its write pins are short and the 64 read
 bits run east over it on M5 and M6. Core-side ports and ``core_clk`` are on
@@ -96,7 +96,9 @@ Top
 ~~~
 
 The four partitions are stacked on the west edge, ``u_lane0`` in the south,
-with channels of at most 10 um between them and to their neighbours. A logic
+with channels of at most 10 um between them and to their neighbours. The
+first placement has a die of 373.68 x 278.64 um and channels of 5.18 um
+between the partitions, each of which sits on whole triples of M6 bands. A logic
 column along their east edges holds lane_merge, gap_filter, packet_parse and
 pixel_unpack. East of it the line store stands as two rows of five SRAMs.
 Columns alternate MY and R0, so that each pin edge faces a logic spine that
