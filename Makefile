@@ -3,13 +3,15 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # FRL_LANE
 # The platform sets DONT_USE_CELLS outright, so only a command-line value can add DFFHQx4, which has no scan twin.
-lane_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Synthesis maps no scan flop; once the flops are replaced, repair may size them.
+lane_dont_use = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # The mapper would take SLVT for every gate of equal area, so synthesis maps to LVT and RVT; repair may still swap to SLVT.
-lane_synth_dont_use = $(lane_dont_use) *_ASAP7_75t_SL
+lane_synth_dont_use = $(lane_dont_use) SDF* *_ASAP7_75t_SL
 lane_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/frl_lane/config.mk WORK_HOME=build/frl_lane NUM_CORES=$(NUM_CORES)
 
-.PHONY: frl_lane-synth frl_lane-floorplan frl_lane-gpl frl_lane-place frl_lane-check-floorplan frl_lane-timing
+.PHONY: frl_lane-synth frl_lane-floorplan frl_lane-gpl frl_lane-place frl_lane-cts frl_lane-route frl_lane-final
+.PHONY: frl_lane-check-floorplan frl_lane-timing
 
 frl_lane-synth:
 	$(lane_flow) DONT_USE_CELLS='$(lane_synth_dont_use)' synth
@@ -23,6 +25,15 @@ frl_lane-gpl: frl_lane-floorplan
 frl_lane-place: frl_lane-floorplan
 	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' place
 
+frl_lane-cts: frl_lane-place
+	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' cts
+
+frl_lane-route: frl_lane-cts
+	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' route
+
+frl_lane-final: frl_lane-route
+	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' finish
+
 lane_placed = build/frl_lane/results/asap7/frl_lane/base/3_place.odb
 
 frl_lane-check-floorplan: frl_lane-place
@@ -35,8 +46,8 @@ frl_lane-timing: frl_lane-place
 	$(lane_flow) run RUN_SCRIPT=flow/common/placed_timing.tcl TIMING_ODB=$(lane_placed) \
 	  TIMING_SDC=sdc/frl_lane.shift.sdc RUN_LOG_NAME_STEM=3_place_timing_shift
 
-# Abstract and timing views for the top, from the stage named here (6_final once the partition is routed).
-lane_views_stage ?= 3_place
+# Abstract and timing views for the top, from the partition's routed database.
+lane_views_stage ?= 6_final
 lane_views_dir = build/frl_lane/results/asap7/frl_lane/base
 lane_views_odb = $(lane_views_dir)/$(lane_views_stage).odb
 lane_views_run = $(lane_flow) run RUN_SCRIPT=flow/frl_lane/views.tcl VIEW_ODB=$(lane_views_odb)
@@ -94,3 +105,21 @@ runs/%_place.png:
 	mkdir -p build/pictures
 	BOXES=build/pictures/$*.boxes openroad -no_init -no_splash -exit -db $< scripts/placement_boxes.tcl
 	klayout -zz -rd boxes=build/pictures/$*.boxes -rd png=$@ -rd width=900 -r scripts/layout_picture.py
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, and the project's own measurements.
+-include scripts/checks.mk
+-include tests/sim.mk
+-include tests/coverage.mk
+
+signoff_out = build/signoff
+.PHONY: signoff signoff-lane signoff-top
+
+signoff-lane: frl_lane-final
+	signoff run signoff/frl_lane.toml --out $(signoff_out)/frl_lane -j $(NUM_CORES)
+
+signoff-top: frl_lane-views bowral_fsc-final
+	signoff run signoff/bowral_fsc.toml --out $(signoff_out)/bowral_fsc -j $(NUM_CORES)
+
+signoff: signoff-lane signoff-top
+	$(MAKE) own-checks scan-shift-lane scan-shift-top reset-x

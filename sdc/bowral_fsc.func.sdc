@@ -12,8 +12,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # MODE
 # Functional mode: test_mode is tied low, so each clock_mux passes its functional clock.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan_en is tied low, so no chain shifts.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode: scan_en is tied low, so no chain shifts. The flow leaves it free, so that hold repair also sees the
+# chains' shift paths.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The tester is detached in functional operation: its clock and chain inputs are tied low.
 set_case_analysis 0 [get_ports {scan_clk scan_in*}]
 

@@ -10,7 +10,10 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk lane_clk}]
 # STATIC INPUTS
 # test_mode and scan_en are 0 in functional operation.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that hold repair also sees the chains' shift paths.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set crossing_max 880
 set_input_delay -clock lane_clk 0 [get_ports lane_id]
 # lane_id is tied at the top, to a different value in each copy, so no value is forced; like an asynchronous pin it is only bounded.

@@ -8,21 +8,24 @@ BOWRAL_FSC_RESULTS = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/base
 # Partition abstract and timing views, as the partition flow writes them
 BOWRAL_FSC_LANE_VIEWS ?= build/frl_lane/results/asap7/frl_lane/base
 
-# The platform sets its own list, so DFFHQx4, which has no scan twin, is barred here.
-BOWRAL_FSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The platform sets its own list, so DFFHQx4, which has no scan twin, is barred here. Synthesis maps no scan
+# flop; once the flops are replaced, repair may size them.
+BOWRAL_FSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+BOWRAL_FSC_SYNTH_DONT_USE = $(BOWRAL_FSC_DONT_USE) SDF*
 
 BOWRAL_FSC_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BOWRAL_FSC_CONFIG) \
   WORK_HOME=$(BOWRAL_FSC_WORK) \
   NUM_CORES=$(BOWRAL_FSC_NUM_CORES) \
-  BOWRAL_FSC_LANE_VIEWS=$(BOWRAL_FSC_LANE_VIEWS) \
-  DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)"
+  BOWRAL_FSC_LANE_VIEWS=$(BOWRAL_FSC_LANE_VIEWS)
 
-.PHONY: bowral_fsc-synth bowral_fsc-floorplan bowral_fsc-place bowral_fsc-check-floorplan
+.PHONY: bowral_fsc-synth bowral_fsc-floorplan bowral_fsc-place bowral_fsc-cts bowral_fsc-route bowral_fsc-final
+.PHONY: bowral_fsc-check-floorplan
 
 # Without the partition's abstract the flow stops at the netlist, which holds frl_lane as a black box.
 bowral_fsc-synth: $(BOWRAL_FSC_WORK)/frl_lane_ports.sv
-	$(BOWRAL_FSC_FLOW) $(if $(wildcard $(BOWRAL_FSC_LANE_VIEWS)/frl_lane.lef),synth,$(BOWRAL_FSC_RESULTS)/1_2_yosys.v)
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_SYNTH_DONT_USE)" \
+	  $(if $(wildcard $(BOWRAL_FSC_LANE_VIEWS)/frl_lane.lef),synth,$(BOWRAL_FSC_RESULTS)/1_2_yosys.v)
 
 # Port list of the partition for a black-box synthesis before its views exist
 $(BOWRAL_FSC_WORK)/frl_lane_ports.sv: rtl/lane/frl_lane.sv
@@ -31,10 +34,19 @@ $(BOWRAL_FSC_WORK)/frl_lane_ports.sv: rtl/lane/frl_lane.sv
 	echo endmodule >> $@
 
 bowral_fsc-floorplan: bowral_fsc-synth
-	$(BOWRAL_FSC_FLOW) floorplan
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" floorplan
 
 bowral_fsc-place: bowral_fsc-floorplan
-	$(BOWRAL_FSC_FLOW) place
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" place
+
+bowral_fsc-cts: bowral_fsc-place
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" cts
+
+bowral_fsc-route: bowral_fsc-cts
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" route
+
+bowral_fsc-final: bowral_fsc-route
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" finish
 
 bowral_fsc-check-floorplan: bowral_fsc-place
 	openroad -no_splash -exit -db $(BOWRAL_FSC_RESULTS)/3_place.odb scripts/check_floorplan_top.tcl

@@ -55,6 +55,7 @@ export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/die_area.tcl
+export POST_FLOORPLAN_TCL  = flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pin_place.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
@@ -64,6 +65,12 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# SCAN
+# Flops become scan flops after the floorplan and are stitched once placed.
+export SCAN_CHAINS           = 36
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_ENABLE_FREE      = 1
+
 # PLACEMENT
 export PLACE_DENSITY     = 0.45
 export HOLD_SLACK_MARGIN = 15
@@ -71,9 +78,24 @@ export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export TNS_END_PERCENT   = 100
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
+export LEVEL_SDC              = sdc/bowral_fsc.func.sdc
+export PRE_CTS_TCL            = flow/common/pre_cts.tcl
+export POST_CTS_TCL           = flow/common/post_cts.tcl
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = flow/common/upper_layer_rc.tcl
+
 # RESTART POINTS
 # The stock rules do not know the stage hooks, so each hook is a prerequisite of its stage.
 top_results = $(or $(WORK_HOME),.)/results/asap7/bowral_fsc/$(or $(FLOW_VARIANT),base)
-$(top_results)/2_1_floorplan.odb: $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/die_area.tcl $(TOP_FLOW_DIR)/pin_place.tcl
+$(top_results)/2_1_floorplan.odb: $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/die_area.tcl $(TOP_FLOW_DIR)/pin_place.tcl \
+  flow/common/scan_replace.tcl $(TOP_FLOW_DIR)/config.mk
+$(top_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
+$(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl
 $(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
 $(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl

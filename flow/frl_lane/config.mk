@@ -32,8 +32,8 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-export DIE_AREA            = 0 0 119.772 59.904
-export CORE_AREA           = 1.08 0.54 118.692 59.40
+export DIE_AREA            = 0 0 135.216 59.904
+export CORE_AREA           = 1.08 0.54 134.136 59.40
 export M6_BAND_TRACKS      = 26
 export POST_FLOORPLAN_TCL  = $(lane_flow)/floorplan.tcl
 export IO_CONSTRAINTS      = $(lane_flow)/pins.tcl
@@ -42,10 +42,26 @@ export MACRO_PLACE_HALO    = 2 2
 export PDN_TCL             = $(lane_flow)/pdn.tcl
 export MAX_ROUTING_LAYER   = M6
 
+# SCAN
+# Flops become scan flops after the floorplan (floorplan.tcl) and are stitched once placed.
+export SCAN_CHAINS           = 12
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_ENABLE_FREE      = 1
+
 # PLACEMENT
 export PLACE_DENSITY                = 0.60
 export HOLD_SLACK_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL        = flow/common/supply_connect.tcl
+
+# CLOCK TREE
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC              = sdc/frl_lane.func.sdc
+export PRE_CTS_TCL            = flow/common/pre_cts.tcl
+export POST_CTS_TCL           = flow/common/post_cts.tcl
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1
 
 # RESTART POINTS
 # The flow's own rules know neither this file nor the stage hooks, so each is made a prerequisite of its stage.
@@ -53,3 +69,6 @@ export POST_DETAIL_PLACE_TCL        = flow/common/supply_connect.tcl
 lane_results = $(or $(WORK_HOME),.)/results/asap7/frl_lane/$(or $(FLOW_VARIANT),base)
 $(lane_results)/2_1_floorplan.odb: $(lane_flow)/config.mk $(lane_flow)/floorplan.tcl $(lane_flow)/bands.tcl
 $(lane_results)/2_4_floorplan_pdn.odb: $(lane_flow)/bands.tcl
+$(lane_results)/2_1_floorplan.odb: flow/common/scan_replace.tcl
+$(lane_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
+$(lane_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl

@@ -10,3 +10,4 @@ foreach band [m6_bands] {
     odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] $high
   }
 }
+source flow/common/scan_replace.tcl
