@@ -6,30 +6,156 @@ all modules and 20 in control logic. The first run caught 21 of 30 and 15 of
 20. The bench then checked the overflow count of every lane (two lanes slip
 in turn), swept single byte errors over all 200 positions of each lane's
 blocks, and locked each reset run's aligners at bit offsets of its own. The
-second run caught 22 of 30 (bar 26) and passed the control bar (14 of 20).
-The draw moved between the runs, since the store's RTL changed in between.
+second run caught 22 of 30 (bar 26) and passed the control bar. Repeated on
+the RTL of this change before the bench changes below, it gave the same 22 of
+30 and 15 of 20 (bar 14), with the same draw.
 
-========  ================================================  ===============================================
-mutant    change                                            why it lives
-========  ================================================  ===============================================
-5         a bit of the GF log table (entry 144)             seen only for a single error whose locator lies
-                                                            beyond the block, which is uncorrectable; the
-                                                            bench has no such block yet
-6         bit 0 of a mark index in lane_merge stuck at 1    marks are equal for every data character of a
-                                                            lane word, so no output changed
-8         frame_seen inverted in the SDI side's frame_new   frame_new is used only with frame_start
-9         one bit of a link FIFO pointer synchronizer       needs the FIFO to run dry in mid-line; no run
-                                                            starves the readers
-13        reset of the arbiter's rotation                   differs only while a reset holds the crossing
-17        a select in store_bank                            not analysed yet
-19        slot[0] compare in the gap filter                 slot[0] is the constant 0
-25        reset value of a FIFO read pointer                differs only for a cycle after reset or flush
-========  ================================================  ===============================================
+Bench changes of the third run
+------------------------------
 
-The control draw's survivors include bit 7 of a reader's HD line and the
-reader's wait at a normal frame start. Neither can be reached in a run of a
-few lines, since they need 128 HD lines or a frame of 4,320 lines.
+- Run ``rs_errors`` sends, on every lane, 105 uncorrectable blocks whose
+  syndromes put an error beyond the block: one error at each locator
+  ``alpha^e`` with ``e`` of 200 to 254, and for 50 of those ``e`` a second
+  error at a check byte that the decoder takes as ``X1``, so that the locator
+  beyond the block reaches the second log table. The errors sit in the check
+  bytes alone, so the picture keeps its values; blocks with packet
+  characters are left out, since an uncorrectable block marks them. Each
+  lane's count of uncorrectable blocks then exceeds 100 in one frame.
+- Run ``config`` puts a control character with an unknown payload (marked
+  by lane_read) in the lane word slice after the last characters of a
+  packet, on all four lanes, and sends packets of length 0 (type ``81``,
+  dropped, and type ``20``, skipped). Four more packets write unknown
+  addresses only, so that packets end in all four lane positions.
+- Run ``raster`` has two more frames. In line 3 of frame 3 the source pauses
+  for 8 us after 1,800 characters, so the readers catch up with the writer
+  and the link FIFOs run empty within the active part of link line 42. The
+  bench checks that every link sends correct video and then blanking on that
+  line, that 1 to 4 underruns and a restart are counted, that three lines
+  were written, and that frame 4 comes back with all four links aligned.
+- The RS self-test has four more cases from the model: three single errors
+  and one error pair with a locator beyond the block.
 
-Next tests: a block with a locator beyond 200 (mutant 5, and 32 uncorrectable
-blocks in a frame for a count bit of the control draw), and a source that
-pauses within a line so that a FIFO runs dry (mutant 9).
+Third run
+---------
+
+25 of 30 caught (83%, bar 26 of 30, 85%), and 16 of 20 in control logic (bar
+14). The bar of all modules is not met. Mutants 5, 6 and 9 and control mutant
+95 are now caught:
+
+========  ========================================  ==========  ===========================================
+mutant    change                                    caught by   how
+========  ========================================  ==========  ===========================================
+5         bit 7 of ``LOG[144]`` in lane 3's first   rs_errors   log 227 becomes 99: the block is corrected
+          log table                                             at byte 100 instead of left uncorrectable
+6         bit 0 of the mark index in lane_merge     config      a packet character takes its neighbour's
+          stuck at 1                                            mark, and the packet is dropped
+9         one bit of a link FIFO write pointer      raster      at an empty FIFO the reader sees a word,
+          synchronizer of link 1 inverted                       sends a stale one and no underrun
+95        bit 5 of lane 2's uncorrectable count     rs_errors   106 blocks counted as 10
+          stuck at 0
+========  ========================================  ==========  ===========================================
+
+Survivors
+---------
+
+========  ================================================  ==================================
+mutant    change                                            status
+========  ================================================  ==================================
+8         ``frame_seen`` inverted in the SDI side's         equivalent
+          ``frame_new``
+13        ``!rst_n`` stuck at 0 in the reset of             equivalent for every legal reset
+          ``granted_first`` and ``granted_last``
+17        ``after_last[3]`` inverted in bank 8's            not observable at the pins
+          arbiter
+19        ``slot[0]`` bit 0 stuck at 0 in gap_filter        equivalent
+25        reset value of link FIFO 2's ``read_gray`` is 1   equivalent
+========  ================================================  ==================================
+
+Mutant 8. ``frame_new`` is read only by the formatters, in the cycle of
+``frame_start``. The core changes ``frame_new_held`` only in the cycle in
+which it flips ``frame_toggle``, and the flip reaches ``frame_seen ^
+frame_last`` two to three ``sdi_clk`` cycles later. The mutant loads
+``frame_new`` in every cycle except that one, so at the edge it holds the
+value of the cycle before, which is already the held bit of this toggle. The
+two differ only if ``frame_new_held`` changes again within those three
+``sdi_clk`` cycles, about eleven core cycles. Two core frame starts that
+close cannot happen: after a restart path_control raises ``frame_start`` only
+when the flush of the link FIFOs is done, a request and acknowledge through
+four synchronizers, over 20 core cycles; and two frame starts with no restart
+between them need two ``FS`` characters, where the second cuts line 0 short
+and so restarts the path. A reset clears both sides.
+
+Mutant 13. Without the ``!rst_n`` term, ``granted_first`` and
+``granted_last`` take, in the first cycle of a core reset, the grants of the
+cycle before instead of zero. From the second reset cycle on no reader
+requests (``request_valid`` is reset), so both are zero again. Their only
+loads, ``committed`` in line_store and the ``passed`` counters of
+segment_list, are held at zero by the same reset in that cycle.
+``core_rst_n`` must stay low for 21 ns, which holds the synchronized reset
+for more than 18 core cycles. Only a one-cycle internal reset would show the
+change.
+
+Mutant 17. With ``after_last[3]`` inverted, bank 8 gives reader 3 the first
+place after it granted reader 3 and the last place otherwise, instead of the
+rotating order of the interface notes. Each reader still gets its word, with
+its own row and data (``read_owner`` follows the grant), and a reader never
+requests in two cycles in a row, so none waits long. Only the cycle in which
+a store word reaches each link FIFO moves, by a few core cycles, against
+FIFOs of 32 words that the formatters drain one word per ``sdi_clk`` cycle.
+No pin shows the order: the bench would need the fill of each link FIFO cycle
+by cycle, or the bank grants. A bench of store_bank alone would catch it; the
+sign-off takes extra benches only of the top.
+
+Mutant 19. ``slot[0]`` is the constant ``2'd0``, and its bit 0 stuck at 0
+leaves it so. The proof of equivalence did not finish within its time.
+
+Mutant 25. ``read_gray`` is ``6'd1`` instead of zero while the SDI side
+holds. When an SDI reset starts, the core sees the value in the same cycle
+that ``sdi_down`` rises, which stops all writes and clears the pointer
+synchronizers at the next edge, before ``read_count`` takes it. When an SDI
+reset ends, ``read_gray`` takes the pointer's value at the first edge out of
+hold, while the core side is still held. After a flush, or after a core
+reset that ends in a flush, the core can see ``read_count`` of 1 for a few
+core cycles after ``flush_ack`` falls. The readers start only at the frame
+start that follows the flush, and a reader writes its FIFO several cycles
+after its first request, so no write
+meets the value and the write side's assertion is not reached. At most the
+first read of a reader after a long SDI reset waits a few core cycles, some
+3,480 ``sdi_clk`` cycles before the formatter takes a word.
+
+Survivors of the control draw: 100 (``frame_written`` stuck at 0 in the
+frame start after a restart) differs only for a frame start whose line 0
+begins after the flush has completed, and every frame start of these runs is
+early and restarts the path itself; 106 (``frame_wait``), 108
+(``frame_new_held``) and 111 (``frame_first`` of link 1) need a picture of
+1,080 HD lines or a frame start that does not begin a new output frame, which
+no run of a few lines reaches.
+
+Of the five survivors four are equivalent in every legal use and one shows
+only inside the line store, so the bar of 26 is not reached with this draw.
+
+Bench run times
+---------------
+
+From ``make coverage`` (coverage build, four runs at a time) and the
+``bench`` check of sign-off:
+
+==========  =========  ==========
+run         simulated  wall clock
+==========  =========  ==========
+workload    61 us      0.9 s
+raster      116 us     1.8 s
+rs_errors   46 us      0.8 s
+skew        75 us      1.3 s
+lock_loss   53 us      0.8 s
+config      58 us      0.9 s
+overflow    58 us      0.9 s
+reset_lane  83 us      1.6 s
+reset_core  83 us      1.2 s
+reset_sdi   83 us      1.0 s
+reset_all   83 us      1.2 s
+==========  =========  ==========
+
+``raster`` grew from 48 us to 116 us. The ``bench`` check took 66 s and the
+mutant run 618 s at ``-j 4``, against 766 s for the repeated second run,
+whose eight survivors each ran all eleven runs.

@@ -22,6 +22,9 @@ module bowral_fsc_tb;
   localparam int K_PACKET_HEADER = 4;
   localparam int K_PACKET_BODY = 5;
   localparam int K_STRAY = 6;
+  localparam int K_BAD_CONTROL = 7;
+
+  localparam logic [15:0] BAD_CONTROL = 16'h0F0F;   // a control payload that is none of the four codes
 
   // Injections
   localparam int I_BYTE1 = 0;
@@ -218,6 +221,33 @@ module bowral_fsc_tb;
   real quiet_from [8];
   real quiet_to [8];
   int quiet_count = 0;
+  real cut_from [4];
+  real cut_to [4];
+  int cut_count = 0;
+  bit expect_underrun [32];
+  int lines_cut [32];
+  bit required_cut = 0;
+
+  // Uncorrectable blocks whose syndromes place an error beyond the block, at locator alpha^e
+  // with e of 200 to 254: alone, or beside an error at a check byte that the decoder takes as X1
+  bit beyond_sweep = 0;
+  int beyond_from = 0;
+  int beyond_to = 0;
+  int beyond_count = 0;
+  int beyond_exponent [128];
+  int beyond_partner [128];            // exponent of the check byte error, -1 for none
+  int beyond_next [4] = '{0, 0, 0, 0};
+
+  // A marked control character in the next slice of the lane word that ends a packet
+  bit mark_neighbours = 0;
+  int neighbour_marks = 0;
+  logic [3:0] neighbour_lanes = '0;
+
+  // Source pause within one line, in lane words
+  int pause_frame = -1;
+  int pause_line = 0;
+  int pause_char = 0;
+  real pause_words = 0.0;
 
   // SOURCE SCHEDULE
   int slot_count = 0;
@@ -424,6 +454,30 @@ module bowral_fsc_tb;
     quiet_count++;
   endfunction
 
+  // A window where active lines may be cut by a restart, with every word still checked
+  function automatic void add_cut(real from, real to);
+    cut_from[cut_count] = from;
+    cut_to[cut_count] = to;
+    cut_count++;
+  endfunction
+
+  function automatic void beyond_list();
+    beyond_count = 0;
+    for (int e = 200; e < 255; e++) begin
+      beyond_exponent[beyond_count] = e;
+      beyond_partner[beyond_count] = -1;
+      beyond_count++;
+    end
+    for (int e = 200; e < 255; e++)
+      for (int a = 0; a < 4; a++)
+        if (first_root(gf_exp[a], gf_exp[e]) == gf_exp[a]) begin
+          beyond_exponent[beyond_count] = e;
+          beyond_partner[beyond_count] = a;
+          beyond_count++;
+          break;
+        end
+  endfunction
+
   function automatic void push_config(real t, logic [7:0] value [9]);
     config_time[config_count] = t;
     config_value[config_count] = value;
@@ -508,7 +562,11 @@ module bowral_fsc_tb;
       return ch;
     end
     if (source_phase == PH_VIDEO) begin
-      if (real'(source_video) < (t - source_video_start + 1.0) * VIDEO_RATE) begin
+      real elapsed;
+      elapsed = t - source_video_start;
+      if (slot_frame[source_slot] == pause_frame && slot_line[source_slot] == pause_line && source_video >= pause_char)
+        elapsed -= pause_words;
+      if (real'(source_video) < (elapsed + 1.0) * VIDEO_RATE) begin
         ch.ctrl = 1'b0;
         ch.data = video_char(frame_picture[slot_frame[source_slot]], slot_frame[source_slot], slot_line[source_slot],
                              source_video);
@@ -626,13 +684,43 @@ module bowral_fsc_tb;
     return 0;
   endfunction
 
+  function automatic bit block_has_packet();
+    for (int k = 0; k < 98; k++)
+      if (work_chars[k].kind inside {4'(K_PK), 4'(K_PACKET_HEADER), 4'(K_PACKET_BODY), 4'(K_STRAY)})
+        return 1;
+    return 0;
+  endfunction
+
+  // Errors at the check bytes alone, so that the picture keeps its values; an uncorrectable
+  // block also marks its packet characters, hence no packet may share it.
+  function automatic void damage_beyond(int pattern);
+    int s [4];
+    int magnitude [4];
+    int y;
+    int partner;
+    y = random_range(1, 255);
+    partner = random_range(1, 255);
+    for (int j = 0; j < 4; j++) begin
+      s[j] = gf_mul(y, gf_exp[(beyond_exponent[pattern] * j) % 255]);
+      if (beyond_partner[pattern] >= 0)
+        s[j] = s[j] ^ gf_mul(partner, gf_exp[(beyond_partner[pattern] * j) % 255]);
+    end
+    check_byte_pattern(s, magnitude);
+    for (int t = 0; t < 4; t++)
+      flip_byte(196 + t, magnitude[t]);
+    if (work_decode() != 2)
+      fail($sformatf("bench: beyond pattern %0d does not decode as uncorrectable", pattern));
+  endfunction
+
   function automatic void flip_header(int k);
     work_header[k] ^= (work_chars[k].index[0] ? 2'b01 : 2'b10);
   endfunction
 
   function automatic void apply_injections(int lane, int word);
     int iv;
+    bit touched;
     iv = work_chars[0].interval;
+    touched = errors_every_block;
     if (errors_every_block) begin
       int first;
       int second;
@@ -731,6 +819,13 @@ module bowral_fsc_tb;
           end
         end
       endcase
+      touched = touched || injection_done[i];
+    end
+    if (beyond_sweep && !touched && word >= beyond_from && word < beyond_to && beyond_next[lane] < beyond_count
+        && !block_has_packet()) begin
+      damage_beyond(beyond_next[lane]);
+      beyond_next[lane]++;
+      expect_uncorrectable[iv][lane]++;
     end
   endfunction
 
@@ -744,6 +839,19 @@ module bowral_fsc_tb;
     position = ((word % WORDS_PER_SUPERBLOCK) - 1) / WORDS_PER_BLOCK;
     for (int j = 0; j < 392; j++)
       chars[j] = next_char(real'(word + j / 16));
+    // Stream character j is character j / 4 of lane j % 4, in slice (j / 4) % 4 of its lane word.
+    // Of the last four characters of a packet, one at least sits in slice 0 or 2, and the
+    // character four places on is then a GAP after the packet in slice 1 or 3.
+    if (mark_neighbours)
+      for (int j = 0; j + 4 < 392; j++)
+        if (chars[j].kind inside {4'(K_PACKET_HEADER), 4'(K_PACKET_BODY)} && !packet_stray[chars[j].packet]
+            && int'(chars[j].index) >= packet_length[chars[j].packet] - 4 && (j / 4) % 2 == 0
+            && chars[j + 4].kind == 4'(K_GAP)) begin
+          chars[j + 4].data = BAD_CONTROL;
+          chars[j + 4].kind = 4'(K_BAD_CONTROL);
+          neighbour_marks++;
+          neighbour_lanes[j % 4] = 1'b1;
+        end
     for (int lane = 0; lane < 4; lane++) begin
       for (int k = 0; k < 98; k++) begin
         work_chars[k] = chars[4 * k + lane];
@@ -905,6 +1013,7 @@ module bowral_fsc_tb;
   int video_seen [32][64];
   bit pid_seen [32][4];
   int model_mismatch = 0;
+  int cut_seen [4] = '{0, 0, 0, 0};
   logic [39:0] model_words [35200];
   bit selftest_mode = 0;
   logic [7:0] selftest_config [9];
@@ -930,7 +1039,14 @@ module bowral_fsc_tb;
     for (int k = 2; k <= fs_count; k++)
       if (from < fs_time[k] + 3000.0 && to > fs_time[k])
         return 1;
-    return in_quiet_window(from, to);
+    return in_cut_window(from, to) || in_quiet_window(from, to);
+  endfunction
+
+  function automatic bit in_cut_window(real from, real to);
+    for (int k = 0; k < cut_count; k++)
+      if (from < cut_to[k] && to > cut_from[k])
+        return 1;
+    return 0;
   endfunction
 
   function automatic bit in_quiet_window(real from, real to);
@@ -1035,6 +1151,13 @@ module bowral_fsc_tb;
         fail($sformatf("status interval %0d: no buffer overflow counted on lane %0d", iv, n));
     if (expect_flush[iv] && (user[27] == 0 || user[28] == 0))
       fail($sformatf("status interval %0d: no lane_merge flush or restart counted", iv));
+    // Each link whose FIFO runs empty before the flush reaches it counts once
+    if (expect_underrun[iv]) begin
+      if (user[30] < 1 || user[30] > 4)
+        fail($sformatf("status interval %0d: %0d FIFO underruns, expected 1 to 4", iv, user[30]));
+      if (user[28] == 0)
+        fail($sformatf("status interval %0d: no restart counted after the underrun", iv));
+    end
     // Every frame start of these runs begins a new output frame, so none checks the raster
     if (user[31] != 0)
       fail($sformatf("status interval %0d: %0d raster realignments", iv, user[31]));
@@ -1050,11 +1173,11 @@ module bowral_fsc_tb;
       fail($sformatf("status interval %0d: stray characters %0d, expected %0d", iv, user[25], expect_stray[iv]));
     if (user[26] != (expect_writes[iv] > 255 ? 255 : expect_writes[iv]))
       fail($sformatf("status interval %0d: configuration writes %0d, expected %0d", iv, user[26], expect_writes[iv]));
-    if (user[30] != 0)
+    if (user[30] != 0 && !expect_underrun[iv])
       fail($sformatf("status interval %0d: %0d FIFO underruns", iv, user[30]));
-    if ((user[35] | (user[36] << 8)) != expect_lines[iv])
+    if ((user[35] | (user[36] << 8)) != expect_lines[iv] - lines_cut[iv])
       fail($sformatf("status interval %0d: lines written %0d, expected %0d", iv, user[35] | (user[36] << 8),
-                     expect_lines[iv]));
+                     expect_lines[iv] - lines_cut[iv]));
     if (expect_lines[iv] > 0) begin
       if (line_cycles > 4167 || line_cycles < 3000)
         fail($sformatf("status interval %0d: line_cycles %0d outside 3000 to 4167", iv, line_cycles));
@@ -1360,6 +1483,8 @@ module bowral_fsc_tb;
       if (!in_restart_window(t, t + 4400.0 * SDI_PERIOD))
         fail($sformatf("link %0d line %0d: video cut short with no restart", link, ln));
       $display("SINK link %0d line %0d: frame %0d video cut by a restart", link, ln, frame);
+      if (!selftest_mode && in_cut_window(t, t + 4400.0 * SDI_PERIOD))
+        cut_seen[link]++;
       return;
     end
     if (state == 1) begin
@@ -1474,7 +1599,7 @@ module bowral_fsc_tb;
 
   // SELF-TESTS AGAINST THE MODEL
   logic [71:0] case_lane [404];
-  logic [7:0] case_rs [3296];
+  logic [7:0] case_rs [4120];
   logic [39:0] case_sdi [48];
 
   function automatic void selftest_lane();
@@ -1519,7 +1644,7 @@ module bowral_fsc_tb;
     int magnitude [2];
     int status;
     int base;
-    for (int n = 0; n < 16; n++) begin
+    for (int n = 0; n < 20; n++) begin
       base = 206 * n;
       for (int k = 0; k < 200; k++)
         block[k] = case_rs[base + k];
@@ -1586,6 +1711,17 @@ module bowral_fsc_tb;
     return config_packet(7, address, value);
   endfunction
 
+  // Writes to unknown addresses only, which change nothing but count as a packet
+  function automatic int probe_config(int count);
+    int address [7];
+    int value [7];
+    for (int k = 0; k < 7; k++) begin
+      address[k] = 8'h40 + k;
+      value[k] = 8'h11 * k;
+    end
+    return config_packet(count, address, value);
+  endfunction
+
   function automatic int line_config(int status_line, int control);
     int address [7];
     int value [7];
@@ -1637,10 +1773,14 @@ module bowral_fsc_tb;
     run_end = source_time(fs2) + ALIGN_DELAY + 6000.0;
   endfunction
 
-  // The frame start of frame 2 cuts link line 43 about 1 us into its active part
+  // The frame start of frame 2 cuts link line 43 about 1 us into its active part. In line 3 of
+  // frame 3 the source stops for 8 us, so the readers catch up with the writer and the link FIFOs
+  // run empty within the active part of link line 42; frame 4 brings the output back.
   function automatic void setup_raster();
     int last;
     int fs2;
+    int fs3;
+    int fs4;
     skew_chars = '{7, 0, 3, 12};
     bit_offset = '{40, 0, 71, 9};
     model_compare = 1;
@@ -1651,11 +1791,27 @@ module bowral_fsc_tb;
     attach(last, line_config(42, 8'hFE));
     fs2 = $rtoi(word_time(fs1_word, 8.0));
     void'(add_frame(2, 4, 0, real'(fs2)));
+    fs3 = $rtoi(word_time(fs2, SAFE_FS_4));
+    void'(add_frame(3, 4, 0, real'(fs3)));
+    pause_frame = 3;
+    pause_line = 3;
+    pause_char = 1800;
+    pause_words = 1333.0;
+    fs4 = $rtoi(word_time(fs3, SAFE_FS_4));
+    void'(add_frame(4, 4, 0, real'(fs4)));
+    add_cut(source_time(word_time(fs3, 3.0)), source_time(fs4));
+    expect_underrun[4] = 1;
+    lines_cut[4] = 1;
+    required_cut = 1;
     required_video[1] = 1;
+    required_video[2] = 1;
+    required_video[4] = 1;
     required_status[1] = 1;
     required_status[2] = 1;
-    required_jumps = 2;
-    run_end = source_time(fs2) + ALIGN_DELAY + 6000.0;
+    required_status[3] = 1;
+    required_status[4] = 1;
+    required_jumps = 4;
+    run_end = source_time(fs4) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
   function automatic void setup_rs_errors();
@@ -1668,6 +1824,10 @@ module bowral_fsc_tb;
     bit_offset = '{17, 60, 33, 1};
     preamble(42, 42, 3);
     void'(add_frame(1, 4, 0, real'(fs1_word)));
+    beyond_list();
+    beyond_sweep = 1;
+    beyond_from = $rtoi(word_time(fs1_word, 0.3));
+    beyond_to = $rtoi(word_time(fs1_word, SAFE_FS_4 - 0.4));
     for (int lane = 0; lane < 4; lane++) begin
       inject(I_BYTE1, lane, word_time(fs1_word, 1.2));
       inject(I_BYTE2, lane, word_time(fs1_word, 2.1));
@@ -1767,6 +1927,7 @@ module bowral_fsc_tb;
     int value [7];
     skew_chars = '{11, 2, 0, 6};
     bit_offset = '{3, 36, 58, 20};
+    mark_neighbours = 1;
     preamble(43, 42, 3);
     void'(add_frame(1, 4, 0, real'(fs1_word)));
     address = '{0, 6, 3, 8'h20, 0, 0, 0};
@@ -1788,10 +1949,22 @@ module bowral_fsc_tb;
     packet_add(packet, 16'h0199);
     packet_close(packet);
     attach(2, packet);
+    // Headers of length 0: dropped as a configuration packet, skipped as another type
+    packet = packet_open(8'h81);
+    packet_close(packet);
+    attach(2, packet);
+    packet = packet_open(8'h20);
+    packet_close(packet);
+    attach(2, packet);
     address = '{4, 8, 0, 0, 0, 0, 0};
     value = '{8'h61, 8'h07, 0, 0, 0, 0, 0};
     attach(2, config_packet(2, address, value));
     attach(3, stray_packet(3));
+    // Packets that end in other lane positions, for the marked neighbours
+    attach(0, probe_config(3));
+    attach(1, probe_config(1));
+    attach(3, probe_config(4));
+    attach(4, probe_config(2));
     fs2 = $rtoi(word_time(fs1_word, SAFE_FS_4));
     void'(add_frame(2, 4, 1, real'(fs2)));
     required_video[1] = 1;
@@ -1962,6 +2135,8 @@ module bowral_fsc_tb;
           return 0;
     if (jumps < required_jumps)
       return 0;
+    if (required_cut && (cut_seen[0] == 0 || cut_seen[1] == 0 || cut_seen[2] == 0 || cut_seen[3] == 0))
+      return 0;
     return 1;
   endfunction
 
@@ -1988,6 +2163,22 @@ module bowral_fsc_tb;
       for (int l = 0; l < 4; l++)
         if (sweep_position[l] < 200)
           fail($sformatf("lane %0d: single byte errors reached only %0d of 200 positions", l, sweep_position[l]));
+    if (beyond_sweep)
+      $display("INJECT %0d blocks a lane with an error beyond the block", beyond_next[0]);
+    if (mark_neighbours)
+      $display("INJECT %0d marked control characters beside the end of a packet, lanes %b", neighbour_marks,
+               neighbour_lanes);
+    if (beyond_sweep)
+      for (int l = 0; l < 4; l++)
+        if (beyond_next[l] < beyond_count)
+          fail($sformatf("lane %0d: only %0d of %0d blocks with an error beyond the block", l, beyond_next[l],
+                         beyond_count));
+    if (mark_neighbours && neighbour_lanes != 4'hF)
+      fail($sformatf("packets ended beside a marked control character only on lanes %b", neighbour_lanes));
+    if (required_cut)
+      for (int l = 0; l < 4; l++)
+        if (cut_seen[l] == 0)
+          fail($sformatf("link %0d: no active line cut by the underrun", l));
     for (int i = 0; i < injection_count; i++)
       if (!injection_done[i])
         fail($sformatf("injection %0d (kind %0d) found no target", i, injection_kind[i]));
@@ -2010,7 +2201,7 @@ module bowral_fsc_tb;
     if (required_edge_frame > 0 && frame_picture[required_edge_frame] != 1)
       fail("bench: edge frame without the edge picture");
     if (lines_checked == 0 || checks_trs == 0 || checks_ln == 0 || checks_crc == 0 || checks_hanc == 0
-        || checks_video_line == 0 || checks_step == 0 || checks_selftest < 19 || checks_phase == 0
+        || checks_video_line == 0 || checks_step == 0 || checks_selftest < 23 || checks_phase == 0
         || checks_packet == 0 || (checks_status == 0 && status_required()))
       fail($sformatf("checks that saw nothing: lines %0d trs %0d ln %0d crc %0d hanc %0d video %0d step %0d selftest %0d phase %0d packets %0d status %0d",
                      lines_checked, checks_trs, checks_ln, checks_crc, checks_hanc, checks_video_line, checks_step,
@@ -2044,6 +2235,8 @@ module bowral_fsc_tb;
       loose_interval[k] = 0;
       expect_flush[k] = 0;
       expect_overflow[k] = 0;
+      expect_underrun[k] = 0;
+      lines_cut[k] = 0;
       frame_picture[k] = 0;
       frame_lines[k] = 0;
       line3_time[k] = 0.0;

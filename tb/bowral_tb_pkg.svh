@@ -138,6 +138,45 @@ package bowral_tb_pkg;
     check = remainder;
   endfunction
 
+  // Check byte magnitudes, B[196] to B[199] at locators alpha^3 to alpha^0, whose syndromes are s
+  function automatic void check_byte_pattern(input int s [4], output int magnitude [4]);
+    int a [4][5];
+    int row [5];
+    int pivot;
+    int scale;
+    for (int j = 0; j < 4; j++) begin
+      for (int t = 0; t < 4; t++)
+        a[j][t] = gf_exp[((3 - t) * j) % 255];
+      a[j][4] = s[j];
+    end
+    for (int col = 0; col < 4; col++) begin
+      pivot = col;
+      while (a[pivot][col] == 0)
+        pivot++;
+      row = a[pivot];
+      a[pivot] = a[col];
+      a[col] = row;
+      scale = a[col][col];
+      for (int k = 0; k < 5; k++)
+        a[col][k] = gf_div(a[col][k], scale);
+      for (int j = 0; j < 4; j++)
+        if (j != col && a[j][col] != 0) begin
+          scale = a[j][col];
+          for (int k = 0; k < 5; k++)
+            a[j][k] = a[j][k] ^ gf_mul(scale, a[col][k]);
+        end
+    end
+    for (int t = 0; t < 4; t++)
+      magnitude[t] = a[t][4];
+  endfunction
+
+  // X1 = L1 z of the two-error decoder for locators a and b, with z the root whose bit 0 is zero
+  function automatic int first_root(int a, int b);
+    int l1;
+    l1 = a ^ b;
+    return gf_mul(l1, gf_half_root[gf_div(gf_mul(a, b), gf_mul(l1, l1))]);
+  endfunction
+
   function automatic int locator_index(int x);
     if (x == 0 || gf_log[x] >= 200)
       return -1;

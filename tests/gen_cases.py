@@ -79,6 +79,35 @@ def lane_cases():
 
 # RS DECODER
 
+def check_byte_pattern(syndromes):
+    """Magnitudes at B[196..199] (locators alpha^3 to alpha^0) whose syndromes are those given."""
+    rows = [[frl.GF_EXP[((3 - t) * j) % 255] for t in range(4)] + [syndromes[j]] for j in range(4)]
+    for col in range(4):
+        pivot = next(j for j in range(col, 4) if rows[j][col])
+        rows[col], rows[pivot] = rows[pivot], rows[col]
+        scale = rows[col][col]
+        rows[col] = [frl.gf_div(v, scale) for v in rows[col]]
+        for j in range(4):
+            if j != col and rows[j][col]:
+                factor = rows[j][col]
+                rows[j] = [v ^ frl.gf_mul(factor, w) for v, w in zip(rows[j], rows[col])]
+    return [rows[t][4] for t in range(4)]
+
+
+# Errors at locators alpha^e beyond the block (e of 200 or more), made at the check bytes:
+# (e, magnitude) pairs, one error or two
+BEYOND_CASES = [[(227, 0x5B)], [(200, 0x01)], [(254, 0xC4)], [(2, 0x3E), (219, 0x9D)]]
+
+
+def rs_block_case(block, values):
+    status, corrections = frl.rs_decode(block)
+    code = {"clean": 0, "corrected": 1, "uncorrectable": 2}[status]
+    corrections = list(corrections) + [(0, 0)] * (2 - len(corrections))
+    values += block + [code, len([c for c in corrections if c[1]])]
+    for index, magnitude in corrections:
+        values += [index, magnitude]
+
+
 def rs_cases():
     rng = random.Random(7)
     values = []
@@ -89,12 +118,17 @@ def rs_cases():
         positions = rng.sample(range(frl.RS_N), min(count, frl.RS_N))
         for index in positions:
             block[index] ^= rng.randrange(1, 256)
-        status, corrections = frl.rs_decode(block)
-        code = {"clean": 0, "corrected": 1, "uncorrectable": 2}[status]
-        corrections = list(corrections) + [(0, 0)] * (2 - len(corrections))
-        values += block + [code, len([c for c in corrections if c[1]])]
-        for index, magnitude in corrections:
-            values += [index, magnitude]
+        rs_block_case(block, values)
+    for errors in BEYOND_CASES:
+        message = [rng.randrange(256) for _ in range(frl.RS_K)]
+        block = message + frl.rs_encode(message)
+        syndromes = [0, 0, 0, 0]
+        for exponent, magnitude in errors:
+            for j in range(4):
+                syndromes[j] ^= frl.gf_mul(magnitude, frl.GF_EXP[(exponent * j) % 255])
+        for t, magnitude in enumerate(check_byte_pattern(syndromes)):
+            block[196 + t] ^= magnitude
+        rs_block_case(block, values)
     write("rs_decode.hex", 2, values)
 
 
