@@ -74,9 +74,13 @@ ci_out = build/ci
 lane_placed = build/frl_lane/results/asap7/frl_lane/base/3_place.odb
 top_netlist = build/bowral_fsc/results/asap7/bowral_fsc/base/1_2_yosys.v
 
-.PHONY: ci ci-model ci-bench ci-lane ci-top
+.PHONY: ci ci-model ci-bench ci-lane ci-top ci-sim
 
-ci: ci-model ci-bench ci-lane ci-top
+ci: ci-model ci-bench ci-sim ci-lane ci-top
+
+# Code coverage of the bench and the four-state reset runs, each with the run that shows it failing.
+ci-sim:
+	$(MAKE) --no-print-directory coverage reset-x reset-x-selftest
 
 ci-model:
 	python3 -m pytest -q model

@@ -1,0 +1,50 @@
+# SCAN SHIFT
+# A netlist of an earlier stage is written from its database on demand, for example
+# SCAN_LANE_NETLIST=build/scan_sim/frl_lane_3_place.v before the partition is routed.
+scan_lane_results = build/frl_lane/results/asap7/frl_lane/base
+scan_top_results = build/bowral_fsc/results/asap7/bowral_fsc/base
+SCAN_LANE_NETLIST ?= $(scan_lane_results)/6_final.v
+SCAN_LANE_CHAINS ?= $(scan_lane_results)/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(scan_top_results)/6_final.v
+SCAN_TOP_CHAINS ?= $(scan_top_results)/scan_chains.txt
+scan_shift = python3 scripts/scan_shift.py
+scan_library = --library-root build/scan_sim/library
+
+.PHONY: scan-shift-lane scan-shift-top scan-shift-selftest
+
+scan-shift-lane: $(SCAN_LANE_NETLIST)
+	$(scan_shift) run --level lane --netlist $(SCAN_LANE_NETLIST) --chains $(SCAN_LANE_CHAINS) \
+	  --build build/scan_sim/frl_lane $(scan_library)
+
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+	$(scan_shift) run --level top --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+	  --lane-netlist $(SCAN_LANE_NETLIST) --lane-chains $(SCAN_LANE_CHAINS) \
+	  --build build/scan_sim/bowral_fsc $(scan_library)
+
+# Passes only when a wrong flop model, a bypassed flop and a cut chain are all caught.
+scan-shift-selftest: $(SCAN_LANE_NETLIST)
+	$(scan_shift) selftest --netlist $(SCAN_LANE_NETLIST) --chains $(SCAN_LANE_CHAINS) \
+	  --build build/scan_sim/selftest $(scan_library)
+
+build/scan_sim/frl_lane_%.v: $(scan_lane_results)/%.odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_ODB=$< SCAN_NETLIST=$@ openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl
+
+build/scan_sim/bowral_fsc_%.v: $(scan_top_results)/%.odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	SCAN_ODB=$< SCAN_NETLIST=$@ openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl
+
+# RESET X
+# rd_ctrl, rd_mark and rd_marker belong to the read word, which rd_valid qualifies, so like rd_data they are checked
+# only while rd_valid is 1; RESET_X_QUALIFIERS=always checks them on every edge.
+RESET_X_QUALIFIERS ?= valid
+reset_x = python3 tests/reset_x/run_reset_x.py --build build/reset_x
+
+.PHONY: reset-x reset-x-selftest
+
+reset-x:
+	$(reset_x) run --qualifiers $(RESET_X_QUALIFIERS)
+
+# Passes only when a reset that is never asserted, and an output forced unknown, fail at both levels.
+reset-x-selftest:
+	$(reset_x) selftest
