@@ -43,6 +43,40 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set_output_delay -clock sdi_clk -max 1500 [get_ports sdi_data_*]
 set_output_delay -clock sdi_clk -min -150 [get_ports sdi_data_*]
 
+# SCAN OUTPUTS
+# Nothing observes scan_out in functional operation; each output follows the last flop of its chain and keeps half the
+# period of that flop's clock. Chains 0 to 24 run in the core tree and 25 to 35 in the SDI tree; of each partition's
+# twelve, the first three run in its core tree and the rest in its lane tree.
+source /opt/signoff/sdc.tcl
+proc scan_output_budget {clock period chains} {
+  set chain_side [at_mean_arrival $clock]
+  foreach chain $chains {
+    set_output_delay {*}$chain_side -max [expr {0.5 * $period}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+set core_chains {}
+for {set chain 0} {$chain < 25} {incr chain} {
+  lappend core_chains $chain
+}
+set sdi_chains {}
+for {set chain 25} {$chain < 36} {incr chain} {
+  lappend sdi_chains $chain
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set first [expr {36 + 12 * $lane}]
+  for {set chain $first} {$chain < $first + 3} {incr chain} {
+    lappend core_chains $chain
+  }
+  set lane_chains {}
+  for {set chain [expr {$first + 3}]} {$chain < $first + 12} {incr chain} {
+    lappend lane_chains $chain
+  }
+  scan_output_budget lane_clk_$lane 6000 $lane_chains
+}
+scan_output_budget core_clk 888.8 $core_chains
+scan_output_budget sdi_clk 3367 $sdi_chains
+
 # RESETS
 # A reset pin has no timing of its own; a zero delay on the clock that takes it gives its paths
 # a clocked start, and the bounds below replace their requirement.

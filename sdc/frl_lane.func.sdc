@@ -50,6 +50,18 @@ set_input_delay {*}$core_side -min 25 $core_inputs
 set_output_delay {*}$core_side -max [expr {0.60 * $core_period}] $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
+# SCAN PORTS
+# In functional operation the top ties every scan_in low. scan_out follows the last flop of its chain; chains 0 to 2 run
+# in the core tree and 3 to 11 in the lane tree, and each output keeps half its tree's period.
+set_case_analysis 0 [get_ports scan_in*]
+foreach {clock period first last} {core_clk 888.8 0 2 lane_clk 6000 3 11} {
+  set chain_side [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_output_delay {*}$chain_side -max [expr {0.5 * $period}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+
 # ASYNCHRONOUS RESET
 set_input_delay -clock lane_clk 0 [get_ports lane_rst_n]
 # lane_rst_n is raw from the pin; its synchronizers in both domains resolve it, so only its delay is bounded.

@@ -36,19 +36,30 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # SCAN PORTS
-set scan_side [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_side -max 3000 [get_ports scan_in*]
-set_input_delay {*}$scan_side -min 500 [get_ports scan_in*]
-set_output_delay {*}$scan_side -max 3000 [get_ports scan_out*]
-set_output_delay {*}$scan_side -min 0 [get_ports scan_out*]
+# Chains 0 to 2 run in the core tree and 3 to 11 in the lane tree, so each chain's ports count from its own tree.
+foreach {clock first last} {scan_clk 0 2 scan_clk_lane 3 11} {
+  set chain_side [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$chain_side -max 3000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_side -min 500 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_side -max 3000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+
+# CROSSINGS BETWEEN THE TREES
+# While the chains shift, scan_en selects SI at every scan flop, no chain leaves its tree, and the synchronizer first
+# stages are on no chain, so nothing captured from the other tree is observed. Setup stays bounded by the period.
+set_false_path -hold -from [get_clocks scan_clk_lane] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_clk_lane]
 
 # FUNCTIONAL PORTS
-# They keep their functional budgets: the FRL window follows the scan clock at our lane pin, and the core side counts from a
-# core register, since the top's core registers are balanced with ours and not with the mean of both trees.
+# They keep their functional budgets: the FRL window follows the scan clock at our lane pin, and the core side counts from
+# the mean arrival of the core tree, which scan_clk alone reaches.
 set_input_delay -clock scan_clk_lane -max 2400 [get_ports frl_data*]
 set_input_delay -clock scan_clk_lane -min 200 [get_ports frl_data*]
 set core_period 888.8
-set core_side [list -clock scan_clk -reference_pin [get_pins u_read/rd_valid*/CLK]]
+set core_side [at_mean_arrival scan_clk]
 set core_inputs [get_ports {core_rst_n rd_req st_clear}]
 set core_outputs [get_ports -filter "direction == output" {rd_* lane_up st_*}]
 set_input_delay {*}$core_side -max [expr {0.30 * $core_period}] $core_inputs

@@ -87,3 +87,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after synthesis; functional mode holds both test inputs at 0"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top selects scan_clk into both clock pins; the partition has no clock gate or bypass that test_mode would drive"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read.read_pointer[7]", "u_read.read_pointer_gray", "u_write_control.lane_ready", "u_write_control.overflow_toggle", "u_write_control.queue_pointer_gray", "u_write_control.write_pointer_gray"]
+reason = "Gray-coded read, write and queue pointers, the overflow toggle and the lane-ready level, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset_core_sync.meta", "u_lane_reset_sync.meta"]
+reason = "raw lane reset from the pin, synchronized into each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_lane_sync.meta"]
+reason = "core reset, synchronized into the lane clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_queue.entries"]
+to = ["u_read.head_entry"]
+reason = "correction queue entries are held from their write, and the head is used only once the synchronized queue pointer shows it released"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_flags.flags"]
+to = ["u_flags.quarter_flags"]
+reason = "flag words are held from their write, and a word is read only once the synchronized write pointer covers it"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "lane number, tied at the top"

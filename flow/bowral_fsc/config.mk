@@ -68,6 +68,8 @@ export MAX_ROUTING_LAYER   = M7
 # SCAN
 # Flops become scan flops after the floorplan and are stitched once placed.
 export SCAN_CHAINS           = 36
+# Chains 0 to 24 in the core tree and 25 to 35 in the SDI tree; the functional SDC times each scan_out against its tree.
+export SCAN_TREE_CHAINS      = clk 25 sdi_clk_muxed 11
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_ENABLE_FREE      = 1
 
@@ -99,3 +101,5 @@ $(top_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
 $(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl
 $(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
 $(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl
+# Synthesis copies the SDC that every later stage starts from.
+$(top_results)/1_2_yosys.v: sdc/bowral_fsc.func.sdc

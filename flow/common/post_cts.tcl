@@ -1,8 +1,13 @@
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the input of the register tree's leaf buffer nearest to it, one buffer ahead of the
-# registers around it: the read data then leaves earlier, and the SRAM's hold at its inputs gains the same.
+# An SRAM clock pin is a 25 fF load on the macro's edge, which on a tree net slows every branch behind it, so each
+# pin gets a buffer of its own. The buffer hangs on the tree net whose arrival, with the buffer, puts the pin about
+# 60 ps ahead of the registers at the leaf nearest to it: the read data then leaves earlier, and the SRAM's hold at
+# its inputs gains the same.
+set sram_lead 60.0
+set sram_buffer_delay 30.0
+
 proc tree_leaf_buffers {root} {
   set leaves {}
   set nets [list $root]
@@ -36,6 +41,13 @@ proc tree_leaf_buffers {root} {
   return $leaves
 }
 
+proc tree_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
+set block [ord::get_db_block]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
 foreach {iterm root} $::sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
@@ -48,13 +60,53 @@ foreach {iterm root} $::sram_clock_pins {
       set nearest_distance $distance
     }
   }
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$nearest eq ""} {
-    $iterm connect $root
-    utl::warn FLW 902 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: no leaf buffer on [$root getName], left on the root"
-  } else {
-    $iterm connect [[$nearest findITerm A] getNet]
-    utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] hung ahead of [$nearest getName]"
+    utl::error FLW 902 "$pin_name: no leaf buffer on [$root getName]"
   }
+
+  # Walk up from the leaf to the net whose arrival fits best
+  set target [expr {[tree_arrival $nearest] - $sram_lead - $sram_buffer_delay}]
+  set source_net [[$nearest findITerm A] getNet]
+  set source_driver ""
+  set best_error 1e12
+  set net $source_net
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+      break
+    }
+    set error [expr {abs([tree_arrival $driver] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set source_net $net
+      set source_driver $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+
+  # Own buffer at the pin, so that the long wire is on the buffer's input and not on the 25 fF pin
+  set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$sram_index"]
+  set sram_net [odb::dbNet_create $block "clk_sram_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $buffer setOrigin [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  utl::report "$pin_name on [$source_net getName] through clkbuf_sram_$sram_index, leaf [$nearest getName]"
+  incr sram_index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach {iterm root} $::sram_clock_pins {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  utl::report "$pin_name arrives at [format %.1f [get_property [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"] arrival_max_rise]] ps"
 }
 
 # TIMING REPAIR

@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS PER TREE
+# A level whose constraints time each chain against its own tree fixes the split and the order in SCAN_TREE_CHAINS.
 set allotted [dict create]
 set used 0
 dict for {tree flops} $trees {
@@ -25,6 +26,23 @@ dict for {tree flops} $trees {
 }
 if {$used > $chain_count} {
   utl::error FLW 901 "Scan needs $used chains of at most $longest_chain flops and the level has $chain_count"
+}
+set tree_order [lsort [dict keys $trees]]
+if {[info exists ::env(SCAN_TREE_CHAINS)]} {
+  set tree_order [dict keys $::env(SCAN_TREE_CHAINS)]
+  if {[lsort $tree_order] ne [lsort [dict keys $trees]]} {
+    utl::error FLW 903 "SCAN_TREE_CHAINS names $tree_order, and the flops' trees are [dict keys $trees]"
+  }
+  dict for {tree chains} $::env(SCAN_TREE_CHAINS) {
+    if {$chains < [dict get $allotted $tree]} {
+      utl::error FLW 904 "$tree has [llength [dict get $trees $tree]] flops, too many for $chains chains"
+    }
+    incr used [expr {$chains - [dict get $allotted $tree]}]
+    dict set allotted $tree $chains
+  }
+  if {$used != $chain_count} {
+    utl::error FLW 905 "SCAN_TREE_CHAINS gives $used chains and the level has $chain_count"
+  }
 }
 while {$used < $chain_count} {
   set widest ""
@@ -50,7 +68,7 @@ proc scan_flop_y {inst} {
 }
 
 set chains {}
-foreach tree [lsort [dict keys $trees]] {
+foreach tree $tree_order {
   set flops [lsort -command {apply {{a b} {expr {[scan_flop_x $a] - [scan_flop_x $b]}}}} [dict get $trees $tree]]
   set stripes [dict get $allotted $tree]
   set total [llength $flops]

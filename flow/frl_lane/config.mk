@@ -45,6 +45,8 @@ export MAX_ROUTING_LAYER   = M6
 # SCAN
 # Flops become scan flops after the floorplan (floorplan.tcl) and are stitched once placed.
 export SCAN_CHAINS           = 12
+# Chains 0 to 2 in the core tree and 3 to 11 in the lane tree; the shift SDC times each against its tree.
+export SCAN_TREE_CHAINS      = core_clk 3 lane_clk 9
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_ENABLE_FREE      = 1
 
@@ -72,3 +74,5 @@ $(lane_results)/2_4_floorplan_pdn.odb: $(lane_flow)/bands.tcl
 $(lane_results)/2_1_floorplan.odb: flow/common/scan_replace.tcl
 $(lane_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
 $(lane_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl
+# Synthesis copies the SDC that every later stage starts from.
+$(lane_results)/1_2_yosys.v: sdc/frl_lane.func.sdc
