@@ -98,9 +98,16 @@ ci-top: bowral_fsc-synth
 	signoff run signoff/bowral_fsc.toml --early $(top_netlist) --out $(ci_out)/bowral_fsc_early -j $(NUM_CORES)
 
 # LAYOUT PICTURES
-# One colour per unit, drawn from the placed databases into runs/.
+# One colour per unit, drawn from the placed databases into runs/, and the routing layers of each final GDS.
 .PHONY: pictures
-pictures: runs/frl_lane_place.png runs/bowral_fsc_place.png
+pictures: runs/frl_lane_place.png runs/bowral_fsc_place.png runs/frl_lane_final.png runs/bowral_fsc_final.png
+
+runs/frl_lane_final.png: build/frl_lane/results/asap7/frl_lane/base/6_final.gds scripts/gds_picture.py
+runs/bowral_fsc_final.png: build/bowral_fsc/results/asap7/bowral_fsc/base/6_final.gds scripts/gds_picture.py
+
+runs/%_final.png:
+	klayout -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$@ -rd width=1200 \
+	  -r scripts/gds_picture.py
 
 runs/frl_lane_place.png: build/frl_lane/results/asap7/frl_lane/base/3_place.odb scripts/placement_boxes.tcl scripts/layout_picture.py
 runs/bowral_fsc_place.png: build/bowral_fsc/results/asap7/bowral_fsc/base/3_place.odb scripts/placement_boxes.tcl scripts/layout_picture.py

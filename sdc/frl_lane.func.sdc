@@ -35,8 +35,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # FRL INPUT
+# The window counts from the lane clock at the top's pin, and the top's part of the lane tree brings the clock to our
+# lane_clk pin up to 230 ps later. That part of the hold margin is taken here, where the lane half has room for the
+# delay cells; the top's channels have none.
+set lane_pin_arrival 230
 set_input_delay -clock lane_clk -max 2400 [get_ports frl_data*]
-set_input_delay -clock lane_clk -min 200 [get_ports frl_data*]
+set_input_delay -clock lane_clk -min [expr {200 - $lane_pin_arrival}] [get_ports frl_data*]
 
 # CORE-SIDE PORTS
 # Our core registers and the top's see core_clk at one mean arrival: a top register and the channel take 30% of the period

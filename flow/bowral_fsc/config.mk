@@ -50,7 +50,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # SYNTHESIS
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+# State machines keep their RTL encoding, so that the final netlist's registers match the RTL's one for one.
+export SYNTH_ARGS         = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
@@ -101,5 +102,5 @@ $(top_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
 $(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl
 $(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
 $(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl
-# Synthesis copies the SDC that every later stage starts from.
-$(top_results)/1_2_yosys.v: sdc/bowral_fsc.func.sdc
+# Synthesis copies the SDC that every later stage starts from, and takes its settings from this file.
+$(top_results)/1_2_yosys.v: sdc/bowral_fsc.func.sdc $(TOP_FLOW_DIR)/config.mk

@@ -27,7 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
+# State machines keep their RTL encoding, so that the final netlist's registers match the RTL's one for one.
+export SYNTH_ARGS              = -noabc -nofsm
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
@@ -74,5 +75,5 @@ $(lane_results)/2_4_floorplan_pdn.odb: $(lane_flow)/bands.tcl
 $(lane_results)/2_1_floorplan.odb: flow/common/scan_replace.tcl
 $(lane_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
 $(lane_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl
-# Synthesis copies the SDC that every later stage starts from.
-$(lane_results)/1_2_yosys.v: sdc/frl_lane.func.sdc
+# Synthesis copies the SDC that every later stage starts from, and takes its settings from this file.
+$(lane_results)/1_2_yosys.v: sdc/frl_lane.func.sdc $(lane_flow)/config.mk
