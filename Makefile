@@ -53,15 +53,18 @@ lane_views_odb = $(lane_views_dir)/$(lane_views_stage).odb
 lane_views_run = $(lane_flow) run RUN_SCRIPT=flow/frl_lane/views.tcl VIEW_ODB=$(lane_views_odb)
 
 .PHONY: frl_lane-views
-frl_lane-views: $(lane_views_dir)/frl_lane.lef $(lane_views_dir)/frl_lane_slow.lib $(lane_views_dir)/frl_lane_fast.lib
+frl_lane-views: $(lane_views_dir)/frl_lane.lef $(lane_views_dir)/frl_lane_slow.lib $(lane_views_dir)/frl_lane_fast.lib \
+  $(lane_views_dir)/frl_lane_typical.lib
 
 # The database is a file prerequisite, not frl_lane-place, so the views never start the partition flow.
 $(lane_views_dir)/frl_lane.lef: $(lane_views_odb) flow/frl_lane/views.tcl
 	$(lane_views_run) VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_abstract
 
-# Each Liberty view in a session of its own, with its one corner loaded.
+# Each Liberty view in a session of its own, with its one corner loaded. The flow knows no typical corner, so its
+# libraries are named here.
 $(lane_views_dir)/frl_lane_%.lib: $(lane_views_odb) flow/frl_lane/views.tcl sdc/frl_lane.func.sdc
-	$(lane_views_run) VIEW_FILE=$@ VIEW_SDC=sdc/frl_lane.func.sdc CORNERS=$* RUN_LOG_NAME_STEM=views_$*
+	$(lane_views_run) VIEW_FILE=$@ VIEW_SDC=sdc/frl_lane.func.sdc CORNERS=$* RUN_LOG_NAME_STEM=views_$* \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # The top takes the views from the partition's database where there is one, and otherwise synthesizes it as a black box.
 bowral_fsc-synth: $(if $(wildcard $(lane_views_odb)),frl_lane-views)

@@ -44,14 +44,14 @@ set_output_delay -clock sdi_clk -max 1500 [get_ports sdi_data_*]
 set_output_delay -clock sdi_clk -min -150 [get_ports sdi_data_*]
 
 # SCAN OUTPUTS
-# Nothing observes scan_out in functional operation; each output follows the last flop of its chain and keeps half the
-# period of that flop's clock. Chains 0 to 24 run in the core tree and 25 to 35 in the SDI tree; of each partition's
+# Nothing observes scan_out in functional operation; each output follows the last flop of its chain and has to settle
+# within one period of that flop's clock. A partition chain's last flop can sit a die's height from its pin. Chains 0 to 24 run in the core tree and 25 to 35 in the SDI tree; of each partition's
 # twelve, the first three run in its core tree and the rest in its lane tree.
 source /opt/signoff/sdc.tcl
-proc scan_output_budget {clock period chains} {
+proc scan_output_budget {clock chains} {
   set chain_side [at_mean_arrival $clock]
   foreach chain $chains {
-    set_output_delay {*}$chain_side -max [expr {0.5 * $period}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -max 0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_side -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
@@ -72,10 +72,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
   for {set chain [expr {$first + 3}]} {$chain < $first + 12} {incr chain} {
     lappend lane_chains $chain
   }
-  scan_output_budget lane_clk_$lane 6000 $lane_chains
+  scan_output_budget lane_clk_$lane $lane_chains
 }
-scan_output_budget core_clk 888.8 $core_chains
-scan_output_budget sdi_clk 3367 $sdi_chains
+scan_output_budget core_clk $core_chains
+scan_output_budget sdi_clk $sdi_chains
 
 # RESETS
 # A reset pin has no timing of its own; a zero delay on the clock that takes it gives its paths
