@@ -28,8 +28,11 @@ frl_lane-place: frl_lane-floorplan
 frl_lane-cts: frl_lane-place
 	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' cts
 
+# Detailed routing stops after a bounded number of passes, and the final report lists the violations that remain.
+DRT_END_ITERATION ?= 6
+
 frl_lane-route: frl_lane-cts
-	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' route
+	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) route
 
 frl_lane-final: frl_lane-route
 	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' finish

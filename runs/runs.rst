@@ -1,8 +1,10 @@
 Runs
 ====
 
-Timing at the slow corner with 5% OCV, uncertainty and ideal clocks, before
-clock tree synthesis. Area is standard-cell area.
+Timing before ``first_pass`` is at the slow corner with 5% OCV, uncertainty and
+ideal clocks, before clock tree synthesis; ``first_pass`` figures of the
+partition are sign-off's, over SS, TT and FF in both modes. Area is
+standard-cell area.
 
 =================  =====================  ==========  =========  =========  ========  =====  ========
 run                level, stage           WNS (ps)    TNS (ps)   hold (ps)  overflow  DRC    area um2
@@ -10,10 +12,19 @@ run                level, stage           WNS (ps)    TNS (ps)   hold (ps)  over
 trial_netlist      frl_lane, detailed pl  +155.8      0          -11.9      n/a       n/a    3,413
 trial_netlist      bowral_fsc, detailed   -51.5       -2,340     n/a        n/a       n/a    n/a
 pacing_path        bowral_fsc, detailed   -25.6       -25.6      -19.0      n/a       n/a    n/a
+clock_trees        bowral_fsc, tree       +1.9        0          +13.6      n/a       n/a    n/a
+clock_trees        bowral_fsc, glob. rte  n/a         n/a        n/a        stopped   n/a    n/a
+first_pass         frl_lane, GDS          +139.1      0          +16.7      0         1,086  3,594
+first_pass         bowral_fsc, tree       -19.4       -29.8      +14.2      n/a       n/a    6,840
+first_pass         bowral_fsc, glob. rte  -319.0      n/a        -178.2     0         n/a    n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
-Hold is at the fast corner, core_clk only. At the top sdi_clk hold reads
--109.7 ps before any tree, on the SDI outputs against their pin window. The
-first top run's hold was not read as a figure, since its partition views were
-interim ones. No run
-has reached global routing, so there is no overflow or DRC count.
+The ``clock_trees`` rows are the flow's own figures with two corners and
+placement parasitics; its global routing was stopped with overflow left
+after twelve extra iterations. ``first_pass`` at the top: the tree row is
+the flow's after repair, the global-routing row the misses that repair found
+before GRT-0183 stopped it (392 setup and 1,757 hold endpoints). The
+partition's DRC count is the router's; sign-off's routing, DRC and LVS checks
+report the same cluster. The top's hold at global routing and the partition's
+shift hold before its SDC gave each tree's ports their own clock are in the
+records.

@@ -95,10 +95,8 @@ set_max_delay 880 -ignore_clock_latency -to [get_pins u_lane*/lane_rst_n]
 # An asynchronous assertion has no hold relation to the capturing clock.
 set_false_path -hold -to [get_pins u_lane*/lane_rst_n]
 
-# The synchronized core reset also enters each partition's lane-side reset synchronizer.
-set_max_delay 880 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_lane*/core_rst_n] -to [get_clocks lane_clk_*]
-# Reset crossing, no hold relation between the clocks
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_lane*/core_rst_n] -to [get_clocks lane_clk_*]
+# The synchronized core reset also enters each partition's lane-side reset synchronizer; that crossing lies inside the
+# partition, whose own constraints bound it, and its timing view carries no path for it.
 
 # CROSSINGS INTO THE SDI DOMAIN
 # Each crossing ends on the first flop of a sync_cell, and its held data is sampled only after

@@ -21,6 +21,12 @@ name = "sdi_data_*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# Nothing observes scan_out in functional operation; the SDC gives each one its chain's clock period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "frl_lane"
 lef = "build/frl_lane/results/asap7/frl_lane/base/frl_lane.lef"

@@ -69,6 +69,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
+# Nothing observes scan_out in functional operation; the SDC gives each one its chain's clock period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]

@@ -13,6 +13,9 @@ BOWRAL_FSC_LANE_VIEWS ?= build/frl_lane/results/asap7/frl_lane/base
 BOWRAL_FSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 BOWRAL_FSC_SYNTH_DONT_USE = $(BOWRAL_FSC_DONT_USE) SDF*
 
+# Detailed routing stops after a bounded number of passes, and the final report lists the violations that remain.
+BOWRAL_FSC_DRT_END_ITERATION ?= 3
+
 BOWRAL_FSC_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BOWRAL_FSC_CONFIG) \
   WORK_HOME=$(BOWRAL_FSC_WORK) \
@@ -42,8 +45,11 @@ bowral_fsc-place: bowral_fsc-floorplan
 bowral_fsc-cts: bowral_fsc-place
 	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" cts
 
+# Repair after global routing stopped the router (GRT-0183, heap underflow in the incremental reroute of a clock
+# net), so the top routes without it and its misses stand for the ECO stage.
 bowral_fsc-route: bowral_fsc-cts
-	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" route
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(BOWRAL_FSC_DRT_END_ITERATION) \
+	  SKIP_INCREMENTAL_REPAIR=1 route
 
 bowral_fsc-final: bowral_fsc-route
 	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" finish

@@ -27,8 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
-# State machines keep their RTL encoding, so that the final netlist's registers match the RTL's one for one.
-export SYNTH_ARGS              = -noabc -nofsm
+export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 

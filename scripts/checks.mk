@@ -1,0 +1,213 @@
+# OWN CHECKS
+# Figures that sign-off does not measure, from the final databases of both levels. Any stage may stand in, for
+# example CHECK_LANE_ODB=build/frl_lane/results/asap7/frl_lane/base/5_route.odb, with its netlist beside it.
+FLOW_HOME ?= /opt/orfs/flow
+checks_dir = build/checks
+checks_openroad = openroad -no_init -no_splash -exit
+checks_sta = sta -no_init -no_splash -exit
+
+CHECK_LANE_ODB     ?= build/frl_lane/results/asap7/frl_lane/base/6_final.odb
+CHECK_LANE_NETLIST ?= $(CHECK_LANE_ODB:.odb=.v)
+CHECK_TOP_ODB      ?= build/bowral_fsc/results/asap7/bowral_fsc/base/6_final.odb
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP_ODB:.odb=.v)
+CHECK_LANE_LOGS    ?= build/frl_lane/logs/asap7/frl_lane/base/[456]_*.log
+CHECK_TOP_LOGS     ?= build/bowral_fsc/logs/asap7/bowral_fsc/base/[456]_*.log
+
+checks_lane_stage = $(notdir $(basename $(CHECK_LANE_ODB)))
+checks_top_stage = $(notdir $(basename $(CHECK_TOP_ODB)))
+
+.PHONY: own-checks own-checks-selftest own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share
+.PHONY: own-utilization own-channels own-scan-chains own-m6-bands own-spef
+
+# Every check runs, and the target fails if any of them failed.
+own_check_targets = own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share own-utilization \
+  own-channels own-scan-chains own-m6-bands
+
+own-checks:
+	@$(MAKE) --no-print-directory -k $(own_check_targets) && echo "own-checks: all passed"
+
+# LIBERTY
+# One corner a run: SS, TT or FF for the cells of every threshold, and the macros' one typical view.
+checks_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+checks_cell_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(checks_lib_dir)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+checks_macro_libs = $(addprefix $(checks_lib_dir)/,fakeram7_256x256.lib fakeregfile_32x46.lib fakeregfile_128x64.lib)
+
+# PARASITICS
+# One extraction run a level; the partition's SPEF is read once for each copy.
+checks_lane_spef = $(checks_dir)/spef/frl_lane.$(checks_lane_stage).spef
+checks_top_spef = $(checks_dir)/spef/bowral_fsc.$(checks_top_stage).spef
+
+own-spef: $(checks_lane_spef) $(checks_top_spef)
+
+$(checks_lane_spef): $(CHECK_LANE_ODB) scripts/extract_spef.tcl
+$(checks_top_spef): $(CHECK_TOP_ODB) scripts/extract_spef.tcl
+$(checks_lane_spef) $(checks_top_spef):
+	@mkdir -p $(@D)
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SPEF_FILE=$@.partial \
+	  $(checks_openroad) -db $< scripts/extract_spef.tcl > $(@:.spef=.log) 2>&1 || { tail -5 $(@:.spef=.log); exit 1; }
+	mv $@.partial $@
+
+# FLAT RUNS
+# One sta run for each mode and corner, up to four at a time. A run that finished keeps its log and its exit
+# status, 0 when every figure met its limit and 1 when one missed; one that could not run keeps no log, and runs
+# again next time.
+checks_modes = func shift
+checks_corners = SS TT FF
+checks_flat = $(checks_dir)/flat/$(checks_lane_stage)-$(checks_top_stage)
+checks_runs = $(foreach mode,$(checks_modes),$(foreach corner,$(checks_corners),$(mode).$(corner)))
+checks_timing_logs = $(checks_runs:%=$(checks_flat)/timing.%.log)
+checks_clock_logs = $(checks_runs:%=$(checks_flat)/clocks.%.log)
+checks_flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(checks_lane_spef) $(checks_top_spef) \
+  sdc/bowral_fsc.func.sdc sdc/bowral_fsc.shift.sdc scripts/flat_design.tcl scripts/checks_common.tcl
+
+checks_mode = $(word 1,$(subst ., ,$*))
+checks_corner = $(word 2,$(subst ., ,$*))
+checks_run_env = MODE=$(checks_mode) CORNER=$(checks_corner) SDC=sdc/bowral_fsc.$(checks_mode).sdc OUT_DIR=$(@D) \
+  LIB_FILES="$(call checks_cell_libs,$(checks_corner)) $(checks_macro_libs)" \
+  LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  LANE_SPEF=$(checks_lane_spef) TOP_SPEF=$(checks_top_spef)
+
+# The flow's switch that frees scan_en must not reach a sign-off reading of the constraints.
+checks_flat_run = \
+  unset SCAN_ENABLE_FREE; $(checks_run_env) $(checks_sta) $(1) > $@.partial 2>&1; status=$$?; \
+  if [ $$status -le 1 ]; then echo $$status > $(@:.log=.status); mv $@.partial $@; \
+  else mv $@.partial $(@:.log=.error); tail -3 $(@:.log=.error); exit 1; fi
+
+$(checks_flat)/timing.%.log: $(checks_flat_inputs) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	@$(call checks_flat_run,scripts/flat_timing.tcl)
+
+$(checks_flat)/clocks.%.log: $(checks_flat_inputs) scripts/clock_tree.tcl
+	@mkdir -p $(@D)
+	@$(call checks_flat_run,scripts/clock_tree.tcl)
+
+# Prints the checks of each run and fails unless every one of them ran and passed.
+checks_judge = \
+  status=0; for log in $(1); do \
+    if [ ! -f $$log ]; then echo "ERROR  $$log: the run did not finish"; status=1; continue; fi; \
+    grep -E '^(CHECK|ERROR)' $$log; [ "`cat $${log%.log}.status`" = 0 ] || status=1; \
+  done; exit $$status
+
+own-flat-timing: $(checks_lane_spef) $(checks_top_spef)
+	@-$(MAKE) --no-print-directory -k -j4 $(checks_timing_logs)
+	@$(call checks_judge,$(checks_timing_logs))
+
+own-clock-tree: $(checks_lane_spef) $(checks_top_spef)
+	@-$(MAKE) --no-print-directory -k -j4 $(checks_clock_logs)
+	@$(call checks_judge,$(checks_clock_logs))
+
+# HOLD
+# Hold buffers as a share of standard-cell area per level, then one hold report a corner from the flat runs.
+checks_hold_buffers = \
+  HOLD_LOGS='$(2)' $(checks_openroad) -db $(1) scripts/hold_buffers.tcl > $(3) 2>&1; status=$$?; cat $(3)
+
+own-hold-buffers:
+	@mkdir -p $(checks_dir)/hold
+	@failed=0; \
+	$(call checks_hold_buffers,$(CHECK_LANE_ODB),$(CHECK_LANE_LOGS),$(checks_dir)/hold/buffers.frl_lane.log); \
+	[ $$status -eq 0 ] || failed=1; \
+	$(call checks_hold_buffers,$(CHECK_TOP_ODB),$(CHECK_TOP_LOGS),$(checks_dir)/hold/buffers.bowral_fsc.log); \
+	[ $$status -eq 0 ] || failed=1; \
+	exit $$failed
+
+own-hold-report: $(checks_lane_spef) $(checks_top_spef)
+	@-$(MAKE) --no-print-directory -k own-hold-buffers > /dev/null
+	@-$(MAKE) --no-print-directory -k -j4 $(checks_timing_logs)
+	@FLAT_DIR=$(checks_flat) HOLD_DIR=$(checks_dir)/hold CORNERS="$(checks_corners)" tclsh scripts/hold_report.tcl
+
+# DATABASE CHECKS
+# Each level in turn; both run before the target fails.
+checks_both_levels = status=0; \
+  for odb in $(CHECK_LANE_ODB) $(CHECK_TOP_ODB); do \
+    $(1) $(checks_openroad) -db $$odb $(2) || status=1; \
+  done; exit $$status
+
+own-vt-share:
+	@$(call checks_both_levels,,scripts/vt_share.tcl)
+
+own-utilization:
+	@$(call checks_both_levels,,scripts/utilization.tcl)
+
+own-m6-bands:
+	@$(call checks_both_levels,,scripts/m6_bands.tcl)
+
+own-channels:
+	@$(checks_openroad) -db $(CHECK_TOP_ODB) scripts/channels.tcl
+
+own-scan-chains:
+	@$(call checks_both_levels,LANE_DB=$(CHECK_LANE_ODB),scripts/scan_chains.tcl)
+
+# SELF-TEST
+# Each check is run on a bad input, a tightened limit or a copy broken here, and must fail on it: with exit
+# code 1 where a figure misses and the named item reads FAIL, with 2 where an input is missing or unusable.
+checks_bad = $(checks_dir)/selftest
+checks_bad_run = $(2) > $(checks_bad)/$(1).log 2>&1; echo $$? > $(checks_bad)/$(1).status
+checks_bad_judge = \
+  status=`cat $(checks_bad)/$(1).status 2>/dev/null`; \
+  if [ "$$status" = "$(2)" ] && { [ -z "$(3)" ] || grep -qE '^CHECK .*$(3).* FAIL$$' $(checks_bad)/$(1).log; }; then \
+    echo "selftest $(1): failed as it should (exit $$status)"; \
+  else \
+    echo "selftest $(1): NOT CAUGHT (exit $$status)"; failed=1; \
+  fi
+checks_damages = lane_chain_cut lane_slvt lane_m6_wire lane_hold_renamed lane_unrouted top_lane_moved top_m5_wire
+
+own-checks-selftest: $(checks_lane_spef) $(checks_top_spef)
+	@mkdir -p $(checks_bad)
+	@-$(MAKE) --no-print-directory -j4 checks-selftest-runs
+	@failed=0; \
+	for damage in $(checks_damages); do \
+	  case $$damage in lane_*) odb=$(CHECK_LANE_ODB);; *) odb=$(CHECK_TOP_ODB);; esac; \
+	  DAMAGE=$$damage DAMAGED_ODB=$(checks_bad)/$$damage.odb $(checks_openroad) -db $$odb scripts/checks_damage.tcl \
+	    > $(checks_bad)/$$damage.damage.log 2>&1 || { echo "selftest: could not make $$damage"; failed=1; }; \
+	done; \
+	$(call checks_bad_run,scan_chain_cut,LANE_DB=$(checks_bad)/lane_chain_cut.odb $(checks_openroad) -db $(checks_bad)/lane_chain_cut.odb scripts/scan_chains.tcl); \
+	$(call checks_bad_judge,scan_chain_cut,1,chain_[0-9]+.whole); \
+	$(call checks_bad_run,scan_chain_limit,SCAN_CHAIN_LIMIT=100 $(checks_openroad) -db $(CHECK_LANE_ODB) scripts/scan_chains.tcl); \
+	$(call checks_bad_judge,scan_chain_limit,1,chain_[0-9]+.length); \
+	$(call checks_bad_run,vt_share_slvt,$(checks_openroad) -db $(checks_bad)/lane_slvt.odb scripts/vt_share.tcl); \
+	$(call checks_bad_judge,vt_share_slvt,1,slvt_cells_pct); \
+	$(call checks_bad_run,m6_bands_lane,$(checks_openroad) -db $(checks_bad)/lane_m6_wire.odb scripts/m6_bands.tcl); \
+	$(call checks_bad_judge,m6_bands_lane,1,m6_signal_shapes_in_reserved_bands); \
+	$(call checks_bad_run,m6_bands_top,$(checks_openroad) -db $(checks_bad)/top_m5_wire.odb scripts/m6_bands.tcl); \
+	$(call checks_bad_judge,m6_bands_top,1,signal_shapes_over_partitions_off_m7); \
+	$(call checks_bad_run,channels_moved,$(checks_openroad) -db $(checks_bad)/top_lane_moved.odb scripts/channels.tcl); \
+	$(call checks_bad_judge,channels_moved,1,widest_channel_um); \
+	$(call checks_bad_run,hold_buffers_limit,HOLD_BUFFER_LIMIT_PCT=0.01 $(checks_openroad) -db $(CHECK_LANE_ODB) scripts/hold_buffers.tcl); \
+	$(call checks_bad_judge,hold_buffers_limit,1,hold_buffer_area_pct); \
+	$(call checks_bad_run,hold_buffers_renamed,HOLD_LOGS='$(CHECK_LANE_LOGS)' $(checks_openroad) -db $(checks_bad)/lane_hold_renamed.odb scripts/hold_buffers.tcl); \
+	$(call checks_bad_judge,hold_buffers_renamed,2,); \
+	$(call checks_bad_run,utilization_target,UTILIZATION_TARGET_PCT=30 $(checks_openroad) -db $(CHECK_LANE_ODB) scripts/utilization.tcl); \
+	$(call checks_bad_judge,utilization_target,1,utilization_pct); \
+	$(call checks_bad_run,spef_unrouted,RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SPEF_FILE=$(checks_bad)/unrouted.spef $(checks_openroad) -db $(checks_bad)/lane_unrouted.odb scripts/extract_spef.tcl); \
+	$(call checks_bad_judge,spef_unrouted,2,); \
+	$(call checks_bad_run,hold_report_missing,FLAT_DIR=$(checks_bad)/no_runs HOLD_DIR=$(checks_bad)/hold CORNERS=SS tclsh scripts/hold_report.tcl); \
+	$(call checks_bad_judge,hold_report_missing,2,); \
+	$(call checks_bad_judge,flat_timing_limit,1,setup_wns_ps); \
+	$(call checks_bad_judge,flat_timing_no_spef,2,); \
+	$(call checks_bad_judge,clock_tree_limit,1,core_clk.insertion_max_ps); \
+	exit $$failed
+
+# The three flat cases at TT in parallel: a setup limit no design meets, a missing partition SPEF, an insertion
+# limit of 1 ps.
+.PHONY: checks-selftest-runs FORCE_SELFTEST
+checks-selftest-runs: $(checks_bad)/flat_timing_limit.log $(checks_bad)/flat_timing_no_spef.log \
+  $(checks_bad)/clock_tree_limit.log
+
+checks_bad_run_env = MODE=func CORNER=TT SDC=sdc/bowral_fsc.func.sdc OUT_DIR=$(@D) \
+  LIB_FILES="$(call checks_cell_libs,TT) $(checks_macro_libs)" \
+  LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  LANE_SPEF=$(checks_lane_spef) TOP_SPEF=$(checks_top_spef)
+
+$(checks_bad)/flat_timing_limit.log: checks_bad_env = SETUP_SLACK_LIMIT_PS=1000000
+$(checks_bad)/flat_timing_no_spef.log: checks_bad_env = LANE_SPEF=$(checks_bad)/missing.spef
+$(checks_bad)/clock_tree_limit.log: checks_bad_env = CORE_INSERTION_LIMIT_PS=1
+$(checks_bad)/flat_timing_limit.log $(checks_bad)/flat_timing_no_spef.log: checks_bad_script = flat_timing
+$(checks_bad)/clock_tree_limit.log: checks_bad_script = clock_tree
+$(checks_bad)/%.log: FORCE_SELFTEST
+	@mkdir -p $(@D)
+	@unset SCAN_ENABLE_FREE; $(checks_bad_run_env) $(checks_bad_env) \
+	  $(checks_sta) scripts/$(checks_bad_script).tcl > $@ 2>&1; echo $$? > $(@:.log=.status)
+
+FORCE_SELFTEST:

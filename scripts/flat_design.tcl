@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] checks_common.tcl]
+
+proc input_file {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    refuse "$name is not given"
+  }
+  if {![file exists $::env($name)]} {
+    refuse "$name: no file $::env($name)"
+  }
+  return $::env($name)
+}
+
+# A reader's error is an input that cannot be used, not a missed figure.
+proc read_or_refuse {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    refuse "$args: $message"
+  }
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    refuse "$name is not given"
+  }
+  return $::env($name)
+}
+
+set mode [setting MODE]
+set corner [setting CORNER]
+
+# LIBERTY
+# One corner a run: the cells' view of the corner, and the macros' only (typical) view.
+set libraries [setting LIB_FILES]
+foreach library $libraries {
+  if {![file exists $library]} {
+    refuse "no Liberty file $library"
+  }
+  read_or_refuse read_liberty $library
+}
+
+# NETLISTS
+read_or_refuse read_verilog [input_file LANE_NETLIST]
+read_or_refuse read_verilog [input_file TOP_NETLIST]
+read_or_refuse link_design bowral_fsc
+
+# PARASITICS
+set lane_spef [input_file LANE_SPEF]
+set lanes [get_cells -filter "ref_name == frl_lane" *]
+if {[llength $lanes] != 4} {
+  refuse "[llength $lanes] frl_lane instances linked, four expected"
+}
+foreach lane $lanes {
+  if {[llength [get_cells -quiet [get_full_name $lane]/*]] == 0} {
+    refuse "[get_full_name $lane] is linked empty; the partition netlist must define frl_lane"
+  }
+  read_or_refuse read_spef -path [get_full_name $lane] $lane_spef
+}
+read_or_refuse read_spef [input_file TOP_SPEF]
+
+# A driver without a load, such as a tree's dummy load, has no net to annotate.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found\s+([0-9]+)\s+unannotated drivers} $annotation -> unannotated_drivers] ||
+    ![regexp {Found\s+([0-9]+)\s+partially unannotated drivers} $annotation -> partially_annotated]} {
+  refuse "report_parasitic_annotation gave no count of unannotated drivers"
+}
+set unannotated 0
+set unannotated_examples {}
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found .* unannotated drivers} $name]} {
+    set section [expr {[string match "*partially*" $name] ? "partial" : "none"}]
+    continue
+  }
+  if {$name eq "" || $section ne "none"} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    continue
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > 0} {
+    incr unannotated
+    if {[llength $unannotated_examples] < 5} {
+      lappend unannotated_examples $name
+    }
+  }
+}
+
+# CONSTRAINTS
+# The SDC's port budgets follow the built tree only once the tree is declared built.
+set ::clock_tree_built 1
+read_or_refuse read_sdc [input_file SDC]
+set_propagated_clock [all_clocks]

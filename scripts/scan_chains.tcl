@@ -1,0 +1,365 @@
+source [file join [file dirname [info script]] checks_common.tcl]
+
+set chain_limit [limit_from_env SCAN_CHAIN_LIMIT 250]
+set lane_chains 12
+set top_own_chains 36
+
+# CELL KINDS
+# A buffer, an inverter or a delay cell passes the chain or the clock on; the clock gate passes its clock.
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB[0-9]|CKINV)} [$master getName]]
+}
+
+proc is_flop {master} {
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    return 0
+  }
+  return [expr {[$master findMTerm CLK] ne "NULL"}]
+}
+
+proc is_first_stage {inst} {
+  return [regexp {(^|[/.])meta\$} [$inst getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list iterm $iterm]
+    }
+  }
+  return [list none ""]
+}
+
+# Root of a clock or enable: the port or the first cell that is neither a repeater nor a clock gate. Each net's
+# root is kept, since every flop of a leaf net asks again.
+set root_cache [dict create]
+proc root_of {net} {
+  global root_cache
+  if {$net ne "NULL" && [dict exists $root_cache $net]} {
+    return [dict get $root_cache $net]
+  }
+  set root [find_root $net]
+  if {$net ne "NULL"} {
+    dict set root_cache $net $root
+  }
+  return $root
+}
+
+proc find_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "unconnected"
+    }
+    lassign [driver_of $net] kind item
+    if {$kind eq "port"} {
+      return "port:$item"
+    }
+    if {$kind eq "none"} {
+      return "undriven:[$net getName]"
+    }
+    set inst [$item getInst]
+    set master [$inst getMaster]
+    if {[is_repeater $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* [$master getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return "cell:[$inst getName]"
+    }
+  }
+  return "too_deep"
+}
+
+# Chain members reached from a net through repeaters: scan inputs of flops, scan outputs, and scan inputs of
+# hardened blocks. A chain continues only where exactly one is found.
+proc chain_targets {net} {
+  set targets {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend targets [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        if {[string match scan_in* $pin]} {
+          lappend targets [list block $inst $pin]
+        }
+      } elseif {[is_flop $master]} {
+        if {$pin eq "SI"} {
+          lappend targets [list flop $inst]
+        }
+      } elseif {[is_repeater $master]} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return $targets
+}
+
+proc port_index {name} {
+  if {[regexp {\[([0-9]+)\]$} $name -> index]} {
+    return $index
+  }
+  return -1
+}
+
+# Walks one chain from its scan input. Returns a dict: flops (in order), blocks (instance and chain entered),
+# end (the scan output reached) and fault (empty for a whole chain).
+proc trace_chain {block index} {
+  set chain [dict create flops {} blocks {} end "" fault ""]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL"} {
+    dict set chain fault "no port scan_in\[$index\]"
+    return $chain
+  }
+  set net [$port getNet]
+  set visited [dict create]
+  while {1} {
+    set targets [chain_targets $net]
+    if {[llength $targets] != 1} {
+      set names [lmap target $targets {
+        expr {[lindex $target 0] eq "port" ? [lindex $target 1] : [[lindex $target 1] getName]}
+      }]
+      dict set chain fault "[llength $targets] successors after [$net getName]: [lrange $names 0 3]"
+      return $chain
+    }
+    set target [lindex $targets 0]
+    switch [lindex $target 0] {
+      port {
+        dict set chain end [lindex $target 1]
+        if {[port_index [lindex $target 1]] != $index} {
+          dict set chain fault "ends at [lindex $target 1]"
+        }
+        return $chain
+      }
+      flop {
+        set flop [lindex $target 1]
+        if {[dict exists $visited [$flop getName]]} {
+          dict set chain fault "loops back to [$flop getName]"
+          return $chain
+        }
+        dict set visited [$flop getName] 1
+        dict lappend chain flops $flop
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          dict set chain fault "[$flop getName]/QN unconnected"
+          return $chain
+        }
+      }
+      block {
+        lassign $target kind inst pin
+        dict lappend chain blocks [list $inst [port_index $pin]]
+        set out [$inst findITerm "scan_out\[[port_index $pin]\]"]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+          dict set chain fault "[$inst getName]/scan_out\[[port_index $pin]\] unconnected"
+          return $chain
+        }
+        set net [$out getNet]
+      }
+    }
+  }
+}
+
+proc scan_port_count {block} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "scan_in\\\[*" [$bterm getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Judges every chain of a block and the flops left off them. Returns per chain: length, clock roots, fault.
+proc judge_block {block label expected_chains} {
+  set ports [scan_port_count $block]
+  expect "$label.scan_in_ports" $ports [expr {$ports == $expected_chains}] "== $expected_chains"
+
+  set chained [dict create]
+  set results [dict create]
+  for {set index 0} {$index < $ports} {incr index} {
+    set chain [trace_chain $block $index]
+    set flops [dict get $chain flops]
+    set roots [lsort -unique [lmap flop $flops {root_of [[$flop findITerm CLK] getNet]}]]
+    set enables_off 0
+    foreach flop $flops {
+      dict set chained [$flop getName] 1
+      if {[root_of [[$flop findITerm SE] getNet]] ne "port:scan_en"} {
+        incr enables_off
+      }
+    }
+    set last [expr {[llength $flops] > 0 ? [lindex $flops end] : ""}]
+    dict set results $index [dict create length [llength $flops] roots $roots \
+      blocks [dict get $chain blocks] fault [dict get $chain fault] \
+      last_first_stage [expr {$last ne "" && [is_first_stage $last]}] enables_off $enables_off]
+  }
+  return [list $results $chained]
+}
+
+proc report_chain {label index result {extra_length 0} {extra_roots {}}} {
+  global chain_limit
+  set length [expr {[dict get $result length] + $extra_length}]
+  set roots [lsort -unique [concat [dict get $result roots] $extra_roots]]
+  set name "$label.chain_$index"
+  figure "$name.flops" $length
+  figure "$name.clock_roots" [join $roots ,]
+  set fault [dict get $result fault]
+  expect "$name.whole" [expr {$fault eq "" ? "yes" : "no"}] [expr {$fault eq ""}] "== yes"
+  if {$fault ne ""} {
+    puts "       $name: $fault"
+  }
+  expect "$name.length" $length [expr {$length > 0 && $length <= $chain_limit}] "<= $chain_limit"
+  expect "$name.clock_trees" [llength $roots] [expr {[llength $roots] == 1}] "== 1"
+  expect "$name.scan_enable_off_port" [dict get $result enables_off] [expr {[dict get $result enables_off] == 0}] "== 0"
+  if {[dict get $result last_first_stage]} {
+    expect "$name.ends_on_first_stage" yes 0 "== no"
+  }
+}
+
+proc report_unchained {block label chained} {
+  set flops 0
+  set first_stages 0
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {![is_flop [$inst getMaster]]} {
+      continue
+    }
+    incr flops
+    if {[dict exists $chained [$inst getName]]} {
+      continue
+    }
+    if {[is_first_stage $inst]} {
+      incr first_stages
+    } else {
+      lappend loose $inst
+    }
+  }
+  figure "$label.flops" $flops
+  figure "$label.flops_chained" [dict size $chained]
+  figure "$label.synchronizer_first_stages_unchained" $first_stages
+  expect "$label.flops_on_no_chain" [llength $loose] [expr {[llength $loose] == 0}] "== 0"
+  foreach inst [lrange $loose 0 9] {
+    puts "       unchained: [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+
+# LEVEL
+set block [loaded_block]
+set level [$block getName]
+figure level $level
+
+if {$level eq "frl_lane"} {
+  lassign [judge_block $block $level $lane_chains] results chained
+  dict for {index result} $results {
+    report_chain $level $index $result
+  }
+  report_unchained $block $level $chained
+} elseif {$level eq "bowral_fsc"} {
+  # PARTITION CHAINS
+  # The partition's chains are traced in its own database; the top only has to carry each one from its pins.
+  if {![info exists ::env(LANE_DB)] || ![file exists $::env(LANE_DB)]} {
+    refuse "the partition database is needed for the chains through the partitions; give it as LANE_DB"
+  }
+  set lane_db [odb::dbDatabase_create]
+  odb::read_db $lane_db $::env(LANE_DB)
+  set lane_block [[$lane_db getChip] getBlock]
+  if {[$lane_block getName] ne "frl_lane"} {
+    refuse "LANE_DB holds [$lane_block getName], not frl_lane"
+  }
+  lassign [judge_block $lane_block frl_lane $lane_chains] lane_results lane_chained
+  set lane_roots [dict create]
+  dict for {index result} $lane_results {
+    set fault [dict get $result fault]
+    expect "frl_lane.chain_$index.whole" [expr {$fault eq "" ? "yes" : "no"}] [expr {$fault eq ""}] "== yes"
+    if {$fault ne ""} {
+      puts "       frl_lane.chain_$index: $fault"
+    }
+    expect "frl_lane.chain_$index.clock_trees" [llength [dict get $result roots]] [expr {[llength [dict get $result roots]] == 1}] "== 1"
+    dict set lane_roots $index [string map {port: {}} [lindex [dict get $result roots] 0]]
+  }
+
+  # TOP CHAINS
+  lassign [judge_block $block $level [expr {$top_own_chains + 4 * $lane_chains}]] results chained
+  set entered [dict create]
+  set own 0
+  dict for {index result} $results {
+    # A partition chain counts its flops from the partition and its tree from the top's net on that clock pin.
+    set extra_length 0
+    set extra_roots {}
+    foreach entry [dict get $result blocks] {
+      lassign $entry inst lane_index
+      dict incr entered "[$inst getName]:$lane_index"
+      if {[dict exists $lane_results $lane_index]} {
+        incr extra_length [dict get $lane_results $lane_index length]
+        set pin [$inst findITerm [dict get $lane_roots $lane_index]]
+        lappend extra_roots [expr {$pin eq "NULL" ? "unknown" : [root_of [$pin getNet]]}]
+      } else {
+        lappend extra_roots "no_partition_chain_$lane_index"
+      }
+    }
+    if {[llength [dict get $result blocks]] == 0} {
+      incr own
+    }
+    report_chain $level $index $result $extra_length $extra_roots
+  }
+  expect "$level.chains_of_its_own" $own [expr {$own == $top_own_chains}] "== $top_own_chains"
+
+  # Every chain of every partition copy is carried exactly once, and each copy shifts with the top's scan_en.
+  set carried 0
+  set twice 0
+  set enables_off 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "frl_lane"} {
+      continue
+    }
+    set enable [$inst findITerm scan_en]
+    if {$enable eq "NULL" || [root_of [$enable getNet]] ne "port:scan_en"} {
+      incr enables_off
+    }
+    for {set index 0} {$index < $lane_chains} {incr index} {
+      set uses [expr {[dict exists $entered "[$inst getName]:$index"] ? [dict get $entered "[$inst getName]:$index"] : 0}]
+      if {$uses == 1} {
+        incr carried
+      } elseif {$uses > 1} {
+        incr twice
+      }
+    }
+  }
+  expect "$level.partition_chains_carried" $carried [expr {$carried == 4 * $lane_chains}] "== [expr {4 * $lane_chains}]"
+  expect "$level.partition_chains_carried_twice" $twice [expr {$twice == 0}] "== 0"
+  expect "$level.partitions_scan_enable_off_port" $enables_off [expr {$enables_off == 0}] "== 0"
+  report_unchained $block $level $chained
+} else {
+  refuse "unknown level $level"
+}
+
+finish "scan_chains $level"
