@@ -45,13 +45,14 @@ set_output_delay -clock sdi_clk -min -150 [get_ports sdi_data_*]
 
 # SCAN OUTPUTS
 # Nothing observes scan_out in functional operation; each output follows the last flop of its chain and has to settle
-# within one period of that flop's clock. A partition chain's last flop can sit a die's height from its pin. Chains 0 to 24 run in the core tree and 25 to 35 in the SDI tree; of each partition's
-# twelve, the first three run in its core tree and the rest in its lane tree.
+# within one period of that flop's clock, less 1 ps, since sign-off reads a budget of nought at a partition's pin as
+# none. A partition chain's last flop can sit a die's height from its pin. Chains 0 to 24 run in the core tree and 25
+# to 35 in the SDI tree; of each partition's twelve, the first three run in its core tree and the rest in its lane tree.
 source /opt/signoff/sdc.tcl
 proc scan_output_budget {clock chains} {
   set chain_side [at_mean_arrival $clock]
   foreach chain $chains {
-    set_output_delay {*}$chain_side -max 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -max 1 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_side -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
