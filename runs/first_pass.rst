@@ -75,8 +75,13 @@ incremental reroute stopped::
 
     [ERROR GRT-0183] Net clknet_2_3_0_clk_regs: heap underflow during 3D maze routing.
 
-So the top has no routed database, GDS or whole sign-off run yet. What was
-measured on its tree database:
+The top then routed from the same tree database without that repair
+(``SKIP_INCREMENTAL_REPAIR``, now in the top's route target): global routing
+again cleared its overflow in 20 extra iterations (25.2 min), and the first
+pass of detailed routing left 20,554 violations after 12 minutes. Detailed
+routing was still running when this record was written, so the top has no
+routed database, GDS or whole sign-off run yet. What was measured on its tree
+database:
 
 - ``signoff run --early`` on 4_cts.odb: lock, placement and constrained
   pass; two exceptions on the partitions' core_rst_n pins matched no path
