@@ -98,3 +98,33 @@ database:
 Not run at the top: routing, GDS, the whole sign-off in either mode, flat
 timing across the hierarchy, insertion and skew after routing, and the M6
 band check of top wires.
+
+Own checks on the final databases
+---------------------------------
+
+The top's run without the repair did reach a routed 6_final database (03:55,
+after three passes of detailed routing; no GDS was written before the stop).
+``make own-checks`` on it and on the partition's 6_final: 484 items pass and
+22 fail; ``make own-checks-selftest`` catches all 14 bad cases.
+
+=====================================  =================================================
+check                                  figure
+=====================================  =================================================
+flat timing, func setup (SS, TT, FF)   -942.6, -725.6, -605.8 ps (885, 185, 44 endpoints)
+flat timing, func hold                 -199.2, -162.5, -176.8 ps
+flat timing, shift setup / hold        met (>= +6,072 ps) / -427.2, -356.3, -326.0 ps
+core_clk insertion and skew, SS        337 to 871 ps, 534 ps (limits 595 and 100)
+sdi_clk insertion and skew, SS         397 to 607 ps, 210 ps (limits 350 and 80)
+lane_clk_0 to 3, SS                    at most 217 to 308 ps, skew 40 ps: met
+M6 bands, top                          no top signal wire over a partition: met
+scan chains, top                       chain 26 spans two roots (cloned SDI clock mux)
+=====================================  =================================================
+
+Causes read from the paths: the top's SDC has no exceptions for the
+partitions' inner crossings, which flat timing then times as synchronous
+(-547 and -943 ps at SS); sta rejects ``u_lane*/lane_rst_n`` as an endpoint,
+so the lane reset exceptions do not apply in the flat run; line store
+read_owner to the link readers misses setup by about 400 ps; 791 core_clk
+sinks arrive after 595 ps, 736 of them in the link readers. In shift,
+scan_clk reaches the partitions' lane pins at 528 to 626 ps and their core
+pins at 707 ps at SS, against the 120 and 345 ps of the partition's shift SDC.

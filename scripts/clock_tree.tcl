@@ -63,12 +63,20 @@ foreach clock_name [dict get $expected $mode] {
   set flops {}
   set macros {}
   set partition {}
+  set earliest [list "" 1e30]
+  set latest [list "" -1e30]
   dict for {pin_name pin} $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
       refuse "no clock arrival at $pin_name"
     }
     lappend all $arrival
+    if {$arrival < [lindex $earliest 1]} {
+      set earliest [list $pin_name $arrival]
+    }
+    if {$arrival > [lindex $latest 1]} {
+      set latest [list $pin_name $arrival]
+    }
     if {[string match fake* [get_property [$pin instance] ref_name]]} {
       lappend macros $arrival
     } else {
@@ -86,6 +94,8 @@ foreach clock_name [dict get $expected $mode] {
   figure "$name.partition_sinks" [llength $partition]
   figure "$name.insertion_min_ps" [format %.1f $low]
   figure "$name.insertion_mean_ps" [format %.1f $mean]
+  figure "$name.earliest_sink" [lindex $earliest 0]
+  figure "$name.latest_sink" [lindex $latest 0]
   if {[llength $flops] > 0} {
     lassign [spread $flops] flop_low flop_mean flop_high flop_skew
     figure "$name.register_insertion_min_ps" [format %.1f $flop_low]

@@ -82,7 +82,7 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     continue
   }
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]

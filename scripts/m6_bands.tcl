@@ -179,8 +179,14 @@ if {$level eq "frl_lane"} {
     refuse "[llength $footprints] frl_lane partitions found, four expected"
   }
 
-  proc on_a_pin {shape pin_boxes} {
+  # Only the part of the shape inside the footprint has to lie on the pin.
+  proc on_a_pin {shape footprint pin_boxes} {
     lassign $shape layer x0 y0 x1 y1 kind
+    lassign $footprint inst f0 g0 f1 g1
+    set x0 [expr {max($x0, $f0)}]
+    set y0 [expr {max($y0, $g0)}]
+    set x1 [expr {min($x1, $f1)}]
+    set y1 [expr {min($y1, $g1)}]
     foreach pin $pin_boxes {
       lassign $pin pin_layer p0 q0 p1 q1
       if {$pin_layer eq $layer && $x0 >= $p0 && $y0 >= $q0 && $x1 <= $p1 && $y1 <= $q1} {
@@ -220,7 +226,7 @@ if {$level eq "frl_lane"} {
         } elseif {$layer eq "M7"} {
           dict incr signal_layers $layer
           set bad 0
-        } elseif {[on_a_pin $shape [dict get $pins [$inst getName]]]} {
+        } elseif {[on_a_pin $shape $footprint [dict get $pins [$inst getName]]]} {
           incr pin_landings
           set bad 0
         } else {
