@@ -3,10 +3,14 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # FRL_LANE
 # The platform sets DONT_USE_CELLS outright, so only a command-line value can add DFFHQx4, which has no scan twin.
-# Synthesis maps no scan flop; once the flops are replaced, repair may size them.
-lane_dont_use = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# Synthesis maps no scan flop; once the flops are replaced, repair may size them. The platform's fractional-drive
+# cells stay barred, bar the HB delay cells, which give hold repair four to eight times a BUFx2's delay for its area.
+fractional_dont_use = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7*
+lane_dont_use = $(fractional_dont_use) ICG* DFFHQx4*
 # The mapper would take SLVT for every gate of equal area, so synthesis maps to LVT and RVT; repair may still swap to SLVT.
-lane_synth_dont_use = $(lane_dont_use) SDF* *_ASAP7_75t_SL
+# Delay cells are for hold repair only, so the mapper may not buffer with them.
+lane_synth_dont_use = $(lane_dont_use) HB*_ASAP7* SDF* *_ASAP7_75t_SL
 lane_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/frl_lane/config.mk WORK_HOME=build/frl_lane NUM_CORES=$(NUM_CORES)
 
@@ -29,7 +33,7 @@ frl_lane-cts: frl_lane-place
 	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' cts
 
 # Detailed routing stops after a bounded number of passes, and the final report lists the violations that remain.
-DRT_END_ITERATION ?= 6
+DRT_END_ITERATION ?= 12
 
 frl_lane-route: frl_lane-cts
 	$(lane_flow) DONT_USE_CELLS='$(lane_dont_use)' DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) route

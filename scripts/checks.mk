@@ -60,11 +60,12 @@ checks_runs = $(foreach mode,$(checks_modes),$(foreach corner,$(checks_corners),
 checks_timing_logs = $(checks_runs:%=$(checks_flat)/timing.%.log)
 checks_clock_logs = $(checks_runs:%=$(checks_flat)/clocks.%.log)
 checks_flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(checks_lane_spef) $(checks_top_spef) \
-  sdc/bowral_fsc.func.sdc sdc/bowral_fsc.shift.sdc scripts/flat_design.tcl scripts/checks_common.tcl
+  sdc/bowral_fsc.func.sdc sdc/bowral_fsc.shift.sdc sdc/frl_lane.func.sdc scripts/flat_design.tcl scripts/checks_common.tcl
 
 checks_mode = $(word 1,$(subst ., ,$*))
 checks_corner = $(word 2,$(subst ., ,$*))
 checks_run_env = MODE=$(checks_mode) CORNER=$(checks_corner) SDC=sdc/bowral_fsc.$(checks_mode).sdc OUT_DIR=$(@D) \
+  LANE_SDC=sdc/frl_lane.func.sdc \
   LIB_FILES="$(call checks_cell_libs,$(checks_corner)) $(checks_macro_libs)" \
   LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   LANE_SPEF=$(checks_lane_spef) TOP_SPEF=$(checks_top_spef)
@@ -151,7 +152,7 @@ checks_bad_judge = \
   else \
     echo "selftest $(1): NOT CAUGHT (exit $$status)"; failed=1; \
   fi
-checks_damages = lane_chain_cut lane_slvt lane_m6_wire lane_hold_renamed lane_unrouted top_lane_moved top_m5_wire
+checks_damages = lane_chain_cut lane_meta_seen lane_slvt lane_m6_wire lane_hold_renamed lane_unrouted top_lane_moved top_m5_wire
 
 own-checks-selftest: $(checks_lane_spef) $(checks_top_spef)
 	@mkdir -p $(checks_bad)
@@ -164,6 +165,8 @@ own-checks-selftest: $(checks_lane_spef) $(checks_top_spef)
 	done; \
 	$(call checks_bad_run,scan_chain_cut,LANE_DB=$(checks_bad)/lane_chain_cut.odb $(checks_openroad) -db $(checks_bad)/lane_chain_cut.odb scripts/scan_chains.tcl); \
 	$(call checks_bad_judge,scan_chain_cut,1,chain_[0-9]+.whole); \
+	$(call checks_bad_run,scan_first_stage_seen,LANE_DB=$(checks_bad)/lane_meta_seen.odb $(checks_openroad) -db $(checks_bad)/lane_meta_seen.odb scripts/scan_chains.tcl); \
+	$(call checks_bad_judge,scan_first_stage_seen,1,first_stages_seen_past_scan_mux); \
 	$(call checks_bad_run,scan_chain_limit,SCAN_CHAIN_LIMIT=100 $(checks_openroad) -db $(CHECK_LANE_ODB) scripts/scan_chains.tcl); \
 	$(call checks_bad_judge,scan_chain_limit,1,chain_[0-9]+.length); \
 	$(call checks_bad_run,vt_share_slvt,$(checks_openroad) -db $(checks_bad)/lane_slvt.odb scripts/vt_share.tcl); \
@@ -187,15 +190,16 @@ own-checks-selftest: $(checks_lane_spef) $(checks_top_spef)
 	$(call checks_bad_judge,flat_timing_limit,1,setup_wns_ps); \
 	$(call checks_bad_judge,flat_timing_no_spef,2,); \
 	$(call checks_bad_judge,clock_tree_limit,1,core_clk.insertion_max_ps); \
+	$(call checks_bad_judge,flat_timing_no_crossings,2,); \
 	exit $$failed
 
-# The three flat cases at TT in parallel: a setup limit no design meets, a missing partition SPEF, an insertion
-# limit of 1 ps.
+# The four flat cases at TT in parallel: a setup limit no design meets, a missing partition SPEF, an insertion
+# limit of 1 ps, and partition constraints without their crossings.
 .PHONY: checks-selftest-runs FORCE_SELFTEST
 checks-selftest-runs: $(checks_bad)/flat_timing_limit.log $(checks_bad)/flat_timing_no_spef.log \
-  $(checks_bad)/clock_tree_limit.log
+  $(checks_bad)/clock_tree_limit.log $(checks_bad)/flat_timing_no_crossings.log
 
-checks_bad_run_env = MODE=func CORNER=TT SDC=sdc/bowral_fsc.func.sdc OUT_DIR=$(@D) \
+checks_bad_run_env = MODE=func CORNER=TT SDC=sdc/bowral_fsc.func.sdc OUT_DIR=$(@D) LANE_SDC=sdc/frl_lane.func.sdc \
   LIB_FILES="$(call checks_cell_libs,TT) $(checks_macro_libs)" \
   LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   LANE_SPEF=$(checks_lane_spef) TOP_SPEF=$(checks_top_spef)
@@ -203,7 +207,14 @@ checks_bad_run_env = MODE=func CORNER=TT SDC=sdc/bowral_fsc.func.sdc OUT_DIR=$(@
 $(checks_bad)/flat_timing_limit.log: checks_bad_env = SETUP_SLACK_LIMIT_PS=1000000
 $(checks_bad)/flat_timing_no_spef.log: checks_bad_env = LANE_SPEF=$(checks_bad)/missing.spef
 $(checks_bad)/clock_tree_limit.log: checks_bad_env = CORE_INSERTION_LIMIT_PS=1
+# The partition's constraints without their crossings part: a copy cut at the marker.
+$(checks_bad)/flat_timing_no_crossings.log: checks_bad_env = LANE_SDC=$(checks_bad)/frl_lane.no_crossings.sdc
+$(checks_bad)/flat_timing_no_crossings.log: $(checks_bad)/frl_lane.no_crossings.sdc
+$(checks_bad)/frl_lane.no_crossings.sdc: sdc/frl_lane.func.sdc
+	@mkdir -p $(@D)
+	sed '/^# PARTITION CROSSINGS$$/,$$d' $< > $@
 $(checks_bad)/flat_timing_limit.log $(checks_bad)/flat_timing_no_spef.log: checks_bad_script = flat_timing
+$(checks_bad)/flat_timing_no_crossings.log: checks_bad_script = flat_timing
 $(checks_bad)/clock_tree_limit.log: checks_bad_script = clock_tree
 $(checks_bad)/%.log: FORCE_SELFTEST
 	@mkdir -p $(@D)

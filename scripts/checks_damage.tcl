@@ -56,6 +56,32 @@ switch $::env(DAMAGE) {
       }
     }
   }
+  lane_meta_seen {
+    # A synchronizer's first stage also drives a primary output's net, where the tester sees it while shifting.
+    set first ""
+    foreach inst [$block getInsts] {
+      if {[regexp {(^|[/.])meta\$} [$inst getName]]} {
+        set first $inst
+        break
+      }
+    }
+    if {$first eq ""} {
+      refuse "no synchronizer first stage"
+    }
+    set output [$first findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      set output [$first findITerm Q]
+    }
+    set bterm [lindex [$block getBTerms] 0]
+    foreach candidate [$block getBTerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set bterm $candidate
+        break
+      }
+    }
+    $bterm connect [$output getNet]
+    puts "[$first getName] now also drives port [$bterm getName]"
+  }
   lane_slvt {
     # Cells of the other thresholds are swapped to SLVT until they make 40% of the standard cells.
     set cells {}

@@ -100,3 +100,41 @@ foreach line [split $annotation "\n"] {
 set ::clock_tree_built 1
 read_or_refuse read_sdc [input_file SDC]
 set_propagated_clock [all_clocks]
+
+# PARTITION CROSSINGS
+# The top's constraints see each partition as a cell, so its inner crossings come from the partition's own
+# functional constraints: their PARTITION CROSSINGS part, read once for each copy with the copy's prefix and the
+# top's clocks at its pins. In shift every tree runs on scan_clk, and the partition's shift constraints add none.
+if {$mode eq "func"} {
+  set lane_sdc [input_file LANE_SDC]
+  set file [open $lane_sdc]
+  set text [read $file]
+  close $file
+  set marker [string first "\n# PARTITION CROSSINGS\n" $text]
+  if {$marker < 0} {
+    refuse "$lane_sdc has no PARTITION CROSSINGS part"
+  }
+  set crossings [string range $text $marker end]
+  if {![regexp {set crossing_max\s+(\S+)} $text -> crossing_max]} {
+    refuse "$lane_sdc sets no crossing_max"
+  }
+  foreach lane $lanes {
+    set name [get_full_name $lane]
+    if {![regexp {^u_lane([0-3])$} $name -> index]} {
+      refuse "partition copy $name has no lane number"
+    }
+    set crossing_prefix "$name/"
+    set crossing_core_clock core_clk
+    set crossing_lane_clock lane_clk_$index
+    set crossing_lane_reset [get_ports lane_rst_n_$index]
+    if {[catch {eval $crossings} message]} {
+      refuse "partition crossings of $name: $message"
+    }
+    foreach pattern {*u_read_pointer_sync/meta*/D *u_write_pointer_sync/meta*/D u_core_reset_lane_sync/meta*/D} {
+      if {[llength [get_pins -quiet "$crossing_prefix$pattern"]] == 0} {
+        refuse "partition crossings of $name: no pin $crossing_prefix$pattern"
+      }
+    }
+  }
+  figure "$mode.$corner.partition_crossings_read" [llength $lanes]
+}

@@ -21,6 +21,46 @@ proc is_first_stage {inst} {
   return [regexp {(^|[/.])meta\$} [$inst getName]]
 }
 
+# A synchronizer's first stage is unobserved while the chains shift when it is on no chain and its output reaches,
+# through gates only (a synchronous reset puts one before the second stage), nothing but the D pins of chained scan
+# flops, whose scan enable then selects SI.
+proc first_stage_unobserved {inst chained} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" || [dict exists $chained [$inst getName]]} {
+    return 0
+  }
+  set nets [list [output_net $inst]]
+  set seen [dict create]
+  set loads 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {![$master isBlock] && ![is_flop $master] && ![string match ICG* [$master getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && ![dict exists $seen [$output getNet]]} {
+            dict set seen [$output getNet] 1
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[is_flop $master] && [[$iterm getMTerm] getName] eq "D" && [$master findMTerm SI] ne "NULL" &&
+                [dict exists $chained [$load getName]]} {
+        incr loads
+      } else {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -249,6 +289,7 @@ proc report_unchained {block label chained} {
   set flops 0
   set first_stages 0
   set loose {}
+  set observed {}
   foreach inst [$block getInsts] {
     if {![is_flop [$inst getMaster]]} {
       continue
@@ -259,6 +300,9 @@ proc report_unchained {block label chained} {
     }
     if {[is_first_stage $inst]} {
       incr first_stages
+      if {![first_stage_unobserved $inst $chained]} {
+        lappend observed $inst
+      }
     } else {
       lappend loose $inst
     }
@@ -267,6 +311,11 @@ proc report_unchained {block label chained} {
   figure "$label.flops_chained" [dict size $chained]
   figure "$label.synchronizer_first_stages_unchained" $first_stages
   expect "$label.flops_on_no_chain" [llength $loose] [expr {[llength $loose] == 0}] "== 0"
+  # The shift constraints take hold off the first stages' D pins; this is the reason that stands behind it.
+  expect "$label.first_stages_seen_past_scan_mux" [llength $observed] [expr {[llength $observed] == 0}] "== 0"
+  foreach inst [lrange $observed 0 9] {
+    puts "       first stage seen other than at a chained flop's D: [$inst getName]"
+  }
   foreach inst [lrange $loose 0 9] {
     puts "       unchained: [$inst getName] [[$inst getMaster] getName]"
   }

@@ -34,3 +34,10 @@ set_input_delay {*}$tester -max 3000 [get_ports scan_in*]
 set_input_delay {*}$tester -min 500 [get_ports scan_in*]
 set_output_delay {*}$tester -max 3000 [get_ports {scan_out* sdi_data_*}]
 set_output_delay {*}$tester -min 0 [get_ports {scan_out* sdi_data_*}]
+
+# SYNCHRONIZER FIRST STAGES
+# While the chains shift, every synchronizer's first stage is on no chain, and its output reaches, through gates
+# only, nothing but D pins of chained scan flops, which scan_en turns to SI (own-scan-chains checks both for each
+# first stage). What a first stage captures from another tree is then never observed, so the paths that end at its
+# D pin, between trees that scan_clk reaches at different times, have no hold requirement while shifting.
+set_false_path -hold -to [get_pins -hierarchical {*meta$*/D}]

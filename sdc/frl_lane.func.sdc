@@ -66,58 +66,72 @@ foreach {clock period first last} {core_clk 888.8 0 2 lane_clk 6000 3 11} {
   }
 }
 
-# ASYNCHRONOUS RESET
+# CROSSINGS
+# Flat timing across the hierarchy reads the part below PARTITION CROSSINGS, to the end of this file, once for each
+# copy, with crossing_prefix set to the copy's instance path and a slash, the crossing clocks to the top's clocks at
+# the copy's pins, and crossing_lane_reset to the top's port that drives its lane_rst_n.
+set crossing_prefix ""
+set crossing_core_clock core_clk
+set crossing_lane_clock lane_clk
+set crossing_lane_reset [get_ports lane_rst_n]
 set_input_delay -clock lane_clk 0 [get_ports lane_rst_n]
+
+# PARTITION CROSSINGS
+set core_clock [get_clocks $crossing_core_clock]
+set lane_clock [get_clocks $crossing_lane_clock]
+
+# ASYNCHRONOUS RESET
 # lane_rst_n is raw from the pin; its synchronizers in both domains resolve it, so only its delay is bounded.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_ports lane_rst_n]
+set_max_delay $crossing_max -ignore_clock_latency -from $crossing_lane_reset
 # No hold relation exists to an asynchronous pin.
-set_false_path -hold -from [get_ports lane_rst_n]
+set_false_path -hold -from $crossing_lane_reset
 
 # CROSSINGS TO THE LANE CLOCK
 # Each synchronizer input is bounded to one core period, which keeps the bits of a Gray pointer within one code step.
-set read_pointer [get_pins *u_read_pointer_sync/meta*/D]
+set read_pointer [get_pins "${crossing_prefix}*u_read_pointer_sync/meta*/D"]
 # Read pointer, Gray coded: bounded, its two flops resolve the capture.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer
+set_max_delay $crossing_max -ignore_clock_latency -from $core_clock -to $read_pointer
 # Read pointer: no hold relation between the clocks.
-set_false_path -hold -from [get_clocks core_clk] -to $read_pointer
-set core_reset [get_pins u_core_reset_lane_sync/meta*/D]
-# Core reset into the lane domain: bounded, its two flops resolve the capture.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset
+set_false_path -hold -from $core_clock -to $read_pointer
+set core_reset [get_pins "${crossing_prefix}u_core_reset_lane_sync/meta*/D"]
+# Core reset into the lane domain, launched on the core clock (in the partition, at the core_rst_n port): bounded,
+# its two flops resolve the capture.
+set_max_delay $crossing_max -ignore_clock_latency -from $core_clock -to $core_reset
 # Core reset into the lane domain: no hold relation between the clocks.
-set_false_path -hold -from [get_ports core_rst_n] -to $core_reset
+set_false_path -hold -from $core_clock -to $core_reset
 
 # CROSSINGS TO THE CORE CLOCK
-set write_pointer [get_pins *u_write_pointer_sync/meta*/D]
+set write_pointer [get_pins "${crossing_prefix}*u_write_pointer_sync/meta*/D"]
 # Write pointer, Gray coded: bounded, its two flops resolve the capture.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks lane_clk] -to $write_pointer
+set_max_delay $crossing_max -ignore_clock_latency -from $lane_clock -to $write_pointer
 # Write pointer: no hold relation between the clocks.
-set_false_path -hold -from [get_clocks lane_clk] -to $write_pointer
-set queue_pointer [get_pins *u_queue_pointer_sync/meta*/D]
+set_false_path -hold -from $lane_clock -to $write_pointer
+set queue_pointer [get_pins "${crossing_prefix}*u_queue_pointer_sync/meta*/D"]
 # Correction queue pointer, Gray coded: bounded, its two flops resolve the capture.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks lane_clk] -to $queue_pointer
+set_max_delay $crossing_max -ignore_clock_latency -from $lane_clock -to $queue_pointer
 # Correction queue pointer: no hold relation between the clocks.
-set_false_path -hold -from [get_clocks lane_clk] -to $queue_pointer
-set overflow [get_pins u_overflow_sync/meta*/D]
+set_false_path -hold -from $lane_clock -to $queue_pointer
+set overflow [get_pins "${crossing_prefix}u_overflow_sync/meta*/D"]
 # Overflow toggle: bounded, its two flops resolve the capture.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks lane_clk] -to $overflow
+set_max_delay $crossing_max -ignore_clock_latency -from $lane_clock -to $overflow
 # Overflow toggle: no hold relation between the clocks.
-set_false_path -hold -from [get_clocks lane_clk] -to $overflow
-set lane_ready [get_pins u_lane_ready_sync/meta*/D]
+set_false_path -hold -from $lane_clock -to $overflow
+set lane_ready [get_pins "${crossing_prefix}u_lane_ready_sync/meta*/D"]
 # Lane ready level: bounded, its two flops resolve the capture.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks lane_clk] -to $lane_ready
+set_max_delay $crossing_max -ignore_clock_latency -from $lane_clock -to $lane_ready
 # Lane ready level: no hold relation between the clocks.
-set_false_path -hold -from [get_clocks lane_clk] -to $lane_ready
+set_false_path -hold -from $lane_clock -to $lane_ready
 
 # HELD DATA READ ON THE CORE CLOCK
 # A flag word or a queue entry is read two or more core cycles after the synchronized pointer that covers it, so the bound
 # only has to keep its path within one core period.
-set flag_words [get_cells u_flags/flags*]
+set flag_words [get_cells "${crossing_prefix}u_flags/flags*"]
 # Flag array words, read through the read-side mux: bounded, held while read.
-set_max_delay $crossing_max -ignore_clock_latency -from $flag_words -to [get_clocks core_clk]
+set_max_delay $crossing_max -ignore_clock_latency -from $flag_words -to $core_clock
 # Flag array words: no hold relation between the clocks.
-set_false_path -hold -from $flag_words -to [get_clocks core_clk]
-set queue_entries [get_cells u_queue/entries*]
+set_false_path -hold -from $flag_words -to $core_clock
+set queue_entries [get_cells "${crossing_prefix}u_queue/entries*"]
 # Correction queue entries, read at the head: bounded, held while read.
-set_max_delay $crossing_max -ignore_clock_latency -from $queue_entries -to [get_clocks core_clk]
+set_max_delay $crossing_max -ignore_clock_latency -from $queue_entries -to $core_clock
 # Correction queue entries: no hold relation between the clocks.
-set_false_path -hold -from $queue_entries -to [get_clocks core_clk]
+set_false_path -hold -from $queue_entries -to $core_clock

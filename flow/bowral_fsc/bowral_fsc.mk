@@ -9,12 +9,13 @@ BOWRAL_FSC_RESULTS = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/base
 BOWRAL_FSC_LANE_VIEWS ?= build/frl_lane/results/asap7/frl_lane/base
 
 # The platform sets its own list, so DFFHQx4, which has no scan twin, is barred here. Synthesis maps no scan
-# flop; once the flops are replaced, repair may size them.
-BOWRAL_FSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
-BOWRAL_FSC_SYNTH_DONT_USE = $(BOWRAL_FSC_DONT_USE) SDF*
+# flop; once the flops are replaced, repair may size them. The HB delay cells are free for hold repair.
+BOWRAL_FSC_DONT_USE = $(fractional_dont_use) ICG* DFFHQx4_ASAP7_75t_*
+# Delay cells are for hold repair only, so the mapper may not buffer with them.
+BOWRAL_FSC_SYNTH_DONT_USE = $(BOWRAL_FSC_DONT_USE) HB*_ASAP7* SDF*
 
 # Detailed routing stops after a bounded number of passes, and the final report lists the violations that remain.
-BOWRAL_FSC_DRT_END_ITERATION ?= 3
+BOWRAL_FSC_DRT_END_ITERATION ?= 12
 
 BOWRAL_FSC_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BOWRAL_FSC_CONFIG) \
@@ -45,11 +46,9 @@ bowral_fsc-place: bowral_fsc-floorplan
 bowral_fsc-cts: bowral_fsc-place
 	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" cts
 
-# Repair after global routing stopped the router (GRT-0183, heap underflow in the incremental reroute of a clock
-# net), so the top routes without it and its misses stand for the ECO stage.
 bowral_fsc-route: bowral_fsc-cts
 	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(BOWRAL_FSC_DRT_END_ITERATION) \
-	  SKIP_INCREMENTAL_REPAIR=1 route
+	  route
 
 bowral_fsc-final: bowral_fsc-route
 	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" finish

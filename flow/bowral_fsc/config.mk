@@ -74,6 +74,8 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_ENABLE_FREE      = 1
 
 # PLACEMENT
+# Port buffers are plain buffers; the flow would otherwise take a delay cell, which the hold repair may use.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY     = 0.45
 export HOLD_SLACK_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
@@ -87,6 +89,15 @@ export CTS_SNAPSHOTS          = 1
 export LEVEL_SDC              = sdc/bowral_fsc.func.sdc
 export PRE_CTS_TCL            = flow/common/pre_cts.tcl
 export POST_CTS_TCL           = flow/common/post_cts.tcl
+# The clock muxes' output nets; each mux with more than one load drives one buffer (pre_cts.tcl)
+export CLOCK_MUX_NETS         = clk sdi_clk_muxed u_lane_clk_mux0.clk_out u_lane_clk_mux1.clk_out \
+                                u_lane_clk_mux2.clk_out u_lane_clk_mux3.clk_out
+# Macros leave the registers in channels, and the tree's unbuffered branch nets ran 200 to 360 um once routed
+# round them (120 to 185 ps a stage): a buffer at least every 60 um.
+export CTS_BUF_DISTANCE       = 60
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL   = flow/common/pre_grt.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
@@ -99,6 +110,7 @@ $(top_results)/2_1_floorplan.odb: $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/die_a
   flow/common/scan_replace.tcl $(TOP_FLOW_DIR)/config.mk
 $(top_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
 $(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl
+$(top_results)/5_1_grt.odb: flow/common/pre_grt.tcl
 $(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
 $(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl
 # Synthesis copies the SDC that every later stage starts from, and takes its settings from this file.

@@ -8,6 +8,11 @@ set_wire_rc -clock -layer M5
 set sram_lead 60.0
 set sram_buffer_delay 30.0
 
+# The tree's own buffers, the buffers that split long clock wires, and the dummy loads
+proc tree_repeater {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
 proc tree_leaf_buffers {root} {
   set leaves {}
   set nets [list $root]
@@ -19,14 +24,14 @@ proc tree_leaf_buffers {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      if {[tree_repeater $inst]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           set below [$output getNet]
           set drives_register 0
           foreach sink [$below getITerms] {
             set load [$sink getInst]
-            if {[$sink isInputSignal] && ![string match clkbuf* [$load getName]] && ![[$load getMaster] isBlock]} {
+            if {[$sink isInputSignal] && ![tree_repeater $load] && ![[$load getMaster] isBlock]} {
               set drives_register 1
             }
           }
@@ -78,7 +83,7 @@ foreach {iterm root} $::sram_clock_pins {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+    if {$driver eq "" || ![tree_repeater $driver]} {
       break
     }
     set error [expr {abs([tree_arrival $driver] - $target)}]

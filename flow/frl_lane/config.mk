@@ -51,6 +51,8 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_ENABLE_FREE      = 1
 
 # PLACEMENT
+# Port buffers are plain buffers; the flow would otherwise take a delay cell, which the hold repair may use.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY                = 0.60
 export HOLD_SLACK_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL        = flow/common/supply_connect.tcl

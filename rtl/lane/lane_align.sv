@@ -21,7 +21,9 @@ module lane_align (
     LOCKED
   } align_state_t;
 
-  align_state_t state;
+  // Kept in its binary encoding, so that synthesis does not recode the lock state machine and the netlist's
+  // state register is the one written here.
+  (* fsm_encoding = "none" *) align_state_t state;
   logic [71:0]  capture;          // input register
   logic [71:0]  previous;
   logic [143:0] window;

@@ -1,0 +1,16 @@
+RTL changes after the freeze
+============================
+
+Each change to ``rtl/`` after the freeze, with the report that called for it.
+
+====================  ===========================  ====================================================
+file                  change                       reason
+====================  ===========================  ====================================================
+rtl/lane/lane_align   ``fsm_encoding = "none"`` on  sign-off ``rtl`` of the partition, run ``first_pass``:
+                      the lock state register      Yosys re-encoded the lock state machine in its first,
+                                                   hierarchy-keeping pass (``u_align.state`` gained a
+                                                   bit), so 24 registers' next states differed from the
+                                                   RTL and 57 skew-RAM inputs were undecided. The
+                                                   attribute keeps the written binary encoding; the
+                                                   logic is unchanged.
+====================  ===========================  ====================================================
