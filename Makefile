@@ -11,8 +11,10 @@ lane_dont_use = $(fractional_dont_use) ICG* DFFHQx4*
 # The mapper would take SLVT for every gate of equal area, so synthesis maps to LVT and RVT; repair may still swap to SLVT.
 # Delay cells are for hold repair only, so the mapper may not buffer with them.
 lane_synth_dont_use = $(lane_dont_use) HB*_ASAP7* SDF* *_ASAP7_75t_SL
+# The partition's flow runs on seven threads whatever NUM_CORES says, since its results repeat only at one count.
+FRL_LANE_NUM_CORES ?= 7
 lane_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/frl_lane/config.mk WORK_HOME=build/frl_lane NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=flow/frl_lane/config.mk WORK_HOME=build/frl_lane NUM_CORES=$(FRL_LANE_NUM_CORES)
 
 .PHONY: frl_lane-synth frl_lane-floorplan frl_lane-gpl frl_lane-place frl_lane-cts frl_lane-route frl_lane-final
 .PHONY: frl_lane-check-floorplan frl_lane-timing

@@ -2,9 +2,10 @@ source /opt/signoff/sdc.tcl
 
 # CLOCKS
 # The top drives scan_clk into both clock pins, and its arrival at each pin is given as source latency, so hold between
-# the two trees is closed inside the partition. Update the arrivals from the top's tree.
-set lane_pin_arrival 120
-set core_pin_arrival 345
+# the two trees is closed inside the partition. The arrivals are the means over the four copies in the top's tree
+# at SS (lane pins 346 to 550 ps, core pins 441 to 451 ps, placement parasitics after the tree, run second_pass).
+set lane_pin_arrival 450
+set core_pin_arrival 445
 create_clock -name scan_clk -period 10000 [get_ports core_clk]
 create_clock -name scan_clk_lane -period 10000 [get_ports lane_clk]
 set_clock_latency -source $core_pin_arrival [get_clocks scan_clk]

@@ -1,6 +1,6 @@
 # TOP FLOW
-# Eight threads unless NUM_CORES is given on the command line
-BOWRAL_FSC_NUM_CORES ?= $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),8)
+# Eight threads whatever NUM_CORES says, since the results repeat only at one count
+BOWRAL_FSC_NUM_CORES ?= 8
 BOWRAL_FSC_WORK    = build/bowral_fsc
 BOWRAL_FSC_CONFIG  = flow/bowral_fsc/config.mk
 BOWRAL_FSC_RESULTS = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/base
