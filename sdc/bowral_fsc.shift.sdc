@@ -35,6 +35,14 @@ set_input_delay {*}$tester -min 500 [get_ports scan_in*]
 set_output_delay {*}$tester -max 3000 [get_ports {scan_out* sdi_data_*}]
 set_output_delay {*}$tester -min 0 [get_ports {scan_out* sdi_data_*}]
 
+# FUNCTIONAL DATA INPUTS
+# While the chains shift, scan_en is 1 at every scan flop, whose mux then takes SI and leaves D unobserved; own-scan-chains
+# checks that every flop but the synchronizer first stages is on a chain and that each chained flop's SE comes from the
+# scan_en port. The D pins, the ends of functional paths between trees that scan_clk reaches at different times, have
+# no hold requirement while shifting.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
 # SYNCHRONIZER FIRST STAGES
 # While the chains shift, every synchronizer's first stage is on no chain, and its output reaches, through gates
 # only, nothing but D pins of chained scan flops, which scan_en turns to SI (own-scan-chains checks both for each

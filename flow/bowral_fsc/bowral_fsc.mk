@@ -50,8 +50,9 @@ bowral_fsc-route: bowral_fsc-cts
 	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(BOWRAL_FSC_DRT_END_ITERATION) \
 	  route
 
+# The GDS merge takes the partition's layout from its own final GDS.
 bowral_fsc-final: bowral_fsc-route
-	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" finish
+	$(BOWRAL_FSC_FLOW) DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" ADDITIONAL_GDS=$(BOWRAL_FSC_LANE_VIEWS)/6_final.gds finish
 
 bowral_fsc-check-floorplan: bowral_fsc-place
 	openroad -no_splash -exit -db $(BOWRAL_FSC_RESULTS)/3_place.odb scripts/check_floorplan_top.tcl

@@ -127,12 +127,18 @@ module lane_read (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once a reset has been applied, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (queue_count <= 4'd8);
       assert (!accept || queue_count != 4'd0);
     end
   end
+`endif
 
   // STAGE 1: CORRECTIONS OF THE WORD FROM THE HEAD ENTRY
   always_ff @(posedge clk) begin

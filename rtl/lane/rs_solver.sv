@@ -76,11 +76,17 @@ module rs_solver (
     end
   end
 
+`ifndef SYNTHESIS
+  // The check starts once a reset has been applied, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && !cancel) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed && !cancel) begin
       assert (!start || step == IDLE);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (step == IDLE && start) begin
