@@ -77,10 +77,7 @@ export SCAN_ENABLE_FREE      = 1
 # Port buffers are plain buffers; the flow would otherwise take a delay cell, which the hold repair may use.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY     = 0.45
-# Sign-off read the SRAM write-data hold at FF 14 ps short of the flow's 15 ps margin, so the top keeps 25.
-export HOLD_SLACK_MARGIN = 25
-# Sign-off read 130 pins over the 320 ps slew limit on nets that repair had buffered to the limit: repair aims 20% under it.
-export SLEW_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export TNS_END_PERCENT   = 100
 export SKIP_REPORT_METRICS = 1
@@ -98,8 +95,6 @@ export CLOCK_MUX_NETS         = clk sdi_clk_muxed u_lane_clk_mux0.clk_out u_lane
 # Macros leave the registers in channels, and the tree's unbuffered branch nets ran 200 to 360 um once routed
 # round them (120 to 185 ps a stage): a buffer at least every 60 um.
 export CTS_BUF_DISTANCE       = 60
-# SDI leaf nets of 50 um clusters reached 0.40 ns of slew once routed, against 0.32 ns.
-export CTS_CLUSTER_DIAMETER   = 35
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL   = flow/common/pre_grt.tcl

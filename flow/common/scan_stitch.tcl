@@ -136,22 +136,3 @@ foreach chain $chains {
 }
 close $report
 utl::report "Scan stitching: $index chains over [dict size $trees] clock trees"
-
-# PARTITION CHAIN INPUTS
-# The partitions' chains run from the top's scan_in ports straight to their pins. The port buffering leaves out
-# inputs held by case analysis, so each of these gets its buffer here too.
-set partition_inputs 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> port_index] || $port_index < $index} {
-    continue
-  }
-  set port_net [$bterm getNet]
-  set buffered [odb::dbNet_create $block "scan_in_${port_index}_buffered"]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  scan_port_buffer $block "scan_in_${port_index}_buffer" $port_net $buffered [scan_pin_location $bterm]
-  incr partition_inputs
-}
-utl::report "Scan stitching: $partition_inputs partition chain inputs buffered"
