@@ -28,23 +28,25 @@ DR5    serious   A reset of one domain alone broke every pointer    Each reset c
 DR6    serious   lane_merge aligned once, so a lane that lost lock  Marker check on all heads every super-block,         bench ``lock_loss``
                  left the lanes merged out of step.                 FLUSH and ALIGN after two failures or any lock or
                                                                     reset change, restart at the next frame start.
-DR7    serious   Crossings inside a partition failed hold in        The partition's shift SDC gives the top's            partition sign-off, shift
-                 shift, since scan_clk reaches its two clock pins   arrival at each clock pin as source latency.         (first_pass); flat: open
-                 about 225 ps apart.
+DR7    serious   Crossings inside a partition failed hold in        The partition's shift SDC gives the top's            partition sign-off, shift;
+                 shift, since scan_clk reaches its two clock pins   arrival at each clock pin as source latency.         own-flat-timing, shift:
+                 about 225 ps apart.                                                                                     copies met (second_pass)
 DR8    serious   The top's hold-buffer budget did not close with    SDI outputs timed at the pin, SRAM clock pins        own-hold-buffers
-                 outputs timed from the mean arrival.               clocked early, write data on a bus.                  (first_pass)
+                 outputs timed from the mean arrival.               clocked early, write data on a bus.                  (second_pass)
 DR9    serious   The core cycle budget was about 120 ps             Budget restated at about 610 ps; fill registers      placed timing of both
-                 optimistic, and the pacing path crosses the top.   copied beside the arbiter.                           levels; routed partition
-                                                                                                                         (first_pass)
+                 optimistic, and the pacing path crosses the top.   copied beside the arbiter.                           levels; routed levels and
+                                                                                                                         flat (second_pass)
 DR10   serious   Lane and SDI insertion could not be met with       Lane clocks at the west end and sdi_clk at the       runs ``clock_trees``,
-                 clock pins in the middle of the south edge.        east end of the south edge.                          ``first_pass``; flat: open
+                 clock pins in the middle of the south edge.        east end of the south edge.                          own-clock-tree
+                                                                                                                         (second_pass): lane met,
+                                                                                                                         SDI open
 DR11   minor     Code errors and uncorrectable blocks passed as     Words of an uncorrectable block are marked, and      bench ``rs_errors``
                  good data, and a damaged packet wrote the          packets with a marked character are dropped.
                  configuration.
 DR12   minor     The lane buffer budget left out gaps in the        Budget row of 29 words (90 of 128); the writer       bench ``skew``: peak
                  burst term.                                        wins arbitration.                                    occupancy printed
 DR13   minor     Partition M6 straps did not fit between reserved   Reserved third in bands; straps in the               own-m6-bands: partition
-                 tracks, and top nets used the chip's tracks.       partition's own bands.                               (first_pass); top: open
+                 tracks, and top nets used the chip's tracks.       partition's own bands.                               and top (second_pass)
 R1     serious   Restarting the raster at every input frame start   The raster runs freely at 1,125 x 4,400 cycles and   bench ``raster``: link
                  gives frames of varying length, since the frame    is aligned only at start-up and after a restart;     lines exactly 4,400
                  start leaves a lane after its block is decoded.    later frame starts are only checked.                 cycles apart, no move

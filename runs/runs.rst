@@ -17,6 +17,10 @@ clock_trees        bowral_fsc, glob. rte  n/a         n/a        n/a        stop
 first_pass         frl_lane, GDS          +139.1      0          +16.7      0         1,086  3,594
 first_pass         bowral_fsc, tree       -19.4       -29.8      +14.2      n/a       n/a    6,840
 first_pass         bowral_fsc, glob. rte  -319.0      n/a        -178.2     0         n/a    n/a
+second_pass        frl_lane, GDS          +138.9      0          +13.3      0         0      3,620
+second_pass        bowral_fsc, tree       +7.4        n/a        +13.9      n/a       n/a    n/a
+second_pass        bowral_fsc, glob. rte  -37.6       -475.5     n/a        0         n/a    n/a
+second_pass        bowral_fsc, GDS        -6.3        -6.3       -14.4      0         0      6,793
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -28,3 +32,9 @@ partition's DRC count is the router's; sign-off's routing, DRC and LVS checks
 report the same cluster. The top's hold at global routing and the partition's
 shift hold before its SDC gave each tree's ports their own clock are in the
 records.
+
+``second_pass``: the GDS rows are sign-off's (SS, TT and FF, both modes; the
+top's hold is func FF, and its TNS the setup TNS); the tree rows are the
+flow's after repair with two corners; the top's global-routing row holds the
+misses that repair found (35 setup endpoints, mended to +0.3 ps by sizing,
+and 353 hold endpoints, 435 buffers). DRC is sign-off's count.

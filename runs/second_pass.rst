@@ -34,6 +34,14 @@ that each reaches only chained scan    chain and reaches only D pins that scan_e
 flops' D pins                          SI
 partition shift SDC: scan_clk pin      the planned 120 and 345 ps, against 346 to 550 and
 arrivals from the top's tree           441 to 451 ps in the top's tree
+the GDS merge takes the partition's    the top's merge stopped: no GDS cell for frl_lane
+final GDS
+shift: no hold at scan flops' D pins   sign-off shift hold -73 to -100 ps, 136 to 284
+(scan_en selects SI; own-scan-chains   endpoints, all at D pins of scan flops between the
+checks every chained flop's SE comes   core and SDI trees
+from scan_en)
+partition assertions checked only      top ``gatesim`` failed all 22 runs at time 0 with
+after a reset (simulation only)        registers started at one (``rtl_changes.rst``)
 =====================================  ======================================================
 
 Partition
@@ -60,8 +68,9 @@ scan shift               12 chains, 2,429 flops returned their pattern from
                          6_final.v (make scan-shift-lane)
 =======================  =====================================================
 
-Whole sign-off run, ``signoff run signoff/frl_lane.toml --record``:
-**SIGNOFF PASS**, 27 checks, among them slack over SS, TT and FF in both
+Whole sign-off run, ``signoff run signoff/frl_lane.toml --record``, twice: on
+the routed database, and again after the assertion change in lane_read and
+rs_solver (same layout). Both gave **SIGNOFF PASS**, 27 checks, among them slack over SS, TT and FF in both
 modes (setup +138.9 ps, hold +13.3 ps), rtl, routing, drc, lvs, crossings
 (8 of 8), equiv, gatesim, bench, coverage, mutants, power (8.49 mW) and ir.
 The main figures are in ``signoff.csv``.
@@ -82,4 +91,99 @@ clock tree               core_clk registers 404 to 492 ps (5th percentile to
 global routing           no overflow; repair found 35 setup misses (worst
                          -37.6 ps, mended by sizing) and 353 hold misses
                          (435 buffers); 11.9 min
+detailed routing         17,530, 2,707, 1,785, 89, 16, 10, 10 and 0 violations
+                         in eight passes, 40.0 min
+standard cells           49,221 (6,793.4 um2); own-utilization reads 67.71%
+                         at the top, whose limit is the partition's only
+hold buffers             4,561 (4,558 HB4xp67), 465.4 um2, 6.85% of standard-
+                         cell area (own-hold-buffers, limit 10%)
+SLVT share               5.27% of cells (own-vt-share)
+scan                     84 chains (36 own, 48 through the partitions), every
+                         flop but 67 synchronizer first stages chained, each
+                         chain in one tree (own-scan-chains); 84 chains and
+                         16,805 flops returned their pattern from 6_final.v
+                         (make scan-shift-top)
+channels, M6             widest channel 9.504 um; no top signal shape over a
+                         partition off M7 (own-channels, own-m6-bands)
 =======================  =====================================================
+
+Whole sign-off runs of the top (``signoff run signoff/bowral_fsc.toml``): the
+first on the routed database found the misses that led to the shift, RTL and
+merge changes above; the second, with ``--record``, is the one whose figures
+stand in the README. Misses of the first run that the changes did not touch:
+
+=====================  ==========================================================
+check                  miss
+=====================  ==========================================================
+slack                  setup -6.3 ps at SS, one endpoint (link reader
+                       ``staged_word``); hold -14.4 ps at FF, 40 endpoints, all
+                       SRAM write data (``write_word`` to the line store banks)
+electrical             130 pins over the 320 ps slew limit at SS: the scan_clk and
+                       test_mode nets into the clock muxes (502 ps), SDI tree leaf
+                       inputs (up to 408 ps), and repair-buffered nets of 11 to 93
+                       loads; 48 scan_in ports of the partitions' chains with no
+                       buffer (the port buffering leaves out inputs held by case
+                       analysis)
+clocks                 core_clk port skew 47.9 ps against 44.4 (4 of 25 port
+                       registers); clock slew 145.8 ps at TT at one SDI register
+                       (limit 60)
+ir                     VDD 2.26%, VSS 2.60% (limit 2.2%), both at the link FIFO
+                       macros on the east edge
+=====================  ==========================================================
+
+Passed in the same run: drc (23.6 min), lvs, routing, rtl, equiv, crossings
+(13 of 13), structure, placement, grid, macros, power (166.4 mW), bench,
+coverage, constrained, sdc, exceptions, corners, parasitics, size, levels,
+goals.
+
+A trial with the fixes for slew and hold (hold margin 25 ps, slew margin 20%,
+35 um tree clusters, buffers on the partitions' scan_in ports) went through
+its tree with one tree a clock and setup +4.6 ps, but at global routing read
+setup -199.1 ps (488 endpoints) and hold -147.0 ps (1,154 endpoints), against
+-37.6 ps and 353 endpoints for the routed top, and its hold repair stalled at
+-76.6 ps on the SRAM write data after 23 minutes. It was stopped there, and
+its settings were taken back; those misses stay open.
+
+Flat timing and clock trees across the hierarchy
+------------------------------------------------
+
+``make own-checks`` on both final databases (sta, each level's netlist and its
+own extraction, the partition's SPEF once for each copy, the partition's
+crossings read for each copy):
+
+=====================================  =================================================
+check                                  figure
+=====================================  =================================================
+func setup, SS / TT / FF               -6.3 / +137.0 / +192.4 ps; one top endpoint
+                                       misses at SS (link reader ``staged_word``), the
+                                       partition copies keep +5.2 ps at SS
+func hold, SS / TT / FF                +17.0 / -1.7 / -17.5 ps; 4 and 181 top
+                                       endpoints at TT and FF, worst where lane_merge
+                                       captures the partitions' read data
+                                       (``u_front.u_merge.slot``), which sign-off
+                                       with the partitions' views does not list
+                                       among its misses; the partition copies
+                                       keep +13.2 ps at FF
+shift setup / hold, SS / TT / FF       met (>= +6,184 ps) / +17.0, +4.8, -14.4 ps (29
+                                       endpoints at FF, the SRAM write data as at
+                                       sign-off)
+core_clk insertion, skew (SS)          registers 386.3 to 548.2 ps, SRAM pins from
+                                       328.0, partition registers 365.1 to 401.4;
+                                       skew 220.1 ps over all sinks, 161.9 over
+                                       registers (limits 595 and 100)
+sdi_clk insertion, skew (SS)           registers 461.7 to 670.9 ps, SRAM pins 443.9 to
+                                       523.0; skew 227.1 ps (limits 350 and 80)
+lane_clk_0 to 3 (SS)                   insertion at most 205.5 to 322.0 ps, skew
+                                       49.3 ps: met
+=====================================  =================================================
+
+Before this pass the flat run read func setup -942.6 ps and shift hold
+-427.2 ps; the partitions' crossings, read for each copy, and the shift
+exceptions at first stages and scan flops' D pins account for that change,
+with the top's rebuilt tree (``first_pass`` core_clk 337 to 871 ps).
+
+The SDI tree is the clock that misses furthest: its registers spread over the
+east half and the link FIFOs' read side, and the routed tree adds 80 ps over
+its placement estimate (460 to 589 ps at SS after the tree). Its insertion
+target of 350 ps is not reached by any tree built here; a tree rooted at the
+east end with the formatters' registers clustered near it is the open fix.

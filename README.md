@@ -9,45 +9,58 @@ hardened once and placed four times. The top `bowral_fsc` merges the lanes,
 parses the stream, keeps five lines and a third in ten SRAMs, and formats the
 four links with TRS, line numbers, CRCs, payload ID and a status packet.
 
+![bowral_fsc after routing, M2 to M9](runs/bowral_fsc_final.png)
+
+The top after routing (run `second_pass`, routing layers M2 and up): the four
+partitions in the west, the ten line store SRAMs in two rows in the middle,
+the four link FIFOs and the SDI formatters in the east; the logic fills the
+channels between the macros.
+
 ![frl_lane after routing, M2 to M9](runs/frl_lane_final.png)
 
-The partition after routing (run `first_pass`, routing layers M2 and up): the
-lane side in the west, the skew RAM in the middle with M6 over it in the
-partition's own bands, the core side in the east. The dense corner at the
-west edge is where the frl_data delay cells crowd and where the detailed
-routing left its violations.
+The partition after routing (run `second_pass`): the lane side in the west,
+the skew RAM in the middle with M6 over it in the partition's own bands, the
+core side in the east. The dense corner in the north-west holds the frl_data
+hold delay cells.
 
-The design is **not signed off**. The partition has a routed database and
-GDS, and its whole sign-off run fails on routing violations and the checks
-that follow from them; the top has its scan chains and clock trees, and its
-routing is the open work. The RTL is frozen (below).
+The partition **signs off** (`SIGNOFF PASS`, 27 checks, run `second_pass`).
+The top is routed to GDS with no router violation and its whole sign-off run
+passes DRC, LVS, routing, rtl, equivalence, crossings and the bench, but it is
+**not signed off**: setup misses by 6.3 ps at one endpoint, hold by 14.4 ps at
+FF on SRAM write data, 130 pins exceed the slew limit, 48 scan inputs lack a
+port buffer, the core_clk port skew, one clock slew and the static IR drop
+(2.26% and 2.60% against 2.2%) miss. Each stands in `signoff/pending` with its
+cause. The RTL is frozen (below).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); `first_pass` is the
+Figures name the run that made them (records in `runs/`); `second_pass` is the
 current one. Timing is sign-off's, at SS, TT and FF with parasitics extracted
-from the layout, unless a stage is named. Every figure that depends on an
-SRAM is an estimate, since the macros have only a typical view.
+from the layout, unless a stage or the flat run is named. Every figure that
+depends on an SRAM is an estimate, since the macros have only a typical view.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup and hold, partition, func and shift, SS TT FF | >= 0 | all 36 slack items pass; setup +141.5 ps | met (`first_pass`) |
-| setup and hold, top | >= 0 | after the tree: setup -19.4 ps, hold +14.2 ps (flow, two corners); after global routing 392 setup and 1,757 hold misses before repair, worst -319.0 and -178.2 ps | open |
-| hold buffers | 8% partition, 10% top | 6.63% and 6.61% of standard-cell area | met so far (top before routing) |
-| core_clk insertion, skew | 595 ps, 100 ps | top tree leaves 488 to 588 ps at SS with placement parasitics (run `clock_trees`); partition 86 to 119 ps (its final view, SS) | not yet measured flat |
-| lane_clk and sdi_clk insertion, skew | 350 ps, 80 ps | SDI leaves 383 to 467 ps at SS (run `clock_trees`); lane 44 to 225 ps at the top plus 130 to 171 ps inside | SDI over; not yet measured flat |
-| SLVT share | at most 32% of cells | 0.28% partition, 5.88% top | met |
-| partition utilization | 50% (51% allowed) | 49.93% at GDS | met |
+| setup and hold, partition, func and shift, SS TT FF | >= 0 | setup +138.9 ps, hold +13.3 ps | met (`second_pass`) |
+| setup and hold, top, func and shift, SS TT FF | >= 0 | setup -6.3 ps (one endpoint, SS); hold -14.4 ps (40 SRAM write-data pins, FF); shift SS and TT met | open |
+| flat timing across the hierarchy | >= 0 | func setup -6.3 ps (SS); hold -1.7 ps (TT), -17.5 ps (FF, 181 top endpoints at lane_merge); shift hold -14.4 ps (FF); partition copies met | open |
+| hold buffers | 8% partition, 10% top | 6.60% and 6.85% of standard-cell area | met |
+| core_clk insertion, skew | 595 ps, 100 ps | flat at SS: registers 386 to 548 ps, SRAM pins from 328 ps; skew 220 ps (162 ps over registers) | insertion met, skew open |
+| lane_clk insertion, skew | 350 ps, 80 ps | flat at SS: at most 206 to 322 ps, skew 49 ps | met |
+| sdi_clk insertion, skew | 350 ps, 80 ps | flat at SS: 444 to 671 ps, skew 227 ps | open |
+| SLVT share | at most 32% of cells | 0.35% partition, 5.27% top | met |
+| partition utilization | 50% (51% allowed) | 50.26% at GDS | met |
 | top channels | at most 10 um | widest 9.504 um | met |
-| scan chains | at most 250 flops, one tree each | 84 chains, longest 217; top chain 26 spans a cloned clock mux | open (top) |
-| scan shift simulation | every chain returns its pattern | 12 chains (routed partition), 84 (top after the tree) | met |
+| scan chains | at most 250 flops, one tree each | 84 chains, longest 217, each in one tree | met |
+| scan shift simulation | every chain returns its pattern | 12 chains (partition), 84 chains and 16,805 flops (top), final netlists | met |
 | four-state reset | no control output unknown | both levels, 10 us after reset | met |
-| detailed routing | no violation | partition 1,086 after six passes; top not routed | open |
-| static IR drop | 0.8% partition, 2.2% top | partition passes (run `first_pass`) | top open |
+| detailed routing, DRC, LVS | no violation | 0 at both levels (router and sign-off) | met |
+| static IR drop | 0.8% partition, 2.2% top | partition passes; top 2.26% VDD, 2.60% VSS | top open |
+| slew | 320 ps data, 60 ps clock | partition met; top 130 data pins over (SS), one clock pin at 146 ps | top open |
 | line time (`bench_line_cycles`) | at most 4,167 core cycles | 3,688 | met |
 | coverage | 90% lines and branches | 99.4% and 96.7% | met |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 (run `mutants`) | open, in `signoff/pending` |
-| cells | 19,000 per partition, 18,000 top | 25,912 and 41,366 (synthesis) | over the estimate |
+| cells | 19,000 per partition, 18,000 top | 26,139 and 41,420 (synthesis) | over the estimate |
 
 ## RTL freeze
 
@@ -66,9 +79,11 @@ model's tests, the testbench through `signoff` at both levels (with mutants at
 the top), code coverage with its limit, the four-state reset runs and their
 self-test, the partition flow through detailed placement with its floorplan
 and placement checks, `signoff run --early` at both levels, and the top's
-synthesis. It takes about 25 minutes on 15 cores.
+synthesis. It took 20.7 minutes on a clean clone of this machine (15 cores).
 
-`make signoff` builds both levels to GDS (partition views in between), runs
+`make signoff` builds both levels to GDS (partition views in between, the
+partition's flow on 7 threads and the top's on 8, since results repeat only
+at a fixed count), runs
 `signoff run` whole at each level, and then the project's own measurements
 (`own-checks`: flat timing, clock insertion and skew, hold-buffer area, SLVT
 share, utilization, channels, chains, M6 bands), the scan shift simulation of
