@@ -109,8 +109,13 @@ channels, M6             widest channel 9.504 um; no top signal shape over a
 
 Whole sign-off runs of the top (``signoff run signoff/bowral_fsc.toml``): the
 first on the routed database found the misses that led to the shift, RTL and
-merge changes above; the second, with ``--record``, is the one whose figures
-stand in the README. Misses of the first run that the changes did not touch:
+merge changes above; the second, with ``--record`` (figures in
+``signoff.csv``), is the one whose figures stand in the README. It passed 24
+checks, gatesim among them, left mutants open, and failed slack, electrical,
+clocks and ir on the items below, which the pending list did not yet name
+when it started; an ``--only`` run of those four checks with the present
+``signoff/pending`` reads OPEN. Its shift hold passes at SS and TT and misses
+at FF only on the SRAM write data. The misses:
 
 =====================  ==========================================================
 check                  miss
@@ -131,10 +136,10 @@ ir                     VDD 2.26%, VSS 2.60% (limit 2.2%), both at the link FIFO
                        macros on the east edge
 =====================  ==========================================================
 
-Passed in the same run: drc (23.6 min), lvs, routing, rtl, equiv, crossings
-(13 of 13), structure, placement, grid, macros, power (166.4 mW), bench,
-coverage, constrained, sdc, exceptions, corners, parasitics, size, levels,
-goals.
+Passed in the recorded run: drc (30.8 min), lvs, routing, rtl, equiv, gatesim
+(22 of 22), crossings (13 of 13), structure, placement, grid, macros, power
+(166.4 mW), bench, coverage, constrained, sdc, exceptions, corners,
+parasitics, size, levels, goals.
 
 A trial with the fixes for slew and hold (hold margin 25 ps, slew margin 20%,
 35 um tree clusters, buffers on the partitions' scan_in ports) went through

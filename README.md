@@ -25,7 +25,7 @@ hold delay cells.
 
 The partition **signs off** (`SIGNOFF PASS`, 27 checks, run `second_pass`).
 The top is routed to GDS with no router violation and its whole sign-off run
-passes DRC, LVS, routing, rtl, equivalence, crossings and the bench, but it is
+passes 24 checks, DRC, LVS, routing, rtl, equivalence, gate-level simulation, crossings and the bench among them, but it is
 **not signed off**: setup misses by 6.3 ps at one endpoint, hold by 14.4 ps at
 FF on SRAM write data, 130 pins exceed the slew limit, 48 scan inputs lack a
 port buffer, the core_clk port skew, one clock slew and the static IR drop
