@@ -69,7 +69,7 @@ frl_lane-views: $(lane_views_dir)/frl_lane.lef $(lane_views_dir)/frl_lane_slow.l
 $(lane_views_dir)/frl_lane.lef: $(lane_views_odb) flow/frl_lane/views.tcl
 	$(lane_views_run) VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_abstract
 
-# Each Liberty view in a session of its own, with its one corner loaded. The flow knows no typical corner, so its
+# Each Liberty view in a run of its own, with its one corner loaded. The flow knows no typical corner, so its
 # libraries are named here.
 $(lane_views_dir)/frl_lane_%.lib: $(lane_views_odb) flow/frl_lane/views.tcl sdc/frl_lane.func.sdc
 	$(lane_views_run) VIEW_FILE=$@ VIEW_SDC=sdc/frl_lane.func.sdc CORNERS=$* RUN_LOG_NAME_STEM=views_$* \

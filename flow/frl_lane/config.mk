@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
-# The macro Liberty is in ns and pF, so it follows the cell libraries and the session keeps their ps and fF.
+# The macro Liberty is in ns and pF, so it follows the cell libraries and each run keeps their ps and fF.
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 set view $::env(VIEW_FILE)
 set stage [scan [file tail $::env(VIEW_ODB)] %d]
-# A view is written under a scratch name and renamed once complete, so that a failed session leaves no view behind.
+# A view is written under a scratch name and renamed once complete, so that a failed run leaves no view behind.
 set scratch $view.partial
 
 if {[file extension $view] eq ".lef"} {
