@@ -39,9 +39,11 @@ set_output_delay {*}$tester -min 0 [get_ports {scan_out* sdi_data_*}]
 # While the chains shift, scan_en is 1 at every scan flop, whose mux then takes SI and leaves D unobserved; own-scan-chains
 # checks that every flop but the synchronizer first stages is on a chain and that each chained flop's SE comes from the
 # scan_en port. The D pins, the ends of functional paths between trees that scan_clk reaches at different times, have
-# no hold requirement while shifting.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+# no hold requirement while shifting. The netlist before scan replacement has no scan flop, and no exception.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
 
 # SYNCHRONIZER FIRST STAGES
 # While the chains shift, every synchronizer's first stage is on no chain, and its output reaches, through gates
