@@ -70,3 +70,9 @@ macro_mw.fakeregfile_32x46 = 1.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 4167
+
+# Outline that four 2:1 partitions at 50% utilization, the eighteen macros and channels of at most 10 um give,
+# fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 108000

@@ -32,3 +32,8 @@ uncertainty_ns = [0.010, 0.150]
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at the specified 50% utilization on a 2:1 partition, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 8300
