@@ -19,7 +19,24 @@ proc um {dbu} {
 }
 
 # OUTLINE
+# The partition is 2:1: its height may be off half its width by at most one row or one pitch of the M6 band
+# triple, whichever is larger, since the height steps in whole triples.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# The triple is read off the reserved M6 blockages (three times the height of one); without them, one row.
+set triple_pitch 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set triple_pitch [expr {3 * ([$box yMax] - [$box yMin])}]
+    break
+  }
+}
+set aspect_tolerance [expr {max($row_height, $triple_pitch)}]
+set aspect_off [expr {abs([$die dx] / 2.0 - [$die dy])}]
 figure "die um" "[um [$die dx]] x [um [$die dy]]" [expr {[$die dx] > [$die dy]}]
+figure "aspect (2:1 within [um $aspect_tolerance] um)" \
+  "[format %.3f [expr {double([$die dx]) / [$die dy]}]]:1, off [um [expr {round($aspect_off)}]] um" \
+  [expr {$aspect_off <= $aspect_tolerance}]
 
 # UTILIZATION
 set area 0

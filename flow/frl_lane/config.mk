@@ -32,9 +32,11 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-export DIE_AREA            = 0 0 135.216 59.904
-export CORE_AREA           = 1.08 0.54 134.136 59.40
-export M6_BAND_TRACKS      = 26
+# 2:1 at 50% utilization: 11 triples of M6 bands of 30 tracks make the height (63.36 um), and the width is twice
+# that to within a row, on the site and M5 track grids (127.008 um = 2352 sites).
+export DIE_AREA            = 0 0 127.008 63.36
+export CORE_AREA           = 1.08 0.54 125.928 62.82
+export M6_BAND_TRACKS      = 30
 export POST_FLOORPLAN_TCL  = $(lane_flow)/floorplan.tcl
 export IO_CONSTRAINTS      = $(lane_flow)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(lane_flow)/macro.tcl
