@@ -41,12 +41,16 @@ foreach level $levels {
     set timed($level.$check) 0
   }
 }
+set hold_slacks {}
 foreach pin $endpoints {
   set level [expr {[string match {u_lane[0-9]/*} [get_full_name $pin]] ? "frl_lane" : "bowral_fsc"}]
   foreach {check property} {setup slack_max hold slack_min} {
     set slack [get_property $pin $property]
     if {![string is double -strict $slack] || abs($slack) > 1e20} {
       continue
+    }
+    if {$check eq "hold"} {
+      lappend hold_slacks [format "%s %.1f %s" $level $slack [get_full_name $pin]]
     }
     incr timed($level.$check)
     if {$slack < 0} {
@@ -69,6 +73,15 @@ foreach level $levels {
   }
 }
 
+# HOLD SLACKS
+# One line an endpoint, for the hold histograms of the hand-off reports
+set slack_file [file join $out_dir $tag.hold.slacks]
+set file [open $slack_file.partial w]
+puts $file [join $hold_slacks "\n"]
+close $file
+file rename -force $slack_file.partial $slack_file
+figure "$tag.hold_slacks" $slack_file
+
 # WORST PATHS
 foreach {check min_max} {setup max hold min} {
   set report [file join $out_dir $tag.$check.rpt]
@@ -84,6 +97,25 @@ foreach {check min_max} {setup max hold min} {
   }
   sta::redirect_file_end
   figure "$tag.${check}_paths" $report
+}
+
+# PARTITION CLOCK PINS
+# The clock's arrival at each copy's clock pins, at the first loads inside it. The hand-off sets it against the
+# arrival that the partition's constraints assume.
+foreach lane [lsort [lmap cell [get_cells -filter "ref_name == frl_lane" *] {get_full_name $cell}]] {
+  foreach pin_name {lane_clk core_clk} {
+    set arrivals {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $lane/$pin_name] -filter "direction == input"] {
+      set arrival [get_property $load arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      refuse "no clock arrival inside $lane/$pin_name"
+    }
+    figure "$tag.$lane.${pin_name}_pin_arrival_ps" [format %.1f [tcl::mathfunc::min {*}$arrivals]]
+  }
 }
 
 finish "flat_timing $mode $corner"
