@@ -175,7 +175,7 @@ proc port_index {name} {
 # Walks one chain from its scan input. Returns a dict: flops (in order), blocks (instance and chain entered),
 # end (the scan output reached) and fault (empty for a whole chain).
 proc trace_chain {block index} {
-  set chain [dict create flops {} blocks {} end "" fault ""]
+  set chain [dict create flops {} blocks {} members {} end "" fault ""]
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL"} {
     dict set chain fault "no port scan_in\[$index\]"
@@ -209,6 +209,7 @@ proc trace_chain {block index} {
         }
         dict set visited [$flop getName] 1
         dict lappend chain flops $flop
+        dict lappend chain members [list flop [$flop getName]]
         set net [[$flop findITerm QN] getNet]
         if {$net eq "NULL"} {
           dict set chain fault "[$flop getName]/QN unconnected"
@@ -218,6 +219,7 @@ proc trace_chain {block index} {
       block {
         lassign $target kind inst pin
         dict lappend chain blocks [list $inst [port_index $pin]]
+        dict lappend chain members [list block [$inst getName] [port_index $pin]]
         set out [$inst findITerm "scan_out\[[port_index $pin]\]"]
         if {$out eq "NULL" || [$out getNet] eq "NULL"} {
           dict set chain fault "[$inst getName]/scan_out\[[port_index $pin]\] unconnected"
@@ -259,7 +261,8 @@ proc judge_block {block label expected_chains} {
     }
     set last [expr {[llength $flops] > 0 ? [lindex $flops end] : ""}]
     dict set results $index [dict create length [llength $flops] roots $roots \
-      blocks [dict get $chain blocks] fault [dict get $chain fault] \
+      blocks [dict get $chain blocks] members [dict get $chain members] end [dict get $chain end] \
+      fault [dict get $chain fault] \
       last_first_stage [expr {$last ne "" && [is_first_stage $last]}] enables_off $enables_off]
   }
   return [list $results $chained]
@@ -321,6 +324,45 @@ proc report_unchained {block label chained} {
   }
 }
 
+# CHAIN MAP
+# A tree is named by the clock port that its root passes on: the port itself, or the functional input of the
+# top's clock mux, which passes scan_clk when test_mode is 1.
+proc tree_name {roots} {
+  set names {}
+  foreach root $roots {
+    set ports {}
+    if {[regexp {^port:(.+)$} $root -> port]} {
+      lappend ports $port
+    } elseif {[regexp {^cell:(.+)$} $root -> cell]} {
+      foreach iterm [[[ord::get_db_block] findInst $cell] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^port:(.+)$} [root_of [$iterm getNet]] -> port] &&
+            $port ni {scan_clk test_mode}} {
+          lappend ports $port
+        }
+      }
+    }
+    lappend names {*}[expr {[llength $ports] ? $ports : [list $root]}]
+  }
+  return [join [lsort -unique $names] " "]
+}
+
+# One row a flop in shift order, the flop nearest scan_in first, named as timing names it, without the database's
+# escapes.
+proc write_map {path chains} {
+  set file [open $path w]
+  puts $file "chain,scan_in,scan_out,clock_tree,length,position,flop"
+  foreach chain $chains {
+    lassign $chain index end tree flops
+    set position 0
+    foreach flop $flops {
+      puts $file [join [list $index "scan_in\[$index\]" $end $tree [llength $flops] $position [string map {\\ {}} $flop]] ,]
+      incr position
+    }
+  }
+  close $file
+}
+set map_chains {}
+
 # LEVEL
 set block [loaded_block]
 set level [$block getName]
@@ -330,6 +372,8 @@ if {$level eq "frl_lane"} {
   lassign [judge_block $block $level $lane_chains] results chained
   dict for {index result} $results {
     report_chain $level $index $result
+    set flops [lmap member [dict get $result members] {lindex $member 1}]
+    lappend map_chains [list $index [dict get $result end] [tree_name [dict get $result roots]] $flops]
   }
   report_unchained $block $level $chained
 } elseif {$level eq "bowral_fsc"} {
@@ -379,6 +423,21 @@ if {$level eq "frl_lane"} {
       incr own
     }
     report_chain $level $index $result $extra_length $extra_roots
+
+    # A partition chain's flops are named through the partition copy that holds them.
+    set flops {}
+    foreach member [dict get $result members] {
+      lassign $member kind name lane_index
+      if {$kind eq "flop"} {
+        lappend flops $name
+      } elseif {[dict exists $lane_results $lane_index]} {
+        foreach lane_member [dict get $lane_results $lane_index members] {
+          lappend flops $name/[lindex $lane_member 1]
+        }
+      }
+    }
+    set roots [lsort -unique [concat [dict get $result roots] $extra_roots]]
+    lappend map_chains [list $index [dict get $result end] [tree_name $roots] $flops]
   }
   expect "$level.chains_of_its_own" $own [expr {$own == $top_own_chains}] "== $top_own_chains"
 
@@ -409,6 +468,11 @@ if {$level eq "frl_lane"} {
   report_unchained $block $level $chained
 } else {
   refuse "unknown level $level"
+}
+
+if {[info exists ::env(SCAN_CHAIN_MAP)] && $::env(SCAN_CHAIN_MAP) ne ""} {
+  write_map $::env(SCAN_CHAIN_MAP) $map_chains
+  figure "$level.scan_chain_map" $::env(SCAN_CHAIN_MAP)
 }
 
 finish "scan_chains $level"
