@@ -134,6 +134,7 @@ runs/%_place.png:
 -include scripts/checks.mk
 -include tests/sim.mk
 -include tests/coverage.mk
+-include scripts/handoff.mk
 
 signoff_out = build/signoff
 .PHONY: signoff signoff-lane signoff-top
