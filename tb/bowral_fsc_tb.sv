@@ -243,6 +243,10 @@ module bowral_fsc_tb;
   int neighbour_marks = 0;
   logic [3:0] neighbour_lanes = '0;
 
+  // Two GAPs moved into slice 0 of the lane words that carry only video and GAPs
+  bit scatter_gaps = 0;
+  int scatter_count = 0;
+
   // Source pause within one line, in lane words
   int pause_frame = -1;
   int pause_line = 0;
@@ -829,6 +833,55 @@ module bowral_fsc_tb;
     end
   endfunction
 
+  // GAP PLACEMENT
+  // The source puts the video of a lane word first and its GAPs last, so within the four characters
+  // of one slice no GAP is ever followed by a kept character. This moves two GAPs into slice 0 as
+  // [X GAP GAP Y], [GAP X GAP Y] or [GAP GAP X Y] and keeps the order of the video.
+  function automatic void scatter(inout char_t chars [392]);
+    char_t kept [16];
+    char_t gap;
+    int size;
+    int count;
+    int gaps;
+    int next;
+    bit video_only;
+    logic [3:0] layout;
+    for (int first = 0; first < 392; first += 16) begin
+      size = (first + 16 <= 392) ? 16 : 392 - first;
+      count = 0;
+      gaps = 0;
+      video_only = 1;
+      for (int k = 0; k < size; k++) begin
+        if (chars[first + k].kind == 4'(K_GAP)) begin
+          gap = chars[first + k];
+          gaps++;
+        end else begin
+          if (chars[first + k].kind != 4'(K_VIDEO))
+            video_only = 0;
+          kept[count] = chars[first + k];
+          count++;
+        end
+      end
+      if (!video_only || gaps < 2 || count < 2)
+        continue;
+      case (scatter_count % 3)
+        0: layout = 4'b1001;
+        1: layout = 4'b1010;
+        default: layout = 4'b1100;
+      endcase
+      scatter_count++;
+      next = 0;
+      for (int k = 0; k < size; k++) begin
+        if (k < 4 ? layout[k] : next < count) begin
+          chars[first + k] = kept[next];
+          next++;
+        end else begin
+          chars[first + k] = gap;
+        end
+      end
+    end
+  endfunction
+
   // LANE WORDS
   function automatic void build_block(int word);
     char_t chars [392];
@@ -839,6 +892,8 @@ module bowral_fsc_tb;
     position = ((word % WORDS_PER_SUPERBLOCK) - 1) / WORDS_PER_BLOCK;
     for (int j = 0; j < 392; j++)
       chars[j] = next_char(real'(word + j / 16));
+    if (scatter_gaps)
+      scatter(chars);
     // Stream character j is character j / 4 of lane j % 4, in slice (j / 4) % 4 of its lane word.
     // Of the last four characters of a packet, one at least sits in slice 0 or 2, and the
     // character four places on is then a GAP after the packet in slice 1 or 3.
@@ -1751,6 +1806,7 @@ module bowral_fsc_tb;
     int last;
     int fs2;
     int other;
+    scatter_gaps = 1;
     skew_chars = '{0, 2, 5, 1};
     bit_offset = '{5, 23, 41, 67};
     model_compare = 1;
@@ -1781,6 +1837,7 @@ module bowral_fsc_tb;
     int fs2;
     int fs3;
     int fs4;
+    scatter_gaps = 1;
     skew_chars = '{7, 0, 3, 12};
     bit_offset = '{40, 0, 71, 9};
     model_compare = 1;
@@ -1871,6 +1928,7 @@ module bowral_fsc_tb;
     int fs2;
     int address [7];
     int value [7];
+    scatter_gaps = 1;
     skew_chars = '{0, 21, 42, 64};
     bit_offset = '{13, 50, 2, 71};
     errors_every_block = 1;
@@ -1925,6 +1983,7 @@ module bowral_fsc_tb;
     int packet;
     int address [7];
     int value [7];
+    scatter_gaps = 1;
     skew_chars = '{11, 2, 0, 6};
     bit_offset = '{3, 36, 58, 20};
     mark_neighbours = 1;
@@ -2173,6 +2232,11 @@ module bowral_fsc_tb;
         if (beyond_next[l] < beyond_count)
           fail($sformatf("lane %0d: only %0d of %0d blocks with an error beyond the block", l, beyond_next[l],
                          beyond_count));
+    if (scatter_gaps) begin
+      $display("SCATTER %0d lane word groups with two GAPs in slice 0", scatter_count);
+      if (scatter_count == 0)
+        fail("no lane word group with GAPs in slice 0");
+    end
     if (mark_neighbours && neighbour_lanes != 4'hF)
       fail($sformatf("packets ended beside a marked control character only on lanes %b", neighbour_lanes));
     if (required_cut)
