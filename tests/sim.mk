@@ -48,3 +48,11 @@ reset-x:
 # Passes only when a reset that is never asserted, and an output forced unknown, fail at both levels.
 reset-x-selftest:
 	$(reset_x) selftest
+
+# MUTANT PROOFS
+# Decides whether a surviving mutant changes the outputs of its module, and fails if the verdict differs from the
+# record of the mutants.
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 tests/mutants/gap_filter_slot.py --build build/mutant_proofs --expect different
