@@ -2275,6 +2275,9 @@ module bowral_fsc_tb;
   endfunction
 
   // MAIN
+  // A bench built around this one runs its own end checks on this event, before the verdict
+  event checks_due;
+
   initial begin : watchdog
     #1000.0;
     while ($realtime < run_end + 20000.0)
@@ -2380,6 +2383,8 @@ module bowral_fsc_tb;
     while (!requirements_met() && $realtime < run_end)
       #500.0;
     #1000.0;
+    -> checks_due;
+    #0;
     final_checks();
     $display("CHECKS lines %0d trs %0d crc %0d hanc %0d packets %0d video %0d status %0d model %0d step %0d phase %0d",
              lines_checked, checks_trs, checks_crc, checks_hanc, checks_packet, checks_video_line, checks_status,

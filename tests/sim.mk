@@ -49,6 +49,33 @@ reset-x:
 reset-x-selftest:
 	$(reset_x) selftest
 
+# LINE STORE ORDER
+# The sign-off bench may not reach inside the design, and the mutants run on a flattened netlist, so the grant order
+# of the line store banks is checked by a bench around the top-level bench, on the RTL alone.
+BANK_ORDER_RUNS ?= workload reset_core
+bank_order = build/bank_order
+# The C++ is compiled without optimization, which halves the build and leaves runs of about 5 s.
+bank_order_make = OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+.PHONY: bank-order
+ci-sim: bank-order
+
+bank-order:
+	mkdir -p $(bank_order)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  -j $(or $(NUM_CORES),4) -MAKEFLAGS '$(bank_order_make)' --Mdir $(bank_order)/obj --top-module bank_order_tb \
+	  -o bench -Itb \
+	  rtl/models/*.sv rtl/lib/*.sv rtl/lane/*.sv rtl/top/*.sv tb/bowral_fsc_tb.sv tb/bank_order_tb.sv \
+	  > $(bank_order)/build.log 2>&1 || (tail -20 $(bank_order)/build.log; exit 1)
+	for run in $(BANK_ORDER_RUNS); do \
+	  $(bank_order)/obj/bench +test=$$run +period_ns=0.8888 > $(bank_order)/$$run.log 2>&1; \
+	  grep "^ORDER" $(bank_order)/$$run.log; \
+	  if grep -q "BENCH FAIL" $(bank_order)/$$run.log || ! grep -q "^BENCH PASS" $(bank_order)/$$run.log; then \
+	    grep "BENCH FAIL" $(bank_order)/$$run.log | head -10; echo "bank order: run $$run FAILED"; exit 1; \
+	  fi; \
+	  echo "bank order: run $$run passed"; \
+	done
+
 # MUTANT PROOFS
 # Decides whether a surviving mutant changes the outputs of its module, and fails if the verdict differs from the
 # record of the mutants.
