@@ -108,6 +108,7 @@ sign-off takes extra benches only of the top.
 
 Mutant 19. ``slot[0]`` is the constant ``2'd0``, and its bit 0 stuck at 0
 leaves it so. The proof of equivalence did not finish within its time.
+(This misread the mutant, which is not equivalent; see the fourth run.)
 
 Mutant 25. ``read_gray`` is ``6'd1`` instead of zero while the SDI side
 holds. When an SDI reset starts, the core sees the value in the same cycle
@@ -159,3 +160,146 @@ reset_all   83 us      1.2 s
 ``raster`` grew from 48 us to 116 us. The ``bench`` check took 66 s and the
 mutant run 618 s at ``-j 4``, against 766 s for the repeated second run,
 whose eight survivors each ran all eleven runs.
+
+Bench changes of the fourth run
+-------------------------------
+
+Mutant 19 was misread. Yosys keeps gap_filter's unpacked array ``slot [4]``
+as one 8-bit wire with element 0 in bits 7 and 6, so the wire bit that the
+mutant report calls ``slot[0]`` is bit 0 of ``slot[3]``, not of the constant
+``slot[0]``. With that bit stuck at 0, the test of ``slot[3]`` against 0 also
+passes when exactly one of the first three characters of a slice is kept. A
+slice with two GAPs among its first three characters and a kept fourth then
+sends the fourth character in place of the first kept one. The source of the
+bench puts the video of a lane word first and its GAPs last, so no slice ever
+had a GAP before a kept character.
+
+- ``make mutant-proofs`` runs ``tests/mutants/gap_filter_slot.py``. It reads
+  gap_filter with Yosys, finds the comparison of wire bits 1 and 0 of
+  ``slot`` with 0, ties its bit 0 to zero in a copy and compares the copy
+  with the original. An unmutated copy is first proved equal to the
+  original (all 530 outputs and next states equal for equal states, by
+  ``equiv_simple`` and ``equiv_induct``), so that the method is known to
+  say equal. For the mutant, a search from a start of zeros finds a
+  difference in 5 cycles, and the target fails unless the verdict is
+  "different".
+- Runs ``workload``, ``raster``, ``skew`` and ``config`` move two GAPs of
+  every group of lane words that carries only video and GAPs into slice 0,
+  as ``[X GAP GAP Y]``, ``[GAP X GAP Y]`` or ``[GAP GAP X Y]``. The video
+  keeps its order and its lane words, so the expected picture, the model
+  comparison and ``line_cycles`` are unchanged. Each run counts the groups it
+  moved (5,314 in ``workload``) and fails if there are none.
+- A bench around the top-level bench, ``bank_order_tb``, checks the grants
+  of every line store bank in every cycle against the order of the interface
+  notes (Bowral-FSC interface, Shared resources and order). No reader is
+  granted while the writer claims the bank, and otherwise the first
+  requesting reader after the one last granted wins, reader 0 first after
+  reset. It fails if a bank sees no grant that the rotation decides (each
+  bank sees about 600 in ``workload``). ``make bank-order`` builds it on the
+  RTL and runs ``workload`` and ``reset_core``. It runs in CI with the other
+  simulations. The top-level bench raises ``checks_due`` before its verdict,
+  so that the outer bench adds its end checks in time.
+
+The order check cannot go into the sign-off's bench. We tried one
+hierarchical read of bank 8's grant in the top-level bench on a scratch copy,
+and the design check stopped it:
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/bowral_fsc_tb.sv:168 dut.u_store
+
+An extra bench of the top does not help either. The mutant runs simulate a
+flattened netlist from Yosys in which only the macro instances keep their
+names, and ``bank_order_tb`` built against the netlist of the third run stops
+at
+
+    %Error: tb/bank_order_tb.sv:16:36: Can't find definition of 'u_store' in dotted scope/variable: 'bench.dut.u_store'
+
+The FIFO fill is no better placed, since it is as internal as the grants. So
+mutant 17 remains a survivor of the sign-off, and ``make bank-order``
+catches it outside the sign-off.
+
+We applied both mutants by hand to scratch copies of the RTL outside the
+repository (bank 8 alone through a parameter for mutant 17) and ran the
+changed benches on them:
+
+========  =================================  ============================================
+mutant    run                                result
+========  =================================  ============================================
+17        ``bank_order_tb``, ``workload``    400 wrong grants on bank 8, BENCH FAIL
+17        ``bank_order_tb``, ``reset_core``  384 wrong grants on bank 8, BENCH FAIL
+19        ``workload``                       BENCH FAIL, 11 errors
+19        ``raster``                         BENCH FAIL, 24 errors
+19        ``skew``                           BENCH FAIL, 15 errors
+19        ``config``                         BENCH FAIL, 10 errors
+========  =================================  ============================================
+
+The first messages were
+
+    BENCH FAIL bank 8: readers 1111 request after reader 3, writer 0, grant 1000, expected 0001 (t=16609.0 ns)
+    BENCH FAIL link 0 line 42 word 3 sub-image 1: got 8ca7812d42, expected a862be1d42 (frame 1) (t=29444.4 ns)
+
+Fourth run
+----------
+
+``signoff run signoff/bowral_fsc.toml --only lock,design,bench,mutants`` at
+``-j 4``, on the RTL of the freeze and the bench above:
+
+    PASS  bench        20 of 20 items passed, 89 s
+    PASS  mutants      2 of 2 items passed, 683 s
+    all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+    figures: bench_line_cycles=3688
+
+Both bars are met, and the row of the mutants is gone from the pending list.
+The run before its removal gave the same counts and failed only on that row
+("nothing fails under the pending row"). The draw is the same as in the
+third run, up to line numbers. Mutant 19 is caught by ``config``, with the
+message above. The count comes from the design's own bench alone, so it also
+holds at a release.
+
+==========================  =========  ==========
+                            third run  fourth run
+==========================  =========  ==========
+all modules (bar 26 of 30)  25         26
+control logic (bar 14)      16         16
+survivors, all modules      5          4
+==========================  =========  ==========
+
+Survivors of the fourth run:
+
+========  ================================================  ==============================================
+mutant    change                                            status
+========  ================================================  ==============================================
+8         ``frame_seen`` inverted in the SDI side's         argued equivalent (third run), not proved
+          ``frame_new``
+13        ``!rst_n`` stuck at 0 in the reset of             argued equivalent for every legal reset, not
+          ``granted_first`` and ``granted_last``            proved
+17        ``after_last[3]`` inverted in bank 8's            order not visible to the sign-off's benches;
+          arbiter                                           caught by ``make bank-order``
+25        reset value of link FIFO 2's ``read_gray`` is 1   argued equivalent (third run), not proved
+100       ``frame_written`` stuck at 0 (control)            needs a frame start whose line 0 begins after
+                                                            the flush has completed
+106       ``frame_wait`` stuck at 0 (control)               needs 1,080 HD lines
+108       ``frame_new_held`` inverted (control)             needs a frame start that does not begin a new
+                                                            output frame
+111       ``frame_first`` of link 1 (control)               needs 1,080 HD lines
+========  ================================================  ==============================================
+
+Mutants 106, 108 and 111 need a whole frame of 4,320 lines, 16.0 ms of
+simulated time. The eleven runs of the ``bench`` check simulated 799 us in
+13.8 s of wall clock, 43 to 76 us/s a run, so one such run would take about
+3.5 to 6 minutes alone, against sign-off's guidance of 40 s for all runs
+together, which gatesim and the mutants repeat. We added no long run.
+
+Bench run times of the fourth run
+---------------------------------
+
+The simulated time of every run is unchanged. The ``bench`` check took 81 s
+and 89 s and the mutants 683 s, against 66 s and 618 s in the third run,
+with the machine's load average at 13 to 16 on 15 cores from the layout
+runs. The eleven runs of the ``bench`` check took 13.8 s of wall clock
+together, against 8.7 s in the third run, for the same simulated times.
+``make bank-order`` took 40 s (22 s of build without C++ optimization) and
+``make mutant-proofs`` 4 s.
+
+Not checked: the whole CI run was not timed with ``make bank-order`` in it,
+and ``bank_order_tb`` runs on the RTL only, never on a netlist.
