@@ -87,11 +87,22 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 export LEVEL_SDC              = sdc/bowral_fsc.func.sdc
-export PRE_CTS_TCL            = flow/common/pre_cts.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = flow/common/post_cts.tcl
 # The clock muxes' output nets; each mux with more than one load drives one buffer (pre_cts.tcl)
 export CLOCK_MUX_NETS         = clk sdi_clk_muxed u_lane_clk_mux0.clk_out u_lane_clk_mux1.clk_out \
                                 u_lane_clk_mux2.clk_out u_lane_clk_mux3.clk_out
+# The core and SDI muxes stand at their pins; the test clock and test mode reach all six muxes through chains of
+# equal length (pre_cts.tcl).
+export CLOCK_MUX_PORTS         = core_clk sdi_clk
+export TEST_DISTRIBUTION_PORTS = test_mode
+# Leaves more than 45 ps ahead of their tree's latest get delay at their input (clock_trim.tcl). A partition's
+# core_clk pin counts with the partition's own register insertion at SS, from its routed tree.
+export CLOCK_TRIM_TCL                  = $(TOP_FLOW_DIR)/clock_trim.tcl
+export CLOCK_TRIM_NETS                 = clk sdi_clk_muxed
+export CLOCK_TRIM_PARTITION_NET        = clk
+export CLOCK_TRIM_PARTITION_PIN        = core_clk
+export CLOCK_TRIM_PARTITION_INSERTION ?= 95
 # Macros leave the registers in channels, and the tree's unbuffered branch nets ran 200 to 360 um once routed
 # round them (120 to 185 ps a stage): a buffer at least every 60 um.
 export CTS_BUF_DISTANCE       = 60
@@ -109,9 +120,10 @@ top_results = $(or $(WORK_HOME),.)/results/asap7/bowral_fsc/$(or $(FLOW_VARIANT)
 $(top_results)/2_1_floorplan.odb: $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/die_area.tcl $(TOP_FLOW_DIR)/pin_place.tcl \
   flow/common/scan_replace.tcl $(TOP_FLOW_DIR)/config.mk
 $(top_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
-$(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl
+$(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl $(TOP_FLOW_DIR)/pre_cts.tcl \
+  $(TOP_FLOW_DIR)/clock_trim.tcl
 $(top_results)/5_1_grt.odb: flow/common/pre_grt.tcl
-$(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
+$(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl $(TOP_FLOW_DIR)/regions.tcl
 $(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl
 # Synthesis copies the SDC that every later stage starts from, and takes its settings from this file.
 $(top_results)/1_2_yosys.v: sdc/bowral_fsc.func.sdc $(TOP_FLOW_DIR)/config.mk

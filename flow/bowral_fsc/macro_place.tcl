@@ -9,3 +9,4 @@ foreach group {lanes rams fifos} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
+source [file join [file dirname [info script]] regions.tcl]

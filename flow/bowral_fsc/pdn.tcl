@@ -50,9 +50,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # SRAM and FIFO rails are on M4 under the core M5 straps; the partitions' M6 pins take the M7 straps.
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeregfile_32x46} -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_256x256 -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# A link FIFO draws its 1 mW through the few vias where one pair of core M5 straps crosses its 6 um, and it
+# dropped 2.3% (VDD) and 2.6% (VSS) where the rest of the top stayed under 0.9%. Its own M5 and M6 straps
+# carry the current up; the M5 ones keep clear of the pin edge.
+define_pdn_grid -name fifos -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 2.0
+add_pdn_stripe -grid fifos -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells frl_lane -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08

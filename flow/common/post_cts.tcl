@@ -50,6 +50,10 @@ proc tree_arrival {inst} {
   return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
 }
 
+if {[info exists ::env(CLOCK_TRIM_TCL)]} {
+  source $::env(CLOCK_TRIM_TCL)
+}
+
 set block [ord::get_db_block]
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_index 0

@@ -136,3 +136,36 @@ foreach chain $chains {
 }
 close $report
 utl::report "Scan stitching: $index chains over [dict size $trees] clock trees"
+
+# PARTITION CHAIN INPUTS
+# A partition's own chains run from a top port straight to its pin. The flow's port buffering leaves out inputs
+# held by case analysis, so each such port gets its buffer here.
+set partition_inputs 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set macro_only 1
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set macro_only 0
+    }
+  }
+  if {!$macro_only} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  scan_port_buffer $block "${name}_buffer" $net $buffered [scan_pin_location $bterm]
+  incr partition_inputs
+}
+utl::report "Scan inputs of partition chains buffered at their ports: $partition_inputs"
