@@ -123,9 +123,13 @@ clock                           period  setup unc.    insertion max   skew max
 ``scan_clk`` (mode ``shift``)   10.0    300 ps
 ==============================  ======  ============  ==============  ================
 
-Hold uncertainty is 10 ps on every clock. Insertion is measured from the top's
-clock port to each register or macro clock pin, through the partition for its
-sinks. All clocks are asynchronous to each other.
+Hold uncertainty is 10 ps on every clock. Insertion and skew are measured flat
+across the hierarchy at the slow corner, from the top's clock port to each
+register clock pin, the partitions' registers included. Insertion counts every
+sink. SRAM clock pins are clocked early on purpose, so they are left out of
+the skew figure and reported instead with their lead over the mean arrival at
+the registers that drive their inputs. All clocks are asynchronous to each
+other.
 
 The lane clock pins are at the west end of the south edge, ``core_clk`` and
 ``scan_clk`` in the middle, and ``sdi_clk`` at the east end. Each lane clock

@@ -487,6 +487,18 @@ reset             alone, it does                                             min
 Each minimum is three cycles of the slowest clock that the reset reaches and
 three of the core clock, rounded up. All six may be asserted together.
 
+Clock trees
+-----------
+
+The limits on clock insertion and skew are given in the implementation plan
+(Bowral-FSC implementation plan, Clocks). Both are measured flat across the
+hierarchy at the slow corner, from the top's clock port to each register clock
+pin, and the partitions' registers count with the top's. Insertion counts every
+sink of the tree. SRAM clock pins are clocked early on purpose, so they are
+left out of the skew figure. Each is reported with its lead, the mean clock
+arrival at the registers that drive its inputs less the arrival at its own
+clock pin.
+
 Status
 ------
 

@@ -70,10 +70,12 @@ checks_run_env = MODE=$(checks_mode) CORNER=$(checks_corner) SDC=sdc/bowral_fsc.
   LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   LANE_SPEF=$(checks_lane_spef) TOP_SPEF=$(checks_top_spef)
 
-# The flow's switch that frees scan_en must not reach a sign-off reading of the constraints.
+# The flow's switch that frees scan_en must not reach a sign-off reading of the constraints. A run finished only
+# if it printed its count of misses, since a Tcl error in sta also exits with 1.
 checks_flat_run = \
   unset SCAN_ENABLE_FREE; $(checks_run_env) $(checks_sta) $(1) > $@.partial 2>&1; status=$$?; \
-  if [ $$status -le 1 ]; then echo $$status > $(@:.log=.status); mv $@.partial $@; \
+  if [ $$status -le 1 ] && grep -Eq ': [0-9]+ misses$$' $@.partial; then \
+    echo $$status > $(@:.log=.status); mv $@.partial $@; \
   else mv $@.partial $(@:.log=.error); tail -3 $(@:.log=.error); exit 1; fi
 
 $(checks_flat)/timing.%.log: $(checks_flat_inputs) scripts/flat_timing.tcl

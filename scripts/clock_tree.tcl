@@ -112,13 +112,56 @@ foreach clock_name [dict get $expected $mode] {
     figure "$name.partition_insertion_min_ps" [format %.1f $lane_low]
     figure "$name.partition_insertion_max_ps" [format %.1f $lane_high]
   }
+  figure "$name.all_sink_skew_ps" [format %.1f $skew]
+
+  # SRAM LEAD
+  # SRAM clock pins are clocked early on purpose, so the skew target counts registers only. Each SRAM pin is
+  # reported with its lead over the registers that drive its inputs.
+  set leads {}
+  dict for {pin_name pin} $sinks {
+    if {![string match fake* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set inputs {}
+    foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+      if {![get_property $input is_clock]} {
+        lappend inputs $input
+      }
+    }
+    set drivers {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[sta::object_type $start] ne "Pin" || [get_property $start direction] ne "input"} {
+        continue
+      }
+      if {$clock_name in [lmap clock [get_property $start clocks] {get_name $clock}]} {
+        set arrival [get_property $start arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+          lappend drivers $arrival
+        }
+      }
+    }
+    if {[llength $drivers] == 0} {
+      continue
+    }
+    set lead [expr {[tcl::mathop::+ {*}$drivers] / double([llength $drivers]) - [get_property $pin arrival_max_rise]}]
+    lappend leads $lead
+    figure "$name.lead_ps.$pin_name" [format %.1f $lead]
+  }
+  if {[llength $leads] > 0} {
+    figure "$name.sram_lead_min_ps" [format %.1f [tcl::mathfunc::min {*}$leads]]
+    figure "$name.sram_lead_max_ps" [format %.1f [tcl::mathfunc::max {*}$leads]]
+  }
+
+  if {[llength $flops] == 0} {
+    refuse "$clock_name reaches no register"
+  }
   if {[dict exists $limits $clock_name]} {
     lassign [dict get $limits $clock_name] insertion_limit skew_limit
     expect "$name.insertion_max_ps" [format %.1f $high] [expr {$high <= $insertion_limit}] "<= $insertion_limit"
-    expect "$name.skew_ps" [format %.1f $skew] [expr {$skew <= $skew_limit}] "<= $skew_limit"
+    expect "$name.skew_ps" [format %.1f $flop_skew] [expr {$flop_skew <= $skew_limit}] "<= $skew_limit"
   } else {
     figure "$name.insertion_max_ps" [format %.1f $high]
-    figure "$name.skew_ps" [format %.1f $skew]
+    figure "$name.skew_ps" [format %.1f $flop_skew]
   }
 }
 
