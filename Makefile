@@ -79,6 +79,7 @@ $(lane_views_dir)/frl_lane_%.lib: $(lane_views_odb) flow/frl_lane/views.tcl sdc/
 bowral_fsc-synth: $(if $(wildcard $(lane_views_odb)),frl_lane-views)
 
 -include flow/bowral_fsc/bowral_fsc.mk
+-include flow/bowral_fsc/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each signoff run has a folder of its own, since a run empties its folder.

@@ -1,0 +1,339 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_BASE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set ::eco_corners {slow typical fast}
+set ::eco_spef_dir $::env(OBJECTS_DIR)
+
+# MODES AND PARASITICS
+# Each mode is timed as sign-off times it: scan_en held by its case analysis, clocks propagated, on-chip variation.
+# The flow's switch that frees scan_en is for the flow's own repair only.
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
+set ::clock_tree_built 1
+
+# The sign-off helper that the SDC sources keeps the ports that have an input delay with a reference pin, and
+# refuses a second one. A cleared session has none, so its list is emptied with it.
+proc eco_mode {mode spef} {
+  sta::clear_sta
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  read_sdc sdc/bowral_fsc.$mode.sdc
+  set_propagated_clock [all_clocks]
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# setRC.tcl gives the cut layers the resistances that sign-off's extraction sets, so this SPEF is sign-off's.
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+proc eco_slew_violations {corner} {
+  sta::redirect_string_begin
+  report_check_types -scenes $corner -max_slew -violators -max_count 1000000 -no_line_splits
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+proc eco_figures {label mode} {
+  foreach corner $::eco_corners {
+    set setup [sta::worst_slack -max -scene $corner]
+    set hold [sta::worst_slack -min -scene $corner]
+    utl::report [format "ECO %-6s %-5s %-7s setup %7.1f ps  hold %7.1f ps  slew violations %4d" \
+      $label $mode $corner $setup $hold [eco_slew_violations $corner]]
+  }
+}
+
+# Instance, master and place of every pin, so that the nets whose pins changed can be found after the edits
+proc eco_net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient] [[$iterm getMTerm] getName]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# BEFORE
+eco_extract $::eco_spef_dir/eco_before.spef
+eco_mode shift $::eco_spef_dir/eco_before.spef
+eco_figures before shift
+eco_mode func $::eco_spef_dir/eco_before.spef
+eco_figures before func
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [eco_net_shapes]
+
+remove_fillers
+global_route -start_incremental
+
+# PORT BUFFERS
+# buffer_ports leaves out inputs under case analysis, so the scan inputs of the partitions' chains meet the
+# partition pins bare. Each input that meets a partition pin gets a buffer next to its port.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}port_buffer \
+    -net_name ${name}port_buffered
+  incr port_buffers
+  utl::report "ECO port buffer at [$bterm getName]"
+}
+utl::report "ECO port buffers: $port_buffers"
+
+# SLEW
+# The flow's repair aimed at the limit itself; this round aims 10% below it.
+repair_design -slew_margin 10 -verbose
+
+# Left by repair_design are the nets into the clock muxes that test_mode holds constant, the muxes' outputs, and
+# long SDI tree nets. A net whose loads are over the target gets a buffer halfway to them, which takes them over,
+# and a driver whose own output is over it is sized up. Nets that repair_design changed are skipped, since they keep
+# their old parasitics until routed.
+set_max_transition 288 [current_design]
+proc eco_slew_left {nets_before} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_slew -violators -max_count 1000000 -no_line_splits
+  set over [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} \
+    [sta::redirect_string_end]] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend over [[$iterm getNet] getName] $iterm
+  }
+  set split 0
+  set sized 0
+  dict for {net_name iterms} $over {
+    set net [$block findNet $net_name]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient] [[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne [lsort $pins]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set larger [regsub {x1_ASAP7} [regsub {x2_ASAP7} [[$inst getMaster] getName] x4_ASAP7] x2_ASAP7]
+      if {[[ord::get_db] findMaster $larger] ne "NULL" && $larger ne [[$inst getMaster] getName]} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+        incr sized
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+      }
+    }
+    set x 0.0
+    set y 0.0
+    set load_pins {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+      lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set cell [expr {[$net getSigType] eq "CLOCK" ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $load_pins \
+      -location [list [ord::dbu_to_microns [expr {round(($x + $driver_x) / 2)}]] \
+      [ord::dbu_to_microns [expr {round(($y + $driver_y) / 2)}]]] \
+      -buffer_name eco_slew_$::eco_slew_index -net_name eco_slew_net_$::eco_slew_index
+    incr ::eco_slew_index
+    incr split
+  }
+  utl::report "ECO slew: $split nets split, $sized drivers sized up"
+}
+set ::eco_slew_index 0
+eco_slew_left $nets_before
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Hold repair can leave a few endpoints. Each gets a delay cell in front of its pin, and again if one is not enough.
+proc eco_hold_patch {margin} {
+  set block [ord::get_db_block]
+  set patched 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    set pins [lmap end $ends { get_property $end endpoint }]
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        utl::warn FLW 911 "hold endpoint $name is no instance pin"
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$::eco_hold_index -net_name eco_hold_net_$::eco_hold_index
+      incr ::eco_hold_index
+      incr patched
+    }
+  }
+  utl::report "ECO hold delay cells at single pins: $patched"
+}
+set ::eco_hold_index 0
+eco_hold_patch 5
+
+# SHIFT MODE
+# The same write data into the line store miss hold in shift as well, launched from the scan clock's trees. The
+# nets changed above keep their old parasitics here, and the new ones have none.
+eco_mode shift $::eco_spef_dir/eco_before.spef
+repair_timing -hold -hold_margin 5 -verbose
+eco_hold_patch 5
+eco_mode func $::eco_spef_dir/eco_before.spef
+
+# LEGALIZATION
+# Only new and resized cells move: the others are locked around the placer and get their own status back after it.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set added {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added_masters [dict create]
+foreach inst $added {
+  dict incr added_masters [[$inst getMaster] getName]
+}
+utl::report "ECO cells added [llength $added], resized [llength $resized]"
+dict for {master count} $added_masters {
+  utl::report [format "ECO added %-24s %5d" $master $count]
+}
+
+# ROUTING
+# Every net whose pins changed, moved or are new loses its wires and is routed again.
+set nets_after [eco_net_shapes]
+set rerouted 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::report "ECO nets to route: $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The router can stop on a pin without an access point on a net that was not touched (DRT-1231). That net loses
+# its wires as well, and the router runs once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set stuck {}
+  if {[regexp {for pin on net (\S+)} $message -> name]} {
+    lappend stuck [string trimright $name .]
+  } elseif {[regexp {for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+    lappend stuck [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName]
+  }
+  if {![llength $stuck]} {
+    error $message
+  }
+  foreach name $stuck {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::report "ECO routing again without the wires of $stuck"
+  detailed_route {*}$route_args
+}
+set violations [detailed_route_num_drvs]
+utl::report "ECO detailed routing violations: $violations"
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# AFTER
+eco_extract $::eco_spef_dir/eco_after.spef
+eco_mode func $::eco_spef_dir/eco_after.spef
+eco_figures after func
+eco_mode shift $::eco_spef_dir/eco_after.spef
+eco_figures after shift
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
