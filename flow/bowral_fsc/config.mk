@@ -78,6 +78,8 @@ export SCAN_ENABLE_FREE      = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY     = 0.45
 export HOLD_SLACK_MARGIN = 15
+# Repair aimed at the 320 ps limit itself left 130 pins over it once routed, on nets of 11 to 93 loads.
+export SLEW_MARGIN       = 10
 export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export TNS_END_PERCENT   = 100
 export SKIP_REPORT_METRICS = 1
@@ -102,7 +104,7 @@ export CLOCK_TRIM_TCL                  = $(TOP_FLOW_DIR)/clock_trim.tcl
 export CLOCK_TRIM_NETS                 = clk sdi_clk_muxed
 export CLOCK_TRIM_PARTITION_NET        = clk
 export CLOCK_TRIM_PARTITION_PIN        = core_clk
-export CLOCK_TRIM_PARTITION_INSERTION ?= 95
+export CLOCK_TRIM_PARTITION_INSERTION ?= 130
 # Macros leave the registers in channels, and the tree's unbuffered branch nets ran 200 to 360 um once routed
 # round them (120 to 185 ps a stage): a buffer at least every 60 um.
 export CTS_BUF_DISTANCE       = 60
