@@ -286,12 +286,13 @@ if {[llength $vdd] >= 2 && [llength $vss] >= 1} {
     }
   }
   figure partition_band_triple_um [um $triple]
-  # A top M6 strap level with a reserved band, west or east of its partition, would run into it.
+  # A top M6 strap level with a reserved band, west or east of its partition, would run into it. A strap that ends
+  # more than a channel's width (10 um) short of the partition, such as a memory's own, does not.
   set reserved_rows {}
   foreach lane $lanes {
     set box [$lane getBBox]
     for {set low [expr {[$box yMin] + $reserved * $band}]} {$low < [$box yMax]} {incr low $triple} {
-      lappend reserved_rows [list $low [expr {$low + $band}]]
+      lappend reserved_rows [list $low [expr {$low + $band}] [expr {[$box xMin] - 10000}] [expr {[$box xMax] + 10000}]]
     }
   }
   set in_reserved 0
@@ -305,7 +306,8 @@ if {[llength $vdd] >= 2 && [llength $vss] >= 1} {
           continue
         }
         foreach row $reserved_rows {
-          if {[$box yMin] < [lindex $row 1] && [lindex $row 0] < [$box yMax]} {
+          lassign $row low high west east
+          if {[$box yMin] < $high && $low < [$box yMax] && [$box xMin] <= $east && $west <= [$box xMax]} {
             incr in_reserved
           }
         }
