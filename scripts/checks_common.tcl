@@ -18,6 +18,30 @@ proc refuse {message} {
   exit 2
 }
 
+proc input_file {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    refuse "$name is not given"
+  }
+  if {![file exists $::env($name)]} {
+    refuse "$name: no file $::env($name)"
+  }
+  return $::env($name)
+}
+
+# A reader's error is an input that cannot be used, not a missed figure.
+proc read_or_refuse {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    refuse "$args: $message"
+  }
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    refuse "$name is not given"
+  }
+  return $::env($name)
+}
+
 proc finish {script} {
   global misses
   puts "$script: $misses misses"

@@ -1,29 +1,5 @@
 source [file join [file dirname [info script]] checks_common.tcl]
 
-proc input_file {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    refuse "$name is not given"
-  }
-  if {![file exists $::env($name)]} {
-    refuse "$name: no file $::env($name)"
-  }
-  return $::env($name)
-}
-
-# A reader's error is an input that cannot be used, not a missed figure.
-proc read_or_refuse {args} {
-  if {[catch {uplevel 1 $args} message]} {
-    refuse "$args: $message"
-  }
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    refuse "$name is not given"
-  }
-  return $::env($name)
-}
-
 set mode [setting MODE]
 set corner [setting CORNER]
 
@@ -43,18 +19,20 @@ read_or_refuse read_verilog [input_file TOP_NETLIST]
 read_or_refuse link_design bowral_fsc
 
 # PARASITICS
+# The top's SPEF is read first. Read after the partitions', it leaves each net that crosses a partition pin
+# partially annotated, and such a net is timed with its pin loads alone, without the wire of either level.
 set lane_spef [input_file LANE_SPEF]
 set lanes [get_cells -filter "ref_name == frl_lane" *]
 if {[llength $lanes] != 4} {
   refuse "[llength $lanes] frl_lane instances linked, four expected"
 }
+read_or_refuse read_spef [input_file TOP_SPEF]
 foreach lane $lanes {
   if {[llength [get_cells -quiet [get_full_name $lane]/*]] == 0} {
     refuse "[get_full_name $lane] is linked empty; the partition netlist must define frl_lane"
   }
   read_or_refuse read_spef -path [get_full_name $lane] $lane_spef
 }
-read_or_refuse read_spef [input_file TOP_SPEF]
 
 # A driver without a load, such as a tree's dummy load, has no net to annotate.
 sta::redirect_string_begin
