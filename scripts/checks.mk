@@ -18,6 +18,7 @@ checks_top_stage = $(notdir $(basename $(CHECK_TOP_ODB)))
 
 .PHONY: own-checks own-checks-selftest own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share
 .PHONY: own-utilization own-channels own-scan-chains own-m6-bands own-spef
+.PHONY: own-view-agreement own-view-agreement-selftest
 
 # Every check runs, and the target fails if any of them failed.
 own_check_targets = own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share own-utilization \
@@ -100,6 +101,54 @@ own-flat-timing: $(checks_lane_spef) $(checks_top_spef)
 own-clock-tree: $(checks_lane_spef) $(checks_top_spef)
 	@-$(MAKE) --no-print-directory -k -j4 $(checks_clock_logs)
 	@$(call checks_judge,$(checks_clock_logs))
+
+# VIEW AGREEMENT
+# Slack on the paths across the partition's pins, at each corner in the functional mode, once with the top timed on
+# the partition's views and its own SPEF as sign-off times it, and once flat as above. The two must agree. The views
+# are those in CHECK_VIEW_DIR, by default the ones the top is built with.
+CHECK_VIEW_DIR ?= build/frl_lane/results/asap7/frl_lane/base
+checks_agreement = $(checks_dir)/views/$(checks_lane_stage)-$(checks_top_stage)
+checks_agreement_files = $(foreach corner,$(checks_corners),$(checks_agreement)/flat.$(corner).tsv \
+  $(checks_agreement)/views.$(corner).tsv)
+checks_view_lib = $(CHECK_VIEW_DIR)/frl_lane_$(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast)).lib
+checks_boundary_env = MODE=func CORNER=$* SDC=sdc/bowral_fsc.func.sdc LANE_SDC=sdc/frl_lane.func.sdc \
+  LIB_FILES="$(call checks_cell_libs,$*) $(checks_macro_libs)" VIEW_LIB=$(call checks_view_lib,$*) \
+  LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  LANE_SPEF=$(checks_lane_spef) TOP_SPEF=$(checks_top_spef) SLACK_FILE=$@
+checks_boundary_run = \
+  unset SCAN_ENABLE_FREE; MODEL=$(1) $(checks_boundary_env) $(checks_sta) scripts/boundary_timing.tcl \
+    > $(@:.tsv=.log) 2>&1 || { tail -3 $(@:.tsv=.log); exit 1; }
+
+$(checks_agreement)/flat.%.tsv: $(checks_flat_inputs) scripts/boundary_timing.tcl
+	@mkdir -p $(@D)
+	@$(call checks_boundary_run,flat)
+
+$(checks_agreement)/views.%.tsv: $(CHECK_TOP_NETLIST) $(checks_top_spef) sdc/bowral_fsc.func.sdc \
+  scripts/view_design.tcl scripts/boundary_timing.tcl $(foreach corner,$(checks_corners),$(call checks_view_lib,$(corner)))
+	@mkdir -p $(@D)
+	@$(call checks_boundary_run,views)
+
+own-view-agreement: $(checks_lane_spef) $(checks_top_spef)
+	@-$(MAKE) --no-print-directory -k -j3 $(checks_agreement_files)
+	@status=0; for corner in $(checks_corners); do \
+	  CORNER=$$corner FLAT_SLACKS=$(checks_agreement)/flat.$$corner.tsv \
+	    VIEW_SLACKS=$(checks_agreement)/views.$$corner.tsv \
+	    tclsh scripts/boundary_compare.tcl > $(checks_agreement)/compare.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(CHECK|ERROR|PATH|BOUND)' $(checks_agreement)/compare.$$corner.log; \
+	done; exit $$status
+
+# The comparison on a copy of the fast views' slacks with one path 20 ps better, and on a missing file.
+own-view-agreement-selftest:
+	@mkdir -p $(checks_bad)
+	@awk -F '\t' -v OFS='\t' 'NR == 2 {$$4 += 20} 1' $(checks_agreement)/views.FF.tsv > $(checks_bad)/views.shifted.tsv
+	@failed=0; \
+	$(call checks_bad_run,agreement_shifted,CORNER=FF FLAT_SLACKS=$(checks_agreement)/flat.FF.tsv \
+	  VIEW_SLACKS=$(checks_bad)/views.shifted.tsv tclsh scripts/boundary_compare.tcl); \
+	$(call checks_bad_judge,agreement_shifted,1,widest_difference_ps); \
+	$(call checks_bad_run,agreement_missing,CORNER=FF FLAT_SLACKS=$(checks_agreement)/flat.FF.tsv \
+	  VIEW_SLACKS=$(checks_bad)/missing.tsv tclsh scripts/boundary_compare.tcl); \
+	$(call checks_bad_judge,agreement_missing,2,); \
+	exit $$failed
 
 # HOLD
 # Hold buffers as a share of standard-cell area per level, then one hold report a corner from the flat runs.
