@@ -125,7 +125,7 @@ $(top_results)/3_3_place_gp.odb: flow/common/scan_stitch.tcl
 $(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl $(TOP_FLOW_DIR)/pre_cts.tcl \
   $(TOP_FLOW_DIR)/clock_trim.tcl
 $(top_results)/5_1_grt.odb: flow/common/pre_grt.tcl
-$(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl $(TOP_FLOW_DIR)/regions.tcl
+$(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
 $(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl
 # Synthesis copies the SDC that every later stage starts from, and takes its settings from this file.
 $(top_results)/1_2_yosys.v: sdc/bowral_fsc.func.sdc $(TOP_FLOW_DIR)/config.mk

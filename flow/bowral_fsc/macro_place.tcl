@@ -9,4 +9,3 @@ foreach group {lanes rams fifos} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
-source [file join [file dirname [info script]] regions.tcl]
