@@ -43,7 +43,7 @@ depends on an SRAM is an estimate, since the macros have only a typical view.
 |---|---|---|---|
 | setup and hold, partition, func and shift, SS TT FF | >= 0 | setup +138.9 ps, hold +13.3 ps | met (`second_pass`) |
 | setup and hold, top, func and shift, SS TT FF | >= 0 | setup -6.3 ps (one endpoint, SS); hold -14.4 ps (40 SRAM write-data pins, FF); shift SS and TT met | open |
-| flat timing across the hierarchy | >= 0 | func setup -6.3 ps (SS); hold -1.7 ps (TT), -17.5 ps (FF, 181 top endpoints at lane_merge); shift hold -14.4 ps (FF); partition copies met | open |
+| flat timing across the hierarchy | >= 0 | func setup -6.3 ps (SS, one top endpoint), -5.9 ps (SS, 22 endpoints in the copies behind the synchronized core reset); hold -14.4 ps (FF, SRAM write data, func and shift) (`view_agreement`) | open |
 | hold buffers | 8% partition, 10% top | 6.60% and 6.85% of standard-cell area | met |
 | core_clk insertion, skew | 595 ps, 100 ps | flat at SS: registers 386 to 548 ps, SRAM pins from 328 ps; skew 220 ps (162 ps over registers) | insertion met, skew open |
 | lane_clk insertion, skew | 350 ps, 80 ps | flat at SS: at most 206 to 322 ps, skew 49 ps | met |
@@ -89,7 +89,9 @@ at a fixed count), runs
 share, utilization, channels, chains, M6 bands), the scan shift simulation of
 each level's netlist and the reset runs. Each own check has a self-test that
 must see a broken input fail (`own-checks-selftest`, `scan-shift-selftest`,
-`reset-x-selftest`). Stage targets: `frl_lane-synth`, `-place`, `-cts`,
+`reset-x-selftest`). `own-view-agreement` compares the top timed on the
+partition's views with flat timing on the paths across the partition's pins
+(self-test `own-view-agreement-selftest`). Stage targets: `frl_lane-synth`, `-place`, `-cts`,
 `-route`, `-final`, `-views`, and the same for `bowral_fsc`; `pictures`.
 Every result is built under `build/`. Detailed routing stops after a bounded
 number of passes (`DRT_END_ITERATION`, `BOWRAL_FSC_DRT_END_ITERATION`), and
