@@ -15,8 +15,8 @@ Causes
 Flat timing read the four copies' SPEF before the top's. Every net that
 crosses a partition pin was then left partially annotated and was timed with
 its pin loads alone, without the wire of either level. These were 905
-drivers, among them all 488 partition output nets, 291 top nets into
-partition inputs and the clock nets into the copies. ``rd_data[84]``, which
+drivers, among them the copies' 488 output buffers, 291 top input buffers
+that drive the copies' pins, and the clock nets into the copies. ``rd_data[84]``, which
 takes ``u_lane1/rd_data[20]`` to lane_merge, carried 1.3 fF instead of
 17.6 fF. With the top's SPEF read first no driver is partially annotated, and
 the hold at the lane_merge slot registers at FF is +15.0 ps (``slot[2][54]``)
@@ -71,7 +71,8 @@ Its timing part in ``flow/frl_lane/views.tcl`` now does the following.
   model sets them aside anyway, and the measurements above then see what the
   model sees.
 
-A view now takes 2.5 min instead of 20 s. ``scripts/flat_design.tcl`` reads
+A view now takes 2.5 min instead of 20 s, and leaves its 42 models in the
+flow's objects folder. ``scripts/flat_design.tcl`` reads
 the top's SPEF first.
 
 The comparison is the own check ``make own-view-agreement``
