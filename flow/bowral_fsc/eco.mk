@@ -3,6 +3,7 @@
 # never writes it; the variant's 6_final.odb and 6_final.gds are what sign-off then reads.
 BOWRAL_FSC_ECO_BASE     ?= $(BOWRAL_FSC_RESULTS)
 BOWRAL_FSC_ECO_RESULTS   = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/eco
+BOWRAL_FSC_ECO_LOGS      = $(BOWRAL_FSC_WORK)/logs/asap7/bowral_fsc/eco
 BOWRAL_FSC_ECO_NUM_CORES ?= 4
 
 # Sign-off's three corners, each with the partition's view of its own
@@ -24,13 +25,29 @@ bowral_fsc_eco_inputs = $(BOWRAL_FSC_ECO_BASE)/6_final.odb $(BOWRAL_FSC_ECO_BASE
   $(foreach corner,slow typical fast,$(BOWRAL_FSC_LANE_VIEWS)/frl_lane_$(corner).lib)
 
 .PHONY: bowral_fsc-eco
-bowral_fsc-eco: $(BOWRAL_FSC_ECO_RESULTS)/6_final.gds
+bowral_fsc-eco: $(BOWRAL_FSC_ECO_RESULTS)/6_final.gds $(BOWRAL_FSC_ECO_LOGS)/6_2_eco_after.log
 
-$(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb: $(bowral_fsc_eco_inputs)
-	mkdir -p $(@D)
+# The figures before the ECO and the SPEF that the edits are timed with. Extraction leaves its parasitics in the
+# database, and the router, given a database extracted so, had over 263,000 violations a fifth of the way through
+# its first pass, against 277 without, so the extraction has a session of its own and writes no database.
+$(BOWRAL_FSC_ECO_LOGS)/6_0_eco_before.log: $(bowral_fsc_eco_inputs) flow/bowral_fsc/eco_before.tcl \
+  flow/bowral_fsc/eco_timing.tcl
+	$(BOWRAL_FSC_ECO_FLOW) run RUN_SCRIPT=flow/bowral_fsc/eco_before.tcl RUN_LOG_NAME_STEM=6_0_eco_before.partial
+	mv $(@D)/6_0_eco_before.partial.log $@
+
+$(BOWRAL_FSC_ECO_RESULTS)/6_0_eco.odb: $(BOWRAL_FSC_ECO_LOGS)/6_0_eco_before.log $(bowral_fsc_eco_inputs)
+	$(BOWRAL_FSC_ECO_FLOW) run RUN_SCRIPT=flow/bowral_fsc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb: $(BOWRAL_FSC_ECO_RESULTS)/6_0_eco.odb flow/bowral_fsc/eco_route.tcl
 	cp $(BOWRAL_FSC_ECO_BASE)/6_final.sdc $(@D)/6_1_fill.sdc
 	$(BOWRAL_FSC_ECO_FLOW) DETAILED_ROUTE_END_ITERATION=$(BOWRAL_FSC_DRT_END_ITERATION) run \
-	  RUN_SCRIPT=flow/bowral_fsc/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  RUN_SCRIPT=flow/bowral_fsc/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route
+
+# The figures after the ECO, from a new extraction
+$(BOWRAL_FSC_ECO_LOGS)/6_2_eco_after.log: $(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb flow/bowral_fsc/eco_after.tcl \
+  flow/bowral_fsc/eco_timing.tcl
+	$(BOWRAL_FSC_ECO_FLOW) run RUN_SCRIPT=flow/bowral_fsc/eco_after.tcl RUN_LOG_NAME_STEM=6_2_eco_after.partial
+	mv $(@D)/6_2_eco_after.partial.log $@
 
 # The stock final report writes 6_final.odb, .v, .def and .spef from 6_1_fill.odb.
 $(BOWRAL_FSC_ECO_RESULTS)/6_final.odb: $(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb

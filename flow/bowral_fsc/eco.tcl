@@ -4,52 +4,7 @@ read_db $::env(ECO_BASE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set ::eco_corners {slow typical fast}
-set ::eco_spef_dir $::env(OBJECTS_DIR)
-
-# MODES AND PARASITICS
-# Each mode is timed as sign-off times it: scan_en held by its case analysis, clocks propagated, on-chip variation.
-# The flow's switch that frees scan_en is for the flow's own repair only.
-unset -nocomplain ::env(SCAN_ENABLE_FREE)
-set ::clock_tree_built 1
-
-# The sign-off helper that the SDC sources keeps the ports that have an input delay with a reference pin, and
-# refuses a second one. A cleared session has none, so its list is emptied with it.
-proc eco_mode {mode spef} {
-  sta::clear_sta
-  if {[namespace exists ::clock_arrival]} {
-    set ::clock_arrival::referenced {}
-  }
-  read_sdc sdc/bowral_fsc.$mode.sdc
-  set_propagated_clock [all_clocks]
-  sta::set_analysis_type_cmd on_chip_variation
-  sta::set_recovery_removal_checks_enabled 1
-  foreach corner $::eco_corners {
-    read_spef -corner $corner $spef
-  }
-}
-
-# setRC.tcl gives the cut layers the resistances that sign-off's extraction sets, so this SPEF is sign-off's.
-proc eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-}
-
-proc eco_slew_violations {corner} {
-  sta::redirect_string_begin
-  report_check_types -scenes $corner -max_slew -violators -max_count 1000000 -no_line_splits
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
-}
-
-proc eco_figures {label mode} {
-  foreach corner $::eco_corners {
-    set setup [sta::worst_slack -max -scene $corner]
-    set hold [sta::worst_slack -min -scene $corner]
-    utl::report [format "ECO %-6s %-5s %-7s setup %7.1f ps  hold %7.1f ps  slew violations %4d" \
-      $label $mode $corner $setup $hold [eco_slew_violations $corner]]
-  }
-}
+source flow/bowral_fsc/eco_timing.tcl
 
 # Instance, master and place of every pin, so that the nets whose pins changed can be found after the edits
 proc eco_net_shapes {} {
@@ -68,12 +23,7 @@ proc eco_net_shapes {} {
   return $shapes
 }
 
-# BEFORE
-eco_extract $::eco_spef_dir/eco_before.spef
-eco_mode shift $::eco_spef_dir/eco_before.spef
-eco_figures before shift
 eco_mode func $::eco_spef_dir/eco_before.spef
-eco_figures before func
 
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -86,23 +36,27 @@ global_route -start_incremental
 
 # PORT BUFFERS
 # buffer_ports leaves out inputs under case analysis, so the scan inputs of the partitions' chains meet the
-# partition pins bare. Each input that meets a partition pin gets a buffer next to its port.
+# partition pins bare. Each input that meets a partition and no buffer or inverter gets a buffer next to its port.
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
     continue
   }
-  set net [$bterm getNet]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set bare 1
+  set partition 0
+  set buffered 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set partition 1
+    } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set buffered 1
     }
   }
-  if {!$bare} {
+  if {!$partition || $buffered} {
     continue
   }
+  set net [$bterm getNet]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
@@ -116,7 +70,10 @@ foreach bterm [$block getBTerms] {
 utl::report "ECO port buffers: $port_buffers"
 
 # SLEW
-# The flow's repair aimed at the limit itself; this round aims 10% below it.
+# The flow's repair aimed at the limit itself; this round aims 10% below it. The delay cells are for hold repair
+# only, and are barred until then.
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
 repair_design -slew_margin 10 -verbose
 
 # Left by repair_design are the nets into the clock muxes that test_mode holds constant, the muxes' outputs, and
@@ -198,6 +155,7 @@ eco_slew_left $nets_before
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -verbose
 
 # Hold repair can leave a few endpoints. Each gets a delay cell in front of its pin, and again if one is not enough.
@@ -289,51 +247,4 @@ dict for {name pins} $nets_after {
 utl::report "ECO nets to route: $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can stop on a pin without an access point on a net that was not touched (DRT-1231). That net loses
-# its wires as well, and the router runs once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set stuck {}
-  if {[regexp {for pin on net (\S+)} $message -> name]} {
-    lappend stuck [string trimright $name .]
-  } elseif {[regexp {for (\S+)/(\S+) } $message -> inst_name pin_name]} {
-    lappend stuck [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName]
-  }
-  if {![llength $stuck]} {
-    error $message
-  }
-  foreach name $stuck {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::report "ECO routing again without the wires of $stuck"
-  detailed_route {*}$route_args
-}
-set violations [detailed_route_num_drvs]
-utl::report "ECO detailed routing violations: $violations"
-
-# FILL AND SUPPLY
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# AFTER
-eco_extract $::eco_spef_dir/eco_after.spef
-eco_mode func $::eco_spef_dir/eco_after.spef
-eco_figures after func
-eco_mode shift $::eco_spef_dir/eco_after.spef
-eco_figures after shift
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
