@@ -54,13 +54,18 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_256x
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # A link FIFO draws its 1 mW through the few vias where one pair of core M5 straps crosses its 6 um, and it
-# dropped 2.3% (VDD) and 2.6% (VSS) where the rest of the top stayed under 0.9%. Its own M5 and M6 straps
-# carry the current up; the M5 ones keep clear of the pin edge.
+# dropped 2.3% (VDD) and 2.6% (VSS) where the rest of the top stayed under 0.9%. Its own M5, M6 and M7 straps
+# carry the current up to the M8 mesh; the M5 ones keep clear of the pin edge. The core M7 straps repeat every
+# 10.8 um a net, so a FIFO's 8 um grid need not hold one of each, and without its own M7 a FIFO's VDD was left
+# unconnected.
 define_pdn_grid -name fifos -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 2.0
 add_pdn_stripe -grid fifos -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid fifos -layer M7 -width 0.544 -spacing 1.0 -pitch 3.088 -offset 1.0
 add_pdn_connect -grid fifos -layers {M4 M5}
 add_pdn_connect -grid fifos -layers {M5 M6}
+add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid fifos -layers {M7 M8}
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells frl_lane -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
