@@ -38,7 +38,7 @@ Edits
 edit                                     count
 =======================================  =========================
 port buffers (BUFx2_ASAP7_75t_L)         48
-repair_design                            50 buffers in 56 nets    
+repair_design                            50 buffers in 56 nets
 nets split by hand, drivers sized up     17, 3
 setup (VT swap)                          1 cell
 hold buffers (HB4xp67), func mode        80 for 76 endpoints
