@@ -2,11 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the
-requirements and working concrete cases through it. A second reading added
-the cases R1 to R6. Each row gives the failing case, its severity, the fix
-that the specification now holds, and the test or run that covers it. A run
-named here is a run of the top-level testbench (``+test=NAME``) or a stage of
-the flow.
+requirements and working concrete cases through it. A second reading added the
+cases R1 to R6, and the review of the second full pass R7 to R13. Each row
+gives the failing case, its severity, the fix that the specification now
+holds, and the test or run that covers it. A run named here is a run of the
+top-level testbench (``+test=NAME``) or a stage of the flow.
 
 =====  ========  =================================================  ===================================================  ==========================
 id     severity  failing case                                       fix                                                  covered by
@@ -65,4 +65,22 @@ R5     serious   After one lane relocks, lane_merge can pair        Markers carr
 R6     serious   A four-entry correction queue overflows at full    Eight entries of one block each, with two            bench ``skew``: two
                  skew with two errors in every block.               corrections and the block's release; 128 words       errors in every block at
                                                                     hold at most five released blocks.                   64 characters of skew
+R7     serious   The partition was 135.2 x 59.9 um (2.26:1),        127.008 x 63.36 um on 11 triples of 30-track M6      own floorplan check
+                 while the chip's floorplan holds a 2:1 slot for    bands; the top restacked at a 69.12 um pitch.        (aspect), partition
+                 each copy.                                                                                              sign-off (third_pass)
+R8     serious   sdi_clk reached its registers over 227 ps, 462     Mux at its pin, buffered test-clock distribution,    own-clock-tree
+                 to 671 ps, against 80 and 350.                     latency matching of branches after the tree.         (third_pass): skew
+                                                                                                                         113.5 ps, open
+R9     serious   core_clk registers spread 162 ps.                  The same, partition pins matched with the            own-clock-tree
+                                                                    partition's own insertion.                           (third_pass): 108.2 ps
+R10    serious   Flat hold missed at lane_merge while sign-off      Flat run reads the top's SPEF first; views over      own-view-agreement,
+                 with the views passed.                             clock and data slews with early arcs and derated     run view_agreement
+                                                                    checks.
+R11    serious   The top's sign-off misses of ``second_pass``.      Fixed at their causes: test-clock chains, port       top sign-off
+                                                                    buffers, FIFO grid, slew margin; the rest by the     (third_pass)
+                                                                    ECO stage.
+R12    minor     The SRAM clock lead was unmeasured and the skew    Skew over registers, each SRAM pin reported with     own-clock-tree
+                 rule unsettled.                                    its lead over its drivers.                           (third_pass)
+R13    minor     Mutants 25 of 30 against 26.                       Bench moves GAPs into slice 0 (mutant 19); bank      sign-off mutants,
+                                                                    order bench outside sign-off (mutant 17).            ``make bank-order``
 =====  ========  =================================================  ===================================================  ==========================

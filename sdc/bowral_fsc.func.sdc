@@ -96,15 +96,8 @@ set_max_delay 880 -ignore_clock_latency -to [get_pins u_lane*/lane_rst_n]
 # An asynchronous assertion has no hold relation to the capturing clock.
 set_false_path -hold -to [get_pins u_lane*/lane_rst_n]
 
-# The synchronized core reset also enters each partition's lane-side reset synchronizer. The partition's view times
-# its core_rst_n pin against the lane clock; the partition's own constraints bound the crossing by one core period
-# from the core clock, and this bound takes the top's part of it. Only the lane-clock check is bound, since the
-# same pin feeds the partition's core registers, which are timed as any core path.
-set lane_clocks [get_clocks {lane_clk_0 lane_clk_1 lane_clk_2 lane_clk_3}]
-set_max_delay 880 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_lane*/core_rst_n] \
-  -to $lane_clocks
-# Reset crossing into the lane clock, no hold relation between the clocks.
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_lane*/core_rst_n] -to $lane_clocks
+# The synchronized core reset also enters each partition's lane-side reset synchronizer, behind the partition's own
+# bound on that crossing; its views time the core_rst_n pin against the core clock only, as any core input.
 
 # CROSSINGS INTO THE SDI DOMAIN
 # Each crossing ends on the first flop of a sync_cell, and its held data is sampled only after

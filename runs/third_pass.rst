@@ -1,0 +1,117 @@
+Third pass
+==========
+
+Both levels again, the partition at its 2:1 outline and the top restacked on
+it, with designed clock distribution, a stronger grid at the link FIFOs, the
+partition views that agree with flat timing (``view_agreement``) and the
+core reset bound narrowed to its crossing. Times are on the level's fixed
+thread count (partition 7, top 8) with other runs beside them.
+
+Changes
+-------
+
+======================================  ======================================================
+change                                  cause
+======================================  ======================================================
+partition 127.008 x 63.36 um (2:1),     review finding R7: 135.216 x 59.904 um, 2.26:1; the
+11 triples of M6 bands of 30 tracks     height steps in whole band triples, and 63.36 um is 11
+(1.92 um, every third reserved)         triples of 5.76 um; the top's stack pitch is then
+                                        69.12 um (5.76 um channels)
+clock muxes at their functional pins    the placer drew the SDI mux 185 um west of its pin
+                                        towards the shared test-clock gate (mux output at
+                                        141 ps at SS before the tree began)
+test clock and test mode to the six     two nets of one AND2 and one inverter reached the six
+muxes through chains of equal stage     muxes across the die unbuffered (502 ps slew); case
+count, and test_mode to the partitions  analysis keeps repair off them
+latency matching after the tree         core registers spread 162 ps and SDI registers 227 ps
+                                        with the trees left to the tool
+partition chain inputs buffered at      48 scan_in ports met the partition pins unbuffered
+their ports (scan stitching)            (sign-off port_buffers)
+own M5 and M6 straps over the link      drop 2.26% (VDD) and 2.60% (VSS) at the FIFOs, under
+FIFOs                                   0.9% elsewhere
+slew repaired 10% under the limit       130 pins over 320 ps after routing, on nets repaired
+                                        to the limit itself
+partition views over clock and data     view and flat slack up to 92 ps apart on the boundary
+slews, early arcs, derated checks       paths (``view_agreement``)
+core_rst_n bound at the partitions on   the bound also hid the partitions' core-clock checks
+the lane-clock capture only             on that pin (flat setup -5.9 ps at SS)
+======================================  ======================================================
+
+Partition
+---------
+
+``make frl_lane-final`` at the new outline:
+
+=======================  =====================================================
+stage                    figure
+=======================  =====================================================
+clock tree               2,361 hold buffers; setup +112.6 ps, hold +19.8 ps
+                         against the 20 ps margin (flow, two corners)
+global routing           7 hold buffers
+detailed routing         7,625, 1,121, 1,020, 71 and 0 violations in five
+                         passes, 19.1 min
+floorplan check          127.008 x 63.36 um, 2.005:1, 0.144 um off 2:1
+                         (allowed 5.76 um, one band triple); placed
+                         utilization 46.68%
+utilization              50.81% at GDS (own-utilization, limit 51%)
+hold buffers             2,354, 6.63% of standard-cell area (limit 8%)
+SLVT share               0.36% of cells
+M6 bands                 11 reserved bands of 30 tracks, 1,525 signal
+                         shapes on M6, none in a reserved band
+=======================  =====================================================
+
+The partition's core tree reaches its registers 95 to 135 ps after its
+``core_clk`` pin (129 ps on average) at SS, and its lane tree 152 to 175 ps
+after ``lane_clk``. Whole sign-off, ``signoff run signoff/frl_lane.toml
+--record``: **SIGNOFF PASS**, 28 checks, setup +123.6 ps and hold +17.5 ps
+over SS, TT and FF in both modes, die area 8,047 um2 against the goal of
+8,300 um2. The run before it, without ``--record``, failed only ``record``
+(wire length 2% under the figure recorded at the old outline).
+
+Top
+---
+
+The top on the new partition: die 378.0 x 285.12 um (107,775 um2 against the
+goal of 108,000 um2), partitions stacked at a 69.12 um pitch. The flow ran
+from synthesis on the views of ``view_agreement``:
+
+=======================  =====================================================
+stage                    figure
+=======================  =====================================================
+placement                setup +21.9 ps at SS (ideal clocks, placement
+                         parasitics), 48 partition chain inputs buffered
+clock tree               test clock and test mode in chains of 2 and 3
+                         repeaters to each mux; latency matching put 239
+                         buffers on the two trees (below); setup +0.7 ps,
+                         hold +8.9 ps against the 15 ps margin (flow, two
+                         corners)
+global routing           repair_design at a 10% slew margin (105 buffers);
+                         144 setup endpoints mended to +0.07 ps by sizing,
+                         330 hold endpoints by 274 buffers; 9.0 min
+detailed routing         14,979, 2,347, 1,592, 61, 6, 1, 1 and 0 violations
+                         in eight passes, 38.6 min
+hold buffers             4,206 HB4xp67, 429.3 um2, 6.31% of standard-cell
+                         area (limit 10%)
+SLVT share               5.44% of cells
+channels                 widest 9.504 um (logic column); 5.76 um between the
+                         partitions
+=======================  =====================================================
+
+Latency matching at the tree stage, on placement parasitics at SS (latest
+leaf kept, earlier branches delayed in up to three rounds):
+
+=========  ====================  ====================
+tree       leaves before         leaves after
+=========  ====================  ====================
+core_clk   395.3 to 555.6 ps     489.9 to 554.3 ps
+sdi_clk    376.0 to 572.5 ps     500.5 to 571.4 ps
+=========  ====================  ====================
+
+A first top run of this pass routed clean but stopped in its final report:
+the link FIFOs' own grid had M5 and M6 straps only, pdngen took the core
+straps off inside that grid, and with the core M7 straps 10.8 um apart a
+net, no VDD strap crossed any FIFO (PSM-0069). The FIFO grid now has its own
+M7 straps and connects up to M8, and the top was run again from synthesis.
+In that first run the trees reached 437 to 500 ps (core) and 452 to 508 ps
+(SDI) after matching, and global routing mended 75 setup endpoints (worst
+-67.4 ps) to +1.9 ps.
