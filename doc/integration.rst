@@ -10,24 +10,26 @@ links leave on the east edge, and clocks, resets and test are on the south
 edge.
 
 Every figure here names the run that made it. The current run is
-``second_pass``, whose records are in the run notes (Second pass). The
-figures will be replaced by those of the final run, whose package is built
-by ``make handoff`` (below).
+``third_pass``, whose records are in the run notes (Third pass), and its
+databases are final. The top's sign-off report of ``third_pass`` was being
+rewritten by a new sign-off run when these notes were updated, so the top's
+figures come from the flat run and from sign-off's pending items, and a
+figure that only the report gives is marked as not measured. The package of
+the final run is built by ``make handoff`` (below).
 
 Outlines
 --------
 
-The partition's outline changes after ``second_pass``. Its flow settings now
-give it 127.008 x 63.36 um, which is 2,352 sites wide and 11 triples of M6
-bands of 30 tracks (1.92 um) high. The figures of this note were measured on
-the ``second_pass`` outline of 135.216 x 59.904 um with bands of 26 tracks
-(1.664 um).
+In ``third_pass`` the partition is 127.008 x 63.36 um, which is 2,352 sites
+wide and 11 triples of M6 bands of 30 tracks (1.92 um) high.
 
 The top's floorplan is computed from the partition's size, so the die, the
 partition origins and every macro east of them move with it. In
-``second_pass`` the top was 384.48 x 267.84 um, and the partitions stood at
-x = 6.48 um and y = 6.48, 71.376, 136.272 and 201.168 um, orientation R0,
-64.896 um apart.
+``third_pass`` the top is 378.0 x 285.12 um, and the partitions stand at
+x = 6.48 um and y = 6.48, 75.6, 144.72 and 213.84 um, orientation R0,
+69.12 um apart. The channels between the partitions are 5.76 um wide, and
+the logic column between the partitions and the line store is 9.504 um
+wide.
 
 Pins
 ----
@@ -36,14 +38,14 @@ Partition
 ~~~~~~~~~
 
 ========  ======  ===========================================================  ==============================
-edge      layer   pins                                                         second_pass position (um)
+edge      layer   pins                                                         third_pass position (um)
 ========  ======  ===========================================================  ==============================
-west      M4      ``frl_data[71:0]``                                            y 35.340 to 56.460
-south     M5      ``lane_clk``, ``lane_rst_n``, in the west half                x 1.260 and 53.388
-east      M4      ``core_clk``, ``core_rst_n``, ``rd_*``, ``lane_up``,           y 0.780 to 58.476
+west      M4      ``frl_data[71:0]``                                            y 36.588 to 60.684
+south     M5      ``lane_clk``, ``lane_rst_n``, in the west half                x 2.028 and 46.668
+east      M4      ``core_clk``, ``core_rst_n``, ``rd_*``, ``lane_up``,           y 0.780 to 62.508
                   ``st_*``, ``lane_id``, ``test_mode``, ``scan_en``,
                   ``scan_in[11:0]``, ``scan_out[11:0]``
-inside    M6      ``VDD``, ``VSS``: one strap each in the first two bands of     12 straps each
+inside    M6      ``VDD``, ``VSS``: one strap each in the first two bands of     11 straps each
                   every band triple
 ========  ======  ===========================================================  ==============================
 
@@ -54,22 +56,22 @@ Top
 ~~~
 
 =====  =====  ===========================================  ==================================
-edge   layer  pins                                         second_pass position (um)
+edge   layer  pins                                         third_pass position (um)
 =====  =====  ===========================================  ==================================
-west   M4     ``frl_data_N``, level with the partition     lane 0 y 41.82 to 62.94, each next
-              pin that takes each bit                      lane 64.896 higher
-east   M4     ``sdi_data_N``, over the middle 80% of       link 0 y 9.42 to 60.78, link 3
-              link N's quarter of the core height          y 207.036 to 258.444
+west   M4     ``frl_data_N``, level with the partition     lane 0 y 43.068 to 67.164, each
+              pin that takes each bit                      next lane 69.12 higher
+east   M4     ``sdi_data_N``, over the middle 80% of       link 0 y 9.9 to 64.62, link 3
+              link N's quarter of the core height          y 220.476 to 275.244
 south  M5     ``lane_clk_N`` and ``lane_rst_n_N`` under    x 9.996 to 30.972
               the partitions' west half
-south  M5     ``scan_in`` and ``scan_out`` 36 to 83        x 142.38 to 181.5
+south  M5     ``scan_in`` and ``scan_out`` 36 to 83        x 134.172 to 173.292
               (partition chains)
-south  M5     ``core_clk``, ``core_rst_n``, ``scan_clk``,  x 188.22 to 196.236
+south  M5     ``core_clk``, ``core_rst_n``, ``scan_clk``,  x 185.004 to 193.02
               ``scan_en``, ``test_mode``, in the middle
-south  M5     ``scan_in`` and ``scan_out`` 0 to 35         x 203.244 to 343.884
+south  M5     ``scan_in`` and ``scan_out`` 0 to 35         x 199.98 to 335.676
               (the top's chains)
-south  M5     ``sdi_clk``, ``sdi_rst_n``, at the east end  x 375.996 and 378.972
-top    M9     ``VDD``, ``VSS`` bump landings               30 and 31 pin shapes
+south  M5     ``sdi_clk``, ``sdi_rst_n``, at the east end  x 369.516 and 372.492
+top    M9     ``VDD``, ``VSS`` bump landings               30 pin shapes each
 =====  =====  ===========================================  ==================================
 
 Clocks and PHY timing
@@ -90,26 +92,30 @@ Both PHY interfaces are timed at the block's pins, not at its registers.
   absorb phase only.
 
 The insertion below runs from our clock pin to each register or macro clock
-pin, through a partition for its sinks, from the flat run of ``second_pass``
-at SS.
+pin, through a partition for its sinks, from the flat run of ``third_pass``
+at SS. The insertion of each lane clock is its latest register, which lies in
+its partition, and the four lanes span the range given.
 
 ==============  =========  ======  ============================  ==============
-pin             period     limit   insertion, second_pass (SS)   skew (limit)
+pin             period     limit   insertion, third_pass (SS)    skew (limit)
 ==============  =========  ======  ============================  ==============
-``lane_clk_N``  6.0 ns     350 ps  at most 205.5 to 322.0 ps     49.3 ps (80)
-``core_clk``    0.8888 ns  595 ps  registers 386.3 to 548.2 ps,  220.1 ps (100)
-                                   SRAM pins from 328.0 ps
-``sdi_clk``     3.367 ns   350 ps  registers 461.7 to 670.9 ps,  227.1 ps (80)
-                                   SRAM pins 443.9 to 523.0 ps
-``scan_clk``    10 ns      none    registers 384.0 to 721.5 ps   356.9 ps
+``lane_clk_N``  6.0 ns     350 ps  at most 291.4 to 472.1 ps     23.4 ps (80)
+``core_clk``    0.8888 ns  595 ps  registers 501.8 to 610.0 ps,  108.2 ps (100)
+                                   SRAM pins 471.8 to 599.3 ps
+``sdi_clk``     3.367 ns   350 ps  registers 513.0 to 626.5 ps,  113.5 ps (80)
+                                   SRAM pins 505.7 to 637.2 ps
+``scan_clk``    10 ns      none    registers 443.2 to 774.5 ps   331.3 ps
 ==============  =========  ======  ============================  ==============
 
 No port of the block is synchronous to ``core_clk``, so the chip keeps no
 arrival at that pin. The tester's timing counts from the mean ``scan_clk``
-arrival at our registers, 530.5 ps after the pin at SS in the top's sign-off
-of ``second_pass``. The lane clocks and ``sdi_clk`` must arrive with their
-PHYs' data as above. The ``core_clk`` skew and the ``sdi_clk`` insertion and
-skew are open.
+arrival at our registers, which the top's sign-off report gives. That figure
+is not measured for ``third_pass``. The
+flat run of ``third_pass`` puts the mean over all 16,998 ``scan_clk`` sinks,
+the 26 memory clock pins among them, at 617.6 ps after the pin at SS. The lane
+clocks and ``sdi_clk`` must arrive with their PHYs' data as above. In
+``third_pass`` the ``core_clk`` insertion and skew, the ``sdi_clk`` insertion
+and skew and the insertion of ``lane_clk_1`` to ``lane_clk_3`` are open.
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -122,18 +128,26 @@ and corner.
 - ``core_clk``, func: the partition's core-side budgets count from the mean
   arrival of its own core registers, and the top's from the mean of its own.
   The top therefore brings ``core_clk`` to the pin at its registers' mean less
-  the partition's own mean insertion. In ``second_pass`` that is 414.4 ps less
-  134.9 ps, or 279.5 ps, at SS, 222.8 ps at TT and 189.7 ps at FF.
+  the partition's own mean insertion. In ``third_pass`` the partition's core
+  tree reaches its registers 129 ps after its pin on average at SS. The mean
+  of the top's own registers is not among the figures of ``third_pass``, so
+  the target is not stated here. The flat run of ``third_pass`` measures
+  ``core_clk`` at the four copies' pins 375.8 to 387.6 ps after the top's pin
+  at SS, 277.3 to 288.8 ps at TT and 223.0 to 234.4 ps at FF.
 - ``lane_clk``, func: the partition's ``frl_data`` hold allows the lane clock
   at its pin up to 230 ps after the lane clock at the top's port, with the
-  lane word brought from the top's pins by wire and buffers only.
+  lane word brought from the top's pins by wire and buffers only. The flat run
+  of ``third_pass`` measures the lane clock at the four copies' pins 98.0 to
+  246.0 ps after the port at SS, 64.9 to 174.3 ps at TT and 46.8 to 140.5 ps
+  at FF. At SS ``u_lane2`` is 16 ps over the allowance, and the flat run,
+  which times the copies as built, meets hold at that corner.
 - Both pins, shift: the partition's shift constraints state ``scan_clk`` at
   445 ps at ``core_clk`` and 450 ps at ``lane_clk`` as source latency, the
   means over the four copies in the top's tree at SS with placement
-  parasitics. The routed top of ``second_pass`` reached 393.8 to 395.8 ps and
-  242.0 to 333.0 ps at SS. The partition's hold between its two trees is
-  closed for the stated difference, and the flat run times the copies as
-  built.
+  parasitics. The routed top of ``third_pass`` reaches 475.7 to 487.5 ps at
+  ``core_clk`` and 273.2 to 434.9 ps at ``lane_clk`` at SS. The partition's
+  hold between its two trees is closed for the stated difference, and the
+  flat run times the copies as built.
 
 Resets
 ------
@@ -194,7 +208,7 @@ to 47 +     of copy N, the other nine on     and 216 or
 12N         its ``lane_clk_N``               217
 ==========  ===============================  ==========  ===========
 
-In ``second_pass`` the chains hold 16,805 flops, the longest chain 217. The
+In ``third_pass`` the chains hold 16,805 flops, the longest chain 217. The
 synchronizer first stages stay off the chains (67 at the top, 25 in each
 partition). The tester times the chains against the mean ``scan_clk`` arrival
 at our registers: ``scan_in`` may change from 0.5 to 3.0 ns after the edge,
@@ -233,9 +247,10 @@ band   y (um)               tracks k
 =====  ===================  ============
 
 The partition's LEF abstract draws its M6 obstruction band by band, so a
-reserved band shows as an obstruction of its own. In ``second_pass`` the
-partition had 1,320 signal and 624 supply shapes on M6, none in a reserved
-band, and the top had no signal shape over a partition on any layer but M7.
+reserved band shows as an obstruction of its own. In ``third_pass`` the
+partition has 1,525 signal and 550 supply shapes on M6, none in a reserved
+band. The top has no signal shape over a partition on any layer but M7, apart
+from its 912 landings on the partitions' pins.
 
 Supplies and IR drop
 --------------------
@@ -250,12 +265,14 @@ The static drop limit of 3% is split as below. Sign-off adds each memory's
 power from the level's limits, in the second table.
 
 =================================  ===========  ==================================================
-part                               budget       second_pass
+part                               budget       third_pass
 =================================  ===========  ==================================================
-inside a partition, from its M6    0.8%         VDD 0.47% (3.28 mV), VSS 0.40% (2.83 mV), both at
-pins                                            the skew RAM
-top, from the bumps to any cell    2.2%         VDD 2.26% (15.8 mV), VSS 2.60% (18.2 mV), at the
-or partition pin                                link FIFOs on the east edge; open
+inside a partition, from its M6    0.8%         not measured, since the records of
+pins                                            ``third_pass`` give no drop figure (the
+                                                partition signs off)
+top, from the bumps to any cell    2.2%         not measured, since only the top's sign-off
+or partition pin                                report gives it (the drop is no longer an
+                                                open item)
 =================================  ===========  ==================================================
 
 ======================  ======  ==============
@@ -266,8 +283,10 @@ macro                   copies  power for IR
 ``fakeregfile_128x64``  4       2 mW each
 ======================  ======  ==============
 
-The power of the ``second_pass`` workload at TT is 166.4 mW for the block,
-of which 145.4 mW is in the macros and 8.49 mW in each partition.
+The power of the ``third_pass`` workload at TT is 8.52 mW in each partition,
+from the partition's sign-off. The power of the whole block and of its macros
+is not measured for ``third_pass``, since only the top's sign-off report gives
+it.
 
 Memories
 --------
@@ -283,8 +302,11 @@ four copies, cell for cell.
 Crossings
 ---------
 
-Every clock is asynchronous to every other. Sign-off's crossing check passed
-all 8 items of the partition and all 13 of the top in ``second_pass``. Each
+Every clock is asynchronous to every other. In ``third_pass`` the partition's
+whole sign-off passed, its crossing check with it, but the records give no
+count of its items. The top's crossing check of ``third_pass`` is not
+measured, since only the top's sign-off report gives it, and it is not among
+the open items. Each
 synchronizer input is bounded to one core period (880 ps) and has no hold
 relation.
 
@@ -351,39 +373,49 @@ Liberty. The constraints need nothing from our tools: each file names the
 registers that sign-off took for its port budgets at each corner, selected by
 ``handoff_corner`` (SS unless set).
 
-Hold buffers stay within their budget at both levels in ``second_pass``:
-2,340 in the partition (238.8 um2, 6.60% of standard-cell area, limit 8%) and
-4,561 at the top (465.4 um2, 6.85%, limit 10%).
+Hold buffers stay within their budget at both levels in ``third_pass``. The
+partition has 2,354 (240.2 um2, 6.63% of standard-cell area, limit 8%) and the
+top 4,206 (429.3 um2, 6.31%, limit 10%).
 
 Open items
 ----------
 
-The partition signs off in ``second_pass``. The top is routed to GDS with no
+The partition signs off in ``third_pass``. The top is routed to GDS with no
 router violation, and these items are open. Every figure is from
-``second_pass`` and will be updated from the final run.
+``third_pass`` except where a row names another run.
 
 ===========================  ==================================================================
 item                         figure
 ===========================  ==================================================================
-setup, top, func             -6.3 ps at SS at one endpoint (link reader ``staged_word``)
-hold, top, func and shift    -14.4 ps at FF at 40 SRAM write-data pins of the line store
-flat timing                  func setup -6.3 ps at SS; func hold -1.7 ps at TT and -17.5 ps at
-                             FF (181 top endpoints where lane_merge captures the partitions' read
-                             data); shift hold -14.4 ps at FF; the partition copies meet every
-                             corner
-slew, top                    130 pins over 320 ps at SS (91 at TT, 96 at FF): ``scan_clk`` and
-                             ``test_mode`` into the clock muxes (502 ps), SDI tree leaf inputs,
-                             repair-buffered nets of 11 to 93 loads
-scan port buffers, top       48 ``scan_in`` ports of the partitions' chains meet the partition
-                             pins with no buffer
-``core_clk`` port skew       47.9 ps against 44.4 ps over the port registers (4 of 25 over)
-clock slew                   145.8 ps at TT at one SDI register (limit 60 ps)
-``core_clk`` tree            registers 386.3 to 548.2 ps, skew 220.1 ps over all sinks (161.9 ps
-                             over registers) against 100 ps
-``sdi_clk`` tree             443.9 to 670.9 ps, skew 227.1 ps, against 350 and 80 ps
-SRAM clock lead              the lead of each SRAM clock pin over its registers is not measured on
-                             the routed top; core tree SRAM pins reach 328.0 to 547.7 ps
-static IR drop, top          VDD 2.26% and VSS 2.60% against 2.2%
-mutants caught, top          25 of 30 (bar 85%); four survivors argued equivalent, one shows at
-                             no pin
+setup, top, func             -96.6 ps at SS at 13 endpoints, from the line store bank read owner
+                             to the link readers' chroma registers, whose launch branch reaches
+                             the line store 106 ps after the capture once routed (the flow's
+                             repair had met it at global routing). An ECO stage has been run
+                             and is not signed off.
+hold, top, func              -2.6 ps at FF at 3 endpoints, all SDI formatter scan inputs
+                             (``u_sdi0`` from ``u_sdi1``)
+hold, top, shift             -2.6 ps at FF at 2 endpoints, the same SDI formatter scan inputs
+output hold, top, shift      -12.6 ps at TT at 2 of 244 ports and -27.8 ps at FF at 7 of 244,
+                             where ``u_lane0``'s chain outputs reach their top ports too early
+                             for the 0 ns hold budget
+slew, top                    pins over 320 ps in func and shift, 51 at SS (worst 439 ps), 7 at
+                             TT (320.5 ps) and 26 at FF (333.9 ps), on nets that the flow's
+                             repair left at the limit once routed
+``core_clk`` tree            registers 501.8 to 610.0 ps, skew 108.2 ps, against 595 and 100 ps
+                             (flat at SS)
+``sdi_clk`` tree             registers 513.0 to 626.5 ps, skew 113.5 ps, against 350 and 80 ps
+                             (flat at SS)
+lane clock trees             ``lane_clk_1`` to ``lane_clk_3`` reach 441.7, 472.1 and 379.7 ps
+                             against 350 ps (``lane_clk_0`` 291.4 ps, flat at SS), since each
+                             lane mux drives its partition's ``lane_clk`` pin over an
+                             unbuffered wire up the partition column
+SRAM clock lead              line store and link FIFO write pins lead their drivers by -38.9 to
+                             57.2 ps (banks 4, 6 and 8 late by 16 to 39 ps), link FIFO read
+                             pins by -22.9 to 64.5 ps, and in the partitions the skew RAM's
+                             write clock by 72 ps and its read clock by 33.6 ps (flat at SS).
+                             The SRAM hold passes at every corner without the lead.
+flat timing                  func setup -96.6 ps at SS (13 top endpoints, as at sign-off), func
+                             hold +11.9, +4.6 and -2.6 ps at SS, TT and FF (the SDI formatter
+                             scan inputs), shift hold -2.6 ps at FF. View and flat slack agree
+                             within 4.2 ps on the boundary paths (run ``view_agreement``).
 ===========================  ==================================================================
