@@ -21,6 +21,10 @@ second_pass        frl_lane, GDS          +138.9      0          +13.3      0   
 second_pass        bowral_fsc, tree       +7.4        n/a        +13.9      n/a       n/a    n/a
 second_pass        bowral_fsc, glob. rte  -37.6       -475.5     n/a        0         n/a    n/a
 second_pass        bowral_fsc, GDS        -6.3        -6.3       -14.4      0         0      6,793
+third_pass         frl_lane, GDS          +123.6      0          +17.5      0         0      3,623
+third_pass         bowral_fsc, tree       +0.7        n/a        +8.9       n/a       n/a    n/a
+third_pass         bowral_fsc, glob. rte  -103.2      -1,437.2   -10.6      0         n/a    n/a
+third_pass         bowral_fsc, GDS        -96.6       -554.4     -2.6       0         0      6,807
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -38,3 +42,8 @@ top's hold is func FF, and its TNS the setup TNS); the tree rows are the
 flow's after repair with two corners; the top's global-routing row holds the
 misses that repair found (35 setup endpoints, mended to +0.3 ps by sizing,
 and 353 hold endpoints, 435 buffers). DRC is sign-off's count.
+
+``third_pass``: the tree and global-routing rows are the flow's, the latter
+with the misses that repair found at global routing (144 setup endpoints,
+mended to +0.07 ps by sizing, and 330 hold endpoints, 274 buffers). The GDS
+rows are sign-off's, with the top's hold at FF.

@@ -2,10 +2,10 @@ Third pass
 ==========
 
 Both levels again, the partition at its 2:1 outline and the top restacked on
-it, with designed clock distribution, a stronger grid at the link FIFOs, the
-partition views that agree with flat timing (``view_agreement``) and the
-core reset bound narrowed to its crossing. Times are on the level's fixed
-thread count (partition 7, top 8) with other runs beside them.
+it, with designed clock distribution, a stronger grid at the link FIFOs and
+the partition views that agree with flat timing (``view_agreement``). Times
+are on the level's fixed thread count (partition 7, top 8) with other runs
+beside them.
 
 Changes
 -------
@@ -33,8 +33,6 @@ slew repaired 10% under the limit       130 pins over 320 ps after routing, on n
                                         to the limit itself
 partition views over clock and data     view and flat slack up to 92 ps apart on the boundary
 slews, early arcs, derated checks       paths (``view_agreement``)
-core_rst_n bound at the partitions on   the bound also hid the partitions' core-clock checks
-the lane-clock capture only             on that pin (flat setup -5.9 ps at SS)
 ======================================  ======================================================
 
 Partition
@@ -115,3 +113,62 @@ M7 straps and connects up to M8, and the top was run again from synthesis.
 In that first run the trees reached 437 to 500 ps (core) and 452 to 508 ps
 (SDI) after matching, and global routing mended 75 setup endpoints (worst
 -67.4 ps) to +1.9 ps.
+
+Clock trees and flat timing
+---------------------------
+
+``make own-checks`` on both final databases (flat at SS, partition registers
+counted with the top's, SRAM pins reported with their lead):
+
+=====================  ==================================  ===================
+clock                  registers (SS)                      limit
+=====================  ==================================  ===================
+core_clk               501.8 to 610.0 ps, skew 108.2 ps    595 ps, 100 ps
+sdi_clk                513.0 to 626.5 ps, skew 113.5 ps    350 ps, 80 ps
+lane_clk_0 to 3        up to 291.4, 441.7, 472.1 and       350 ps, 80 ps
+                       379.7 ps, skew 23.4 ps
+=====================  ==================================  ===================
+
+Skew fell from 162 ps (core) and 227 ps (SDI) in ``second_pass``, but
+neither tree reaches its target, and both end later than their limits. The
+matching held the latest leaf and delayed the rest to within 35 ps of it on
+placement parasitics; once routed, the branches moved apart again by up to
+100 ps, and one launch branch delayed by four stages now reaches the line
+store 106 ps after the link reader that captures from it (the setup miss
+below). The SDI tree's root buffer switches 188 ps after the pin (the mux, its
+buffer and a wire buffer on the 130 um up from the south edge take 108 ps, the
+root's own wire 80 ps), and six to eight stages follow over the east strip and
+the 337 registers of the status report's SDI side, which placement puts
+200 um west. The lane
+clocks were met on paper before only because the flat run lost the wires of
+every net across a partition pin (``view_agreement``): each lane mux drives
+its partition's ``lane_clk`` pin over an unbuffered wire up the partition
+column, and lanes 1 to 3 arrive 30 to 122 ps over the 350 ps limit. A
+repeated trunk for each lane clock is the next change.
+
+SRAM clock pins lead the registers that drive them by -38.9 to 57.2 ps in the
+core tree (banks 4, 6 and 8 are 16 to 39 ps late) and by -22.9 to 64.5 ps at
+the link FIFOs' read pins. In the partitions the skew RAM's write clock leads
+by 72 ps and its read clock by 33.6 ps. No SRAM input misses hold at any
+corner, so the planned 60 ps lead is not needed where it is not reached.
+
+Flat timing across the hierarchy (both netlists, each level's extraction):
+
+==============  ==================  ==================  ==================
+mode            SS                  TT                  FF
+==============  ==================  ==================  ==================
+func setup      -96.6 ps            +186.4 ps           +252.8 ps
+func hold       +11.9 ps            +4.6 ps             -2.6 ps
+shift setup     +6,128.6 ps         +6,263.4 ps         +6,326.5 ps
+shift hold      +11.9 ps            +4.6 ps             -2.6 ps
+==============  ==================  ==================  ==================
+
+They equal sign-off's figures, which read the partitions through their views.
+
+The top's bound on the partitions' ``core_rst_n`` pins also takes their
+core-clock check, which flat timing found at -5.9 ps in ``second_pass``. We
+narrowed it to the lane clocks with ``-through`` at the pin and ``-to`` the
+lane clocks; sign-off's exceptions check found that it matched no path, and
+without it the crossing read -755 ps at SS. The bound is back as it was, and
+the flat run, which times the partitions' registers directly, covers the
+core-clock paths (no miss there in this run).

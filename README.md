@@ -11,55 +11,59 @@ four links with TRS, line numbers, CRCs, payload ID and a status packet.
 
 ![bowral_fsc after routing, M2 to M9](runs/bowral_fsc_final.png)
 
-The top after routing (run `second_pass`, routing layers M2 and up): the four
-partitions in the west, the ten line store SRAMs in two rows in the middle,
-the four link FIFOs and the SDI formatters in the east; the logic fills the
-channels between the macros.
+The top after routing (run `third_pass`, routing layers M2 and up): the four
+2:1 partitions stacked in the west, the ten line store SRAMs in two rows in
+the middle, the four link FIFOs and the SDI formatters in the east; the logic
+fills the channels between the macros.
 
 ![frl_lane after routing, M2 to M9](runs/frl_lane_final.png)
 
-The partition after routing (run `second_pass`): the lane side in the west,
-the skew RAM in the middle with M6 over it in the partition's own bands, the
-core side in the east. The dense corner in the north-west holds the frl_data
-hold delay cells.
+The partition after routing (run `third_pass`): 127.008 x 63.36 um, the lane
+side in the west, the skew RAM in the middle with M6 over it in the
+partition's own bands, the core side in the east. The dense corner in the
+north-west holds the frl_data hold delay cells.
 
-The partition **signs off** (`SIGNOFF PASS`, 27 checks, run `second_pass`).
-The top is routed to GDS with no router violation and its whole sign-off run
-passes 24 checks, DRC, LVS, routing, rtl, equivalence, gate-level simulation, crossings and the bench among them, but it is
-**not signed off**: setup misses by 6.3 ps at one endpoint, hold by 14.4 ps at
-FF on SRAM write data, 130 pins exceed the slew limit, 48 scan inputs lack a
-port buffer, the core_clk port skew, one clock slew and the static IR drop
-(2.26% and 2.60% against 2.2%) miss. Each stands in `signoff/pending` with its
-cause. The RTL is frozen (below).
+The partition **signs off** at its 2:1 outline (`SIGNOFF PASS`, 28 checks,
+run `third_pass`). The top is routed to GDS with no router violation, and its
+port buffers, clock port skew, clock slew and static IR drop now pass, but it
+is **not signed off**: setup misses by 96.6 ps at 13 endpoints, hold by 2.6 ps
+at FF on three scan inputs, two partition chain outputs miss their port hold
+in shift, and 51 pins exceed the slew limit. The clock trees miss their
+insertion and skew targets (below). Each miss stands in `signoff/pending`
+with its cause and the attempts made. The RTL is frozen (below).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); `second_pass` is the
+Figures name the run that made them (records in `runs/`); `third_pass` is the
 current one. Timing is sign-off's, at SS, TT and FF with parasitics extracted
 from the layout, unless a stage or the flat run is named. Every figure that
 depends on an SRAM is an estimate, since the macros have only a typical view.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup and hold, partition, func and shift, SS TT FF | >= 0 | setup +138.9 ps, hold +13.3 ps | met (`second_pass`) |
-| setup and hold, top, func and shift, SS TT FF | >= 0 | setup -6.3 ps (one endpoint, SS); hold -14.4 ps (40 SRAM write-data pins, FF); shift SS and TT met | open |
-| flat timing across the hierarchy | >= 0 | func setup -6.3 ps (SS, one top endpoint), -5.9 ps (SS, 22 endpoints in the copies behind the synchronized core reset); hold -14.4 ps (FF, SRAM write data, func and shift) (`view_agreement`) | open |
-| hold buffers | 8% partition, 10% top | 6.60% and 6.85% of standard-cell area | met |
-| core_clk insertion, skew | 595 ps, 100 ps | flat at SS: registers 386 to 548 ps, SRAM pins from 328 ps; skew 220 ps (162 ps over registers) | insertion met, skew open |
-| lane_clk insertion, skew | 350 ps, 80 ps | flat at SS: at most 206 to 322 ps, skew 49 ps | met |
-| sdi_clk insertion, skew | 350 ps, 80 ps | flat at SS: 444 to 671 ps, skew 227 ps | open |
-| SLVT share | at most 32% of cells | 0.35% partition, 5.27% top | met |
-| partition utilization | 50% (51% allowed) | 50.26% at GDS | met |
+| setup and hold, partition, func and shift, SS TT FF | >= 0 | setup +123.6 ps, hold +17.5 ps | met (`third_pass`) |
+| setup and hold, top, func and shift, SS TT FF | >= 0 | setup -96.6 ps (13 endpoints, SS); hold -2.6 ps (3 scan inputs, FF); output hold in shift -12.6 ps (TT) and -27.8 ps (FF) at 7 partition chain outputs | open |
+| flat timing across the hierarchy | >= 0 | func setup -96.6 ps (SS); hold +11.9, +4.6 and -2.6 ps (SS, TT, FF); shift hold -2.6 ps (FF) | open |
+| view against flat slack on boundary paths | within 5 ps | 4.2 ps at most (`view_agreement`) | met |
+| partition outline | 2:1, at most 8,300 um2 | 127.008 x 63.36 um, 8,047 um2 | met |
+| top outline | at most 108,000 um2 | 378.0 x 285.12 um, 107,775 um2 | met |
+| hold buffers | 8% partition, 10% top | 6.63% and 6.31% of standard-cell area | met |
+| core_clk insertion, skew | 595 ps, 100 ps | flat at SS: registers 501.8 to 610.0 ps, skew 108.2 ps (partitions' registers included) | open |
+| lane_clk insertion, skew | 350 ps, 80 ps | flat at SS: 291.4 ps (lane 0) to 472.1 ps (lane 2), skew 23.4 ps | insertion open |
+| sdi_clk insertion, skew | 350 ps, 80 ps | flat at SS: registers 513.0 to 626.5 ps, skew 113.5 ps | open |
+| SRAM clock lead | reported | -38.9 to 57.2 ps (core), -22.9 to 64.5 ps (SDI); skew RAM 72 ps (write) and 33.6 ps (read) | reported |
+| SLVT share | at most 32% of cells | 0.36% partition, 5.44% top | met |
+| partition utilization | 50% (51% allowed) | 50.81% at GDS | met |
 | top channels | at most 10 um | widest 9.504 um | met |
-| scan chains | at most 250 flops, one tree each | 84 chains, longest 217, each in one tree | met |
-| scan shift simulation | every chain returns its pattern | 12 chains (partition), 84 chains and 16,805 flops (top), final netlists | met |
+| scan chains | at most 250 flops, one tree each | 84 chains, each in one tree | met |
+| scan shift simulation | every chain returns its pattern | 12 chains (partition), 84 chains and 16,805 flops (top), final netlists (`third_pass`) | met |
 | four-state reset | no control output unknown | both levels, 10 us after reset | met |
 | detailed routing, DRC, LVS | no violation | 0 at both levels (router and sign-off) | met |
-| static IR drop | 0.8% partition, 2.2% top | partition passes; top 2.26% VDD, 2.60% VSS | top open |
-| slew | 320 ps data, 60 ps clock | partition met; top 130 data pins over (SS), one clock pin at 146 ps | top open |
+| static IR drop | 0.8% partition, 2.2% top | partition passes; top 1.03% VDD, 1.17% VSS | met |
+| slew | 320 ps data, 60 ps clock | partition met; top 51 data pins over (SS), clock met | top open |
 | line time (`bench_line_cycles`) | at most 4,167 core cycles | 3,688 | met |
 | coverage | 90% lines and branches | 99.4% and 96.7% | met |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 (run `mutants`) | open, in `signoff/pending` |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 (`mutants`) | met |
 | cells | 19,000 per partition, 18,000 top | 26,139 and 41,420 (synthesis) | over the estimate |
 
 ## RTL freeze
