@@ -172,3 +172,30 @@ lane clocks; sign-off's exceptions check found that it matched no path, and
 without it the crossing read -755 ps at SS. The bound is back as it was, and
 the flat run, which times the partitions' registers directly, covers the
 core-clock paths (no miss there in this run).
+
+ECO stage on the routed top
+---------------------------
+
+``make bowral_fsc-eco`` ran on this pass's routed top (4 threads). It added
+105 cells and resized 28 (slew repair at a 10% margin with 30 nets split and
+13 drivers sized up, 27 hold delay cells, 6 cells resized for setup),
+rerouted 265 nets (3,254, 127, 56, 3, 2, 2 and 0 violations in seven passes)
+and wrote the ``eco`` variant with its GDS. Its own timing, with a new
+extraction after routing:
+
+=====  =======  ==================  ==================  ===============
+mode   corner   setup before/after  hold before/after   slew pins
+=====  =======  ==================  ==================  ===============
+func   SS       -96.6 / -137.6 ps   +11.9 / +13.0 ps    51 / 11
+func   TT       +186.4 / +116.0 ps  +4.6 / +13.8 ps     7 / 8
+func   FF       +252.8 / +235.9 ps  -2.6 / +6.8 ps      26 / 7
+shift  SS       met / met           +11.9 / +13.0 ps    51 / 11
+shift  TT       met / met           -9.9 / +13.8 ps     7 / 8
+shift  FF       met / met           -23.6 / +7.0 ps     26 / 7
+=====  =======  ==================  ==================  ===============
+
+It closed hold and most of the slew misses, but the rerouted nets cost setup
+41 ps at SS and 70 ps at TT, so the ``eco`` database is not the one signed
+off, and ``signoff/bowral_fsc.toml`` still names the base database. The
+setup loss was not traced in this pass; the stage's setup repair ran before
+routing on the base extraction and resized only six cells.

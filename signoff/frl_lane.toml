@@ -134,3 +134,21 @@ reason = "flag words are held from their write, and a word is read only once the
 scheme = "static"
 from = ["lane_id"]
 reason = "lane number, tied at the top"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views against the ones that the partition's flow writes.
+[[rebuilt]]
+committed = "handoff/frl_lane.lef"
+built = "build/frl_lane/results/asap7/frl_lane/base/frl_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/frl_lane.SS.lib"
+built = "build/frl_lane/results/asap7/frl_lane/base/frl_lane_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/frl_lane.TT.lib"
+built = "build/frl_lane/results/asap7/frl_lane/base/frl_lane_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/frl_lane.FF.lib"
+built = "build/frl_lane/results/asap7/frl_lane/base/frl_lane_fast.lib"
