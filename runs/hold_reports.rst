@@ -1,45 +1,28 @@
 Hold by corner
 ==============
 
-Worst hold path of each level in each mode and corner, from the whole
-sign-off runs of ``second_pass`` (the first path of
-build/signoff/LEVEL/timing/MODE/CORNER/hold.rpt), with the hold-buffer area
-that ``make own-hold-buffers`` measured on the same databases. The top is
-timed with the partitions' views.
+The hold reports of run ``third_pass`` are in ``handoff/hold``, one for each
+level, mode and corner and for the flat run across the hierarchy, each with
+its slack histogram, its worst paths and both levels' hold-buffer area. They
+are written by ``make handoff`` from the whole sign-off runs and the flat run
+of the own checks. The worst slack of each, in ps (the top's shift figures
+include the output ports' hold):
 
-Partition
----------
+=========================  ===========  ===========  ===========
+report                     SS           TT           FF
+=========================  ===========  ===========  ===========
+frl_lane, func and shift   +46.3        +28.2        +17.5
+bowral_fsc, func           +11.9        +4.6         -2.6 (3)
+bowral_fsc, shift          +11.9        -12.6 (2)    -27.8 (9)
+flat, func                 +11.9        +4.6         -2.6 (3)
+flat, shift                +11.9        +4.6         -2.6 (2)
+=========================  ===========  ===========  ===========
 
-=====  ======  ==========  ===============================================================
-mode   corner  slack (ps)  path
-=====  ======  ==========  ===============================================================
-func   SS      +46.6       u_status/occupancy[5] -> u_read/code_errors[2]
-func   TT      +28.7       u_status/occupancy[5] -> u_read/code_errors[2]
-func   FF      +15.4       u_read/read_enable -> u_buffer/u_regfile (skew RAM)
-shift  SS      +46.6       u_status/occupancy[5] -> u_read/code_errors[2]
-shift  TT      +28.7       u_status/occupancy[5] -> u_read/code_errors[2]
-shift  FF      +15.4       u_read/read_enable -> u_buffer/u_regfile (skew RAM)
-=====  ======  ==========  ===============================================================
+The number of violating endpoints is in parentheses. The flat run's partition
+copies read +46.3, +28.2 and +17.5 ps, as the partition alone does. Hold
+buffers are 2,354 in the partition (240.3 um2, 6.63% of standard-cell area,
+limit 8%) and 4,206 at the top (429.3 um2, 6.31%, limit 10%).
 
-Hold buffers: 2,340 HB4xp67, 238.8 um2, 6.60% of standard-cell area (limit 8%).
-
-Top
----
-
-=====  ======  ==========  ===============================================================
-mode   corner  slack (ps)  path
-=====  ======  ==========  ===============================================================
-func   SS      +24.9       u_segments.table_entry[25][3] -> table_entry[24][3]
-func   TT      +17.8       u_segments.table_entry[25][3] -> table_entry[24][3]
-func   FF      -14.4       u_line_store.write_word[208] -> g_bank[9] SRAM wd_in[208]
-shift  SS      +17.0       u_sdi1.crc_group[2][6] -> u_sdi1.stage_words[14]
-shift  TT      +4.8        u_sdi1.crc_group[2][6] -> u_sdi1.stage_words[14]
-shift  FF      -14.4       u_line_store.write_word[208] -> g_bank[9] SRAM wd_in[208]
-=====  ======  ==========  ===============================================================
-
-Hold buffers: 4,561 (4,558 HB4xp67), 465.4 um2, 6.85% of standard-cell area
-(limit 10%). At FF, 40 SRAM write-data pins miss in func and 29 in shift; they
-stand in ``signoff/pending``. The shift figures are with hold taken off the
-scan flops' D pins and the synchronizer first stages (see the shift SDC); the
-first run without those exceptions read -73.4, -91.1 and -99.8 ps at SS, TT
-and FF between the core and SDI trees.
+The top's misses in shift at TT and FF are the output ports of u_lane0's
+chains (``scan_out[11]`` to ``scan_out[47]``), which the flat run does not
+time as ports; at FF in both modes they are three SDI formatter scan inputs.
