@@ -199,3 +199,29 @@ It closed hold and most of the slew misses, but the rerouted nets cost setup
 off, and ``signoff/bowral_fsc.toml`` still names the base database. The
 setup loss was not traced in this pass; the stage's setup repair ran before
 routing on the base extraction and resized only six cells.
+
+Whole sign-off of the top
+-------------------------
+
+``signoff run signoff/bowral_fsc.toml --record`` on the routed base
+database: **SIGNOFF OPEN**, 27 checks pass, slack and electrical are open
+on their pending rows (figures in ``signoff.csv``).
+
+=============  =====================================================
+check          result
+=============  =====================================================
+passed         drc, lvs, routing, rtl, equiv, gatesim (22 of 22),
+               crossings (13 of 13), bench, coverage, mutants, power
+               (166.5 mW), ir (1.03% VDD, 1.17% VSS), clocks (port
+               skew and clock slew), structure, placement, grid,
+               macros, size, levels, goals, sdc, exceptions,
+               constrained, corners, parasitics, design, lock
+slack          setup -96.6 ps at SS (13 endpoints); hold -2.6 ps at FF
+               (3 endpoints); output hold in shift -12.6 ps (TT) and
+               -27.8 ps (FF) at u_lane0's chain outputs
+electrical     51, 7 and 26 pins over 320 ps at SS, TT and FF; port
+               buffers pass
+=============  =====================================================
+
+The partition's whole run with ``--release`` gave **SIGNOFF PASS**, 29
+checks. A release run of the top was not made, since items stay open.
