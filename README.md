@@ -24,12 +24,14 @@ partition's own bands, the core side in the east. The dense corner in the
 north-west holds the frl_data hold delay cells.
 
 The partition **signs off** at its 2:1 outline (`SIGNOFF PASS`, 28 checks,
-run `third_pass`). The top is routed to GDS with no router violation, and its
+and 29 in a release run, run `third_pass`). The top is routed to GDS with no router violation, and its
 port buffers, clock port skew, clock slew and static IR drop now pass, but it
 is **not signed off**: setup misses by 96.6 ps at 13 endpoints, hold by 2.6 ps
 at FF on three scan inputs, two partition chain outputs miss their port hold
 in shift, and 51 pins exceed the slew limit. The clock trees miss their
-insertion and skew targets (below). Each miss stands in `signoff/pending`
+insertion and skew targets (below). The scripted ECO stage mended the hold
+and most slew misses on the routed top but lost 41 ps of setup, so the base
+database stays the signed-off one. No release has been made. Each miss stands in `signoff/pending`
 with its cause and the attempts made. The RTL is frozen (below).
 
 ## Targets and results
