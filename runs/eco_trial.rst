@@ -25,11 +25,11 @@ margins, hold in func and then in shift mode. Only new and resized cells are
 legalized; the changed nets lose their wires and are routed again.
 
 Extraction leaves its parasitics in the database. Routed after an extraction,
-in the same session or from a database written after it, the first pass of
+in the same openroad run or from a database written after it, the first pass of
 detailed routing read 263,390 and 263,567 violations a fifth of the way
 through the die, against 274 from a database that had not been extracted; so
-the extraction before the edits and the one after routing each run in a
-session that writes no database.
+the extraction before the edits and the one after routing each run in an
+openroad run that writes no database.
 
 Edits
 -----

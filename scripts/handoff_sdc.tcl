@@ -40,11 +40,11 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# The helper that sign-off reads is replaced by the registers it chose, so that the constraints read anywhere.
-set helper "source /opt/signoff/sdc.tcl"
+# The SDC library that sign-off reads is replaced by the registers it chose, so that the constraints read anywhere.
+set library_line "source /opt/signoff/sdc.tcl"
 set text [read_text $source_sdc]
-if {[string first $helper $text] < 0} {
-  refuse "$source_sdc does not read $helper"
+if {[string first $library_line $text] < 0} {
+  refuse "$source_sdc does not read $library_line"
 }
 set block [list \
   "# REFERENCE REGISTERS" \
@@ -73,7 +73,7 @@ lappend block "\}" \
 
 set lines [concat $block [list ""]]
 foreach line [split [string trim $text] "\n"] {
-  if {[string trim $line] ne $helper} {
+  if {[string trim $line] ne $library_line} {
     lappend lines $line
   }
 }

@@ -17,7 +17,7 @@ if {![file exists $::env(NETLIST)]} {
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 
-# A reader's error stops the hand-off; the file must read without the sign-off helper.
+# A reader's error stops the hand-off; the file must read without the sign-off SDC library.
 if {[catch {read_sdc $::env(SDC)} message]} {
   refuse "read_sdc $::env(SDC): $message"
 }

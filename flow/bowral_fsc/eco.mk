@@ -29,7 +29,7 @@ bowral_fsc-eco: $(BOWRAL_FSC_ECO_RESULTS)/6_final.gds $(BOWRAL_FSC_ECO_LOGS)/6_2
 
 # The figures before the ECO and the SPEF that the edits are timed with. Extraction leaves its parasitics in the
 # database, and the router, given a database extracted so, had over 263,000 violations a fifth of the way through
-# its first pass, against 277 without, so the extraction has a session of its own and writes no database.
+# its first pass, against 277 without, so the extraction runs in an openroad run of its own that writes no database.
 $(BOWRAL_FSC_ECO_LOGS)/6_0_eco_before.log: $(bowral_fsc_eco_inputs) flow/bowral_fsc/eco_before.tcl \
   flow/bowral_fsc/eco_timing.tcl
 	$(BOWRAL_FSC_ECO_FLOW) run RUN_SCRIPT=flow/bowral_fsc/eco_before.tcl RUN_LOG_NAME_STEM=6_0_eco_before.partial

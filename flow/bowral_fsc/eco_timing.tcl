@@ -7,8 +7,8 @@ set ::eco_spef_dir $::env(OBJECTS_DIR)
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 
-# The sign-off helper that the SDC sources keeps the ports that have an input delay with a reference pin, and
-# refuses a second one. A cleared session has none, so its list is emptied with it.
+# The sign-off SDC library that the constraints source keeps the ports that have an input delay with a reference pin, and
+# refuses a second one. A cleared timer has none, so its list is emptied with it.
 proc eco_mode {mode spef} {
   sta::clear_sta
   if {[namespace exists ::clock_arrival]} {
