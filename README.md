@@ -85,8 +85,8 @@ model's tests, the testbench through `signoff` at both levels (with mutants at
 the top), code coverage with its limit, the four-state reset runs and their
 self-test, the partition flow through detailed placement with its floorplan
 and placement checks, `signoff run --early` at both levels, and the top's
-synthesis, and the bank order bench (`make bank-order`). It took 27.8 minutes
-on a clean clone of this machine (15 cores) with layout runs beside it.
+synthesis, and the bank order bench (`make bank-order`). It took 20.9 minutes
+on a clean clone of this machine (15 cores) with an empty home folder.
 
 `make signoff` builds both levels to GDS (partition views in between, the
 partition's flow on 7 threads and the top's on 8, since results repeat only
