@@ -78,8 +78,13 @@ export SCAN_ENABLE_FREE      = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY     = 0.45
 export HOLD_SLACK_MARGIN = 15
-# Repair aimed at the 320 ps limit itself left 130 pins over it once routed, on nets of 11 to 93 loads.
-export SLEW_MARGIN       = 10
+# Setup repair after the tree and at global routing aims 40 ps past zero: once routed, a line store read path came
+# out 167 ps slower than its placement estimate (a weak AO22 on a long wire), and sign-off read -96.6 ps where
+# the flow had left +0.07 ps.
+export SETUP_SLACK_MARGIN = 40
+# Repair aimed at the 320 ps limit itself left 130 pins over it once routed, on nets of 11 to 93 loads; aimed 10%
+# under it, 51 pins at SS (up to 439 ps), so it aims 20% under it.
+export SLEW_MARGIN       = 20
 export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 export TNS_END_PERCENT   = 100
 export SKIP_REPORT_METRICS = 1
@@ -94,9 +99,11 @@ export POST_CTS_TCL           = flow/common/post_cts.tcl
 # The clock muxes' output nets; each mux with more than one load drives one buffer (pre_cts.tcl)
 export CLOCK_MUX_NETS         = clk sdi_clk_muxed u_lane_clk_mux0.clk_out u_lane_clk_mux1.clk_out \
                                 u_lane_clk_mux2.clk_out u_lane_clk_mux3.clk_out
-# The core and SDI muxes stand at their pins; the test clock and test mode reach all six muxes through chains of
+# The muxes stand at their functional clock pins; the test clock and test mode reach all six muxes through chains of
 # equal length (pre_cts.tcl).
-export CLOCK_MUX_PORTS         = core_clk sdi_clk
+export CLOCK_MUX_PORTS         = core_clk sdi_clk lane_clk_0 lane_clk_1 lane_clk_2 lane_clk_3
+# Each lane mux drives a trunk of repeaters up the partition column to its partition's lane_clk pin (pre_cts.tcl).
+export LANE_TRUNK_STEP         = 70
 export TEST_DISTRIBUTION_PORTS = test_mode
 # Leaves more than 45 ps ahead of their tree's latest get delay at their input (clock_trim.tcl). A partition's
 # core_clk pin counts with the partition's own register insertion at SS, from its routed tree.

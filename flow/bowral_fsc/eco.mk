@@ -1,16 +1,23 @@
 # ECO
 # A round of fixes on the routed top, in a flow variant of its own. It reads the base variant's final database and
 # never writes it; the variant's 6_final.odb and 6_final.gds are what sign-off then reads.
+# A second round starts from the first one's results in a variant of its own (bowral_fsc-eco2).
 BOWRAL_FSC_ECO_BASE     ?= $(BOWRAL_FSC_RESULTS)
-BOWRAL_FSC_ECO_RESULTS   = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/eco
-BOWRAL_FSC_ECO_LOGS      = $(BOWRAL_FSC_WORK)/logs/asap7/bowral_fsc/eco
-BOWRAL_FSC_ECO_NUM_CORES ?= 4
+BOWRAL_FSC_ECO_VARIANT  ?= eco
+BOWRAL_FSC_ECO_RESULTS   = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/$(BOWRAL_FSC_ECO_VARIANT)
+BOWRAL_FSC_ECO_LOGS      = $(BOWRAL_FSC_WORK)/logs/asap7/bowral_fsc/$(BOWRAL_FSC_ECO_VARIANT)
+BOWRAL_FSC_ECO_NUM_CORES ?= 8
+# Setup repair aims this far past zero (ps): a net that an edit changes is timed bare until it is routed again.
+BOWRAL_FSC_ECO_SETUP_MARGIN ?= 30
+# Slew repair settings of a round (eco.tcl); the first round leaves them unset.
+BOWRAL_FSC_ECO_SLEW ?=
 
 # Sign-off's three corners, each with the partition's view of its own
 BOWRAL_FSC_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BOWRAL_FSC_CONFIG) \
   WORK_HOME=$(BOWRAL_FSC_WORK) \
-  FLOW_VARIANT=eco \
+  FLOW_VARIANT=$(BOWRAL_FSC_ECO_VARIANT) \
+  ECO_SETUP_MARGIN=$(BOWRAL_FSC_ECO_SETUP_MARGIN) $(BOWRAL_FSC_ECO_SLEW) \
   NUM_CORES=$(BOWRAL_FSC_ECO_NUM_CORES) \
   BOWRAL_FSC_LANE_VIEWS=$(BOWRAL_FSC_LANE_VIEWS) \
   DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" \
@@ -40,8 +47,16 @@ $(BOWRAL_FSC_ECO_RESULTS)/6_0_eco.odb: $(BOWRAL_FSC_ECO_LOGS)/6_0_eco_before.log
 
 $(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb: $(BOWRAL_FSC_ECO_RESULTS)/6_0_eco.odb flow/bowral_fsc/eco_route.tcl
 	cp $(BOWRAL_FSC_ECO_BASE)/6_final.sdc $(@D)/6_1_fill.sdc
+	rm -f $(@D)/6_0_eco_retry.odb
 	$(BOWRAL_FSC_ECO_FLOW) DETAILED_ROUTE_END_ITERATION=$(BOWRAL_FSC_DRT_END_ITERATION) run \
-	  RUN_SCRIPT=flow/bowral_fsc/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route
+	  RUN_SCRIPT=flow/bowral_fsc/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route || \
+	for attempt in 2 3; do \
+	  test -f $(@D)/6_0_eco_retry.odb || exit 1; \
+	  mv $(@D)/6_0_eco_retry.odb $(@D)/6_0_eco_retry_$$attempt.odb; \
+	  $(BOWRAL_FSC_ECO_FLOW) DETAILED_ROUTE_END_ITERATION=$(BOWRAL_FSC_DRT_END_ITERATION) \
+	    ECO_ROUTE_DB=$(@D)/6_0_eco_retry_$$attempt.odb run RUN_SCRIPT=flow/bowral_fsc/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_route_$$attempt && exit 0; \
+	done; exit 1
 
 # The figures after the ECO, from a new extraction
 $(BOWRAL_FSC_ECO_LOGS)/6_2_eco_after.log: $(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb flow/bowral_fsc/eco_after.tcl \
@@ -57,3 +72,10 @@ $(BOWRAL_FSC_ECO_RESULTS)/6_final.odb: $(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb
 # The GDS merge takes the partition's layout from its own final GDS, as the base flow does.
 $(BOWRAL_FSC_ECO_RESULTS)/6_final.gds: $(BOWRAL_FSC_ECO_RESULTS)/6_final.odb $(BOWRAL_FSC_LANE_VIEWS)/6_final.gds
 	$(BOWRAL_FSC_ECO_FLOW) ADDITIONAL_GDS=$(BOWRAL_FSC_LANE_VIEWS)/6_final.gds do-gds
+
+# A second round on the first round's routed database, timed with a new extraction of it. Its slew repair sizes
+# drivers first and splits only nets with setup slack to spare, and aims 3% under the limit.
+.PHONY: bowral_fsc-eco2
+bowral_fsc-eco2: bowral_fsc-eco
+	$(MAKE) --no-print-directory bowral_fsc-eco BOWRAL_FSC_ECO_VARIANT=eco2 BOWRAL_FSC_ECO_BASE=$(BOWRAL_FSC_ECO_RESULTS) \
+	  BOWRAL_FSC_ECO_SLEW="ECO_SLEW_SIZE_FIRST=1 ECO_SLEW_TARGET_PS=310 ECO_SLEW_SPLIT_SLACK_PS=60"

@@ -34,6 +34,13 @@ set nets_before [eco_net_shapes]
 remove_fillers
 global_route -start_incremental
 
+# Between the repairs, the nets that one of them changed are routed globally, so that the next one times them by
+# their new global route.
+proc eco_global_route_changed {} {
+  global_route -end_incremental
+  global_route -start_incremental
+}
+
 # PORT BUFFERS
 # buffer_ports leaves out inputs under case analysis, so the scan inputs of the partitions' chains meet the
 # partition pins bare. Each input that meets a partition and no buffer or inverter gets a buffer next to its port.
@@ -69,18 +76,57 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "ECO port buffers: $port_buffers"
 
-# SLEW
-# The flow's repair aimed at the limit itself; this round aims 10% below it. The delay cells are for hold repair
-# only, and are barred until then.
+# SETUP
+# Setup is repaired first, on the extracted parasitics; the nets that it changes are timed by their new global
+# routes. The margin covers the difference between an edited net's global route and its detailed one. Pins are not
+# swapped and gates not cloned, so that the nets keep their pins. The delay cells are for hold repair only, and are
+# barred until then.
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
-repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning -verbose
+eco_global_route_changed
 
-# Left by repair_design are the nets into the clock muxes that test_mode holds constant, the muxes' outputs, and
-# long SDI tree nets. A net whose loads are over the target gets a buffer halfway to them, which takes them over,
-# and a driver whose own output is over it is sized up. Nets that repair_design changed are skipped, since they keep
-# their old parasitics until routed.
-set_max_transition 288 [current_design]
+# SLEW
+# The flow's repair aimed 10% under the 320 ps limit on global routes; once routed, some nets came out over it.
+# repair_design is not run here: on this top it put a BUFx2 on a net of a path 25 ps short, which then missed by
+# 137 ps once routed, and after a setup repair it stopped on a net whose global route no longer reached its pins
+# (RSZ-0074). Each net with a pin over 288 ps (10% under the limit) instead gets its driver sized up and, for a data
+# net, a buffer halfway to its loads, which takes them over. Nets that the setup repair changed are skipped, since
+# their extracted slews no longer hold.
+# A second round (ECO_SLEW_SIZE_FIRST) aims at ECO_SLEW_TARGET_PS and sizes each driver up the drive ladder first, on
+# the net's own extracted wire; only a data net whose pins are still over the target after that, and whose worst
+# setup slack is at least ECO_SLEW_SPLIT_SLACK_PS, gets the buffer. The first round on this top split a net on a path
+# 25 ps short of its target, which then missed by 28 ps once routed.
+set eco_slew_target [expr {[info exists ::env(ECO_SLEW_TARGET_PS)] ? $::env(ECO_SLEW_TARGET_PS) : 288}]
+set ::eco_size_first [expr {[info exists ::env(ECO_SLEW_SIZE_FIRST)] && $::env(ECO_SLEW_SIZE_FIRST)}]
+set ::eco_split_slack [expr {[info exists ::env(ECO_SLEW_SPLIT_SLACK_PS)] ? $::env(ECO_SLEW_SPLIT_SLACK_PS) : -1e9}]
+set_max_transition $eco_slew_target [current_design]
+
+# The next master up the drive ladder of the same function and threshold, or "" at the top of it
+proc eco_larger_master {name} {
+  if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[A-Z]+)$} $name -> stem drive fraction fast suffix]} {
+    return ""
+  }
+  set now [expr {$drive + ($fraction ne "" ? 0.5 : 0.0)}]
+  foreach step {2 3 4 5 6 8 10 11 12 13 16 24} {
+    if {$step <= $now} {
+      continue
+    }
+    foreach candidate [list $stem$step$fast$suffix $stem$step$suffix ${stem}${step}f$suffix] {
+      if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+proc eco_pin_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 proc eco_slew_left {nets_before} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
@@ -115,7 +161,39 @@ proc eco_slew_left {nets_before} {
         lappend loads $iterm
       }
     }
-    if {$driver ne ""} {
+    # A clock net keeps its loads: a buffer halfway would delay them against the rest of their tree, so only its
+    # driver is sized up.
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {$::eco_size_first} {
+      # The driver, whether or not its own pin is over the target
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      for {set step 0} {$step < 3} {incr step} {
+        set larger [eco_larger_master [[$inst getMaster] getName]]
+        if {$larger eq "" || [tcl::mathfunc::max {*}[lmap iterm $iterms {eco_pin_slew $iterm}] 0] <= \
+          $::eco_slew_target_now} {
+          break
+        }
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+        incr sized
+      }
+      set loads [lmap iterm $loads {expr {[eco_pin_slew $iterm] > $::eco_slew_target_now ? $iterm : [continue]}}]
+      if {[llength $loads] && !$clock} {
+        set slack [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slack_max]
+        if {$slack < $::eco_split_slack} {
+          utl::report [format "ECO slew: %s left over the target, its slack %.1f ps" $net_name $slack]
+          incr ::eco_slew_left_over
+          continue
+        }
+      }
+    } elseif {$driver ne ""} {
       set inst [$driver getInst]
       set larger [regsub {x1_ASAP7} [regsub {x2_ASAP7} [[$inst getMaster] getName] x4_ASAP7] x2_ASAP7]
       if {[[ord::get_db] findMaster $larger] ne "NULL" && $larger ne [[$inst getMaster] getName]} {
@@ -123,7 +201,7 @@ proc eco_slew_left {nets_before} {
         incr sized
       }
     }
-    if {![llength $loads]} {
+    if {![llength $loads] || $clock} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -140,21 +218,25 @@ proc eco_slew_left {nets_before} {
       set y [expr {$y + $load_y / [llength $loads]}]
       lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    set cell [expr {[$net getSigType] eq "CLOCK" ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $load_pins \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $load_pins \
       -location [list [ord::dbu_to_microns [expr {round(($x + $driver_x) / 2)}]] \
       [ord::dbu_to_microns [expr {round(($y + $driver_y) / 2)}]]] \
       -buffer_name eco_slew_$::eco_slew_index -net_name eco_slew_net_$::eco_slew_index
     incr ::eco_slew_index
     incr split
   }
-  utl::report "ECO slew: $split nets split, $sized drivers sized up"
+  utl::report "ECO slew: $split nets split, $sized drivers sized up, $::eco_slew_left_over nets left over the target"
 }
 set ::eco_slew_index 0
+set ::eco_slew_left_over 0
+set ::eco_slew_target_now $eco_slew_target
 eco_slew_left $nets_before
+eco_global_route_changed
 
 # SETUP AND HOLD
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+# The slew edits moved some paths; setup is repaired again, to half the margin, before hold.
+repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) / 2.0}] -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+eco_global_route_changed
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -verbose
 
@@ -188,6 +270,7 @@ proc eco_hold_patch {margin} {
 }
 set ::eco_hold_index 0
 eco_hold_patch 5
+eco_global_route_changed
 
 # SHIFT MODE
 # The same write data into the line store miss hold in shift as well, launched from the scan clock's trees. The

@@ -132,6 +132,31 @@ foreach name $::env(CLOCK_MUX_NETS) {
 
 source flow/common/pre_cts.tcl
 
+# LANE CLOCK TRUNKS
+# Each lane mux drives its partition's lane_clk pin, and the partitions stand in one column above the lane pins on
+# the south edge: the AO21x1 mux drove up to 25 fF of wire up the column (413 ps slew, lane_clk_1 to 3 at 441 to
+# 472 ps against 350 once routed). Each lane mux now drives a buffer beside it, which starts a trunk of repeaters
+# at most LANE_TRUNK_STEP um apart, the last at the partition's pin.
+set lane_trunk_step [expr {$::env(LANE_TRUNK_STEP) * 1.0}]
+foreach name $::env(CLOCK_MUX_NETS) {
+  set net [$block findNet $name]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne "frl_lane"} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set partition [[$load getInst] getName]
+  lassign [net_source_xy $net] x y
+  set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [lmap value [free_spot $x $y] {ord::dbu_to_microns $value}] -buffer_name lane_trunk_${partition}_root]
+  set trunk_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
+  set length [ord::dbu_to_microns [path_length $trunk_net $load]]
+  set stages [expr {max(1, int(ceil($length / $lane_trunk_step)))}]
+  repeat_to $trunk_net $load $stages $test_master lane_trunk_${partition}
+  utl::report [format "Lane clock trunk to %s/lane_clk: %.1f um, %d repeaters after the mux buffer" $partition \
+    $length $stages]
+}
+
 # TEST CLOCK AND TEST MODE
 # scan_clk and test_mode reach the six muxes, and test_mode the partitions, through nets that the repair leaves
 # alone under case analysis. Each gets a repeater at its driver and a chain to every load, all chains of one
