@@ -9,8 +9,9 @@ switch $level {
 }
 set limit [limit_from_env HOLD_BUFFER_LIMIT_PCT $default_limit]
 
-# repair_timing -hold names each buffer it inserts hold<N>, at every stage that repairs hold.
-set pattern {^hold[0-9]+$}
+# repair_timing -hold names each buffer it inserts hold<N>, at every stage that repairs hold, the ECO's included; the
+# ECO's own delay cells at single pins are eco_hold_<N>.
+set pattern {^(hold|eco_hold_)[0-9]+$}
 
 # AREAS
 set cell_area 0.0

@@ -79,3 +79,41 @@ $(BOWRAL_FSC_ECO_RESULTS)/6_final.gds: $(BOWRAL_FSC_ECO_RESULTS)/6_final.odb $(B
 bowral_fsc-eco2: bowral_fsc-eco
 	$(MAKE) --no-print-directory bowral_fsc-eco BOWRAL_FSC_ECO_VARIANT=eco2 BOWRAL_FSC_ECO_BASE=$(BOWRAL_FSC_ECO_RESULTS) \
 	  BOWRAL_FSC_ECO_SLEW="ECO_SLEW_SIZE_FIRST=1 ECO_SLEW_TARGET_PS=310 ECO_SLEW_SPLIT_SLACK_PS=60"
+
+# FLAT THRESHOLD SWAPS
+# The top's paths into the partitions' registers, timed flat (eco_flat_paths.tcl), get their top-level cells at the
+# fastest threshold where their setup slack is under the margin, on the first round's routed database (eco_flat.tcl),
+# in the variant eco_flat.
+BOWRAL_FSC_ECO_FLAT_MARGIN ?= 10
+bowral_fsc_eco_flat_results = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/eco_flat
+bowral_fsc_eco_flat_base = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/eco
+bowral_fsc_eco_flat_spef = $(BOWRAL_FSC_WORK)/objects/asap7/bowral_fsc/eco/eco_after.spef
+
+.PHONY: bowral_fsc-eco-flat
+bowral_fsc-eco-flat: $(bowral_fsc_eco_flat_results)/6_final.gds
+
+$(bowral_fsc_eco_flat_results)/eco_flat.list: $(bowral_fsc_eco_flat_base)/6_final.odb flow/bowral_fsc/eco_flat_paths.tcl \
+  scripts/flat_design.tcl sdc/bowral_fsc.func.sdc sdc/frl_lane.func.sdc
+	$(MAKE) --no-print-directory bowral_fsc-eco build/checks/spef/frl_lane.6_final.spef
+	mkdir -p $(@D)
+	MODE=func CORNER=SS SDC=sdc/bowral_fsc.func.sdc LANE_SDC=sdc/frl_lane.func.sdc \
+	  LIB_FILES="$(call checks_cell_libs,SS) $(checks_macro_libs)" \
+	  LANE_NETLIST=build/frl_lane/results/asap7/frl_lane/base/6_final.v TOP_NETLIST=$(bowral_fsc_eco_flat_base)/6_final.v \
+	  LANE_SPEF=build/checks/spef/frl_lane.6_final.spef TOP_SPEF=$(bowral_fsc_eco_flat_spef) \
+	  ECO_FLAT_MARGIN_PS=$(BOWRAL_FSC_ECO_FLAT_MARGIN) ECO_FLAT_LIST=$@.partial \
+	  sta -no_init -no_splash -exit flow/bowral_fsc/eco_flat_paths.tcl > $(@D)/eco_flat_paths.log 2>&1 || \
+	  { tail -5 $(@D)/eco_flat_paths.log; exit 1; }
+	grep '^ECO flat' $(@D)/eco_flat_paths.log
+	mv $@.partial $@
+
+$(bowral_fsc_eco_flat_results)/6_1_fill.odb: $(bowral_fsc_eco_flat_results)/eco_flat.list flow/bowral_fsc/eco_flat.tcl
+	cp $(bowral_fsc_eco_flat_base)/6_final.sdc $(@D)/6_1_fill.sdc
+	$(BOWRAL_FSC_ECO_FLOW) FLOW_VARIANT=eco_flat ECO_BASE_ODB=$(bowral_fsc_eco_flat_base)/6_final.odb \
+	  ECO_FLAT_LIST=$< run RUN_SCRIPT=flow/bowral_fsc/eco_flat.tcl RUN_LOG_NAME_STEM=6_3_eco_flat
+
+$(bowral_fsc_eco_flat_results)/6_final.odb: $(bowral_fsc_eco_flat_results)/6_1_fill.odb
+	cp $(bowral_fsc_eco_flat_results)/6_1_fill.sdc $(bowral_fsc_eco_flat_results)/6_final.sdc
+	$(BOWRAL_FSC_ECO_FLOW) FLOW_VARIANT=eco_flat do-6_report
+
+$(bowral_fsc_eco_flat_results)/6_final.gds: $(bowral_fsc_eco_flat_results)/6_final.odb $(BOWRAL_FSC_LANE_VIEWS)/6_final.gds
+	$(BOWRAL_FSC_ECO_FLOW) FLOW_VARIANT=eco_flat ADDITIONAL_GDS=$(BOWRAL_FSC_LANE_VIEWS)/6_final.gds do-gds
