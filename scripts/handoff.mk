@@ -4,7 +4,7 @@
 HANDOFF_RUN          ?=
 HANDOFF_OUT          ?= build/handoff
 HANDOFF_LANE         ?= build/frl_lane/results/asap7/frl_lane/base
-HANDOFF_TOP          ?= build/bowral_fsc/results/asap7/bowral_fsc/eco
+HANDOFF_TOP          ?= build/bowral_fsc/results/asap7/bowral_fsc/eco_flat
 HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP)/6_final.gds
 HANDOFF_LANE_SIGNOFF ?= build/signoff/frl_lane
 HANDOFF_TOP_SIGNOFF  ?= build/signoff/bowral_fsc
