@@ -9,13 +9,16 @@ FIFOs and the SDI formatters. The FRL lanes enter on the west edge, the SDI
 links leave on the east edge, and clocks, resets and test are on the south
 edge.
 
-Every figure here names the run that made it. The current run is
-``third_pass``, whose records are in the run notes (Third pass), and its
-databases are final. The top's sign-off report of ``third_pass`` was being
-rewritten by a new sign-off run when these notes were updated, so the top's
-figures come from the flat run and from sign-off's pending items, and a
-figure that only the report gives is marked as not measured. The package of
-the final run is built by ``make handoff`` (below).
+Every figure here names the run that made it. The partition's current run is
+``third_pass`` and the top's is ``fourth_pass``, whose records are in the run
+notes (Third pass, Fourth pass). In ``fourth_pass`` the top was rebuilt from
+synthesis on the partition of ``third_pass`` and then went through two scripted
+ECO stages. The first gives the database ``eco``. The second gives
+``eco_flat``, the final one, and moves six cells of the core reset tree to a
+faster threshold without new wires. The top's sign-off of ``fourth_pass`` was
+run on ``eco``, which differs from ``eco_flat`` only in those six cells. The
+own checks and the flat run read ``eco_flat`` with the partition of
+``third_pass``. The hand-off package is built by ``make handoff`` (below).
 
 Outlines
 --------
@@ -25,7 +28,7 @@ wide and 11 triples of M6 bands of 30 tracks (1.92 um) high.
 
 The top's floorplan is computed from the partition's size, so the die, the
 partition origins and every macro east of them move with it. In
-``third_pass`` the top is 378.0 x 285.12 um, and the partitions stand at
+``fourth_pass`` the top is 378.0 x 285.12 um, and the partitions stand at
 x = 6.48 um and y = 6.48, 75.6, 144.72 and 213.84 um, orientation R0,
 69.12 um apart. The channels between the partitions are 5.76 um wide, and
 the logic column between the partitions and the line store is 9.504 um
@@ -56,7 +59,7 @@ Top
 ~~~
 
 =====  =====  ===========================================  ==================================
-edge   layer  pins                                         third_pass position (um)
+edge   layer  pins                                         fourth_pass position (um)
 =====  =====  ===========================================  ==================================
 west   M4     ``frl_data_N``, level with the partition     lane 0 y 43.068 to 67.164, each
               pin that takes each bit                      next lane 69.12 higher
@@ -92,30 +95,31 @@ Both PHY interfaces are timed at the block's pins, not at its registers.
   absorb phase only.
 
 The insertion below runs from our clock pin to each register or macro clock
-pin, through a partition for its sinks, from the flat run of ``third_pass``
+pin, through a partition for its sinks, from the flat run of ``fourth_pass``
 at SS. The insertion of each lane clock is its latest register, which lies in
 its partition, and the four lanes span the range given.
 
 ==============  =========  ======  ============================  ==============
-pin             period     limit   insertion, third_pass (SS)    skew (limit)
+pin             period     limit   insertion, fourth_pass (SS)   skew (limit)
 ==============  =========  ======  ============================  ==============
-``lane_clk_N``  6.0 ns     350 ps  at most 291.4 to 472.1 ps     23.4 ps (80)
-``core_clk``    0.8888 ns  595 ps  registers 501.8 to 610.0 ps,  108.2 ps (100)
-                                   SRAM pins 471.8 to 599.3 ps
-``sdi_clk``     3.367 ns   350 ps  registers 513.0 to 626.5 ps,  113.5 ps (80)
-                                   SRAM pins 505.7 to 637.2 ps
-``scan_clk``    10 ns      none    registers 443.2 to 774.5 ps   331.3 ps
+``lane_clk_N``  6.0 ns     350 ps  at most 265.8 to 402.1 ps     23.4 ps (80)
+``core_clk``    0.8888 ns  595 ps  registers 497.5 to 599.6 ps,  102.1 ps (100)
+                                   SRAM pins 467.5 to 579.5 ps
+``sdi_clk``     3.367 ns   350 ps  registers 445.6 to 512.2 ps,  66.6 ps (80)
+                                   SRAM pins 435.3 to 470.1 ps
+``scan_clk``    10 ns      none    registers 428.8 to 700.2 ps   271.3 ps
 ==============  =========  ======  ============================  ==============
 
 No port of the block is synchronous to ``core_clk``, so the chip keeps no
 arrival at that pin. The tester's timing counts from the mean ``scan_clk``
-arrival at our registers, which the top's sign-off report gives. That figure
-is not measured for ``third_pass``. The
-flat run of ``third_pass`` puts the mean over all 16,998 ``scan_clk`` sinks,
-the 26 memory clock pins among them, at 617.6 ps after the pin at SS. The lane
+arrival at our registers, which the top's sign-off of ``fourth_pass`` gives as
+611.5 ps after the pin at SS, 468.1 ps at TT and 386.8 ps at FF. The registers
+at the ports lie within 55.3 ps of that mean at SS (limit 500 ps). The flat
+run of ``fourth_pass`` puts the mean over all 16,998 ``scan_clk`` sinks, the
+26 memory clock pins among them, at 579.9 ps after the pin at SS. The lane
 clocks and ``sdi_clk`` must arrive with their PHYs' data as above. In
-``third_pass`` the ``core_clk`` insertion and skew, the ``sdi_clk`` insertion
-and skew and the insertion of ``lane_clk_1`` to ``lane_clk_3`` are open.
+``fourth_pass`` the ``core_clk`` insertion and skew, the ``sdi_clk`` insertion
+and the insertion of ``lane_clk_2`` and ``lane_clk_3`` are open (Open items).
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -130,24 +134,29 @@ and corner.
   The top therefore brings ``core_clk`` to the pin at its registers' mean less
   the partition's own mean insertion. In ``third_pass`` the partition's core
   tree reaches its registers 129 ps after its pin on average at SS. The mean
-  of the top's own registers is not among the figures of ``third_pass``, so
-  the target is not stated here. The flat run of ``third_pass`` measures
-  ``core_clk`` at the four copies' pins 375.8 to 387.6 ps after the top's pin
-  at SS, 277.3 to 288.8 ps at TT and 223.0 to 234.4 ps at FF.
+  of the top's own registers was not measured in ``fourth_pass``, so the
+  target is not stated here. The flat run of ``fourth_pass`` measures
+  ``core_clk`` at the four copies' pins 372.0 to 383.0 ps after the top's pin
+  at SS, 273.9 to 284.9 ps at TT and 220.1 to 231.1 ps at FF.
 - ``lane_clk``, func: the partition's ``frl_data`` hold allows the lane clock
   at its pin up to 230 ps after the lane clock at the top's port, with the
-  lane word brought from the top's pins by wire and buffers only. The flat run
-  of ``third_pass`` measures the lane clock at the four copies' pins 98.0 to
-  246.0 ps after the port at SS, 64.9 to 174.3 ps at TT and 46.8 to 140.5 ps
-  at FF. At SS ``u_lane2`` is 16 ps over the allowance, and the flat run,
-  which times the copies as built, meets hold at that corner.
+  lane word brought from the top's pins by wire and buffers only. In
+  ``fourth_pass`` a trunk of repeaters carries each lane clock from its mux
+  to the partition's pin. The flat run of ``fourth_pass`` measures the lane
+  clock at the pins of ``u_lane0`` to ``u_lane3`` 96.2, 125.5, 188.0 and
+  232.4 ps after the port at SS, 68.8 to 182.1 ps at TT and 54.2 to 153.8 ps
+  at FF. At SS ``u_lane3`` is 2.4 ps over the allowance, and every other copy
+  and corner is within it. The flat run, which times the copies as built,
+  meets hold there: the ``frl_data`` capture registers of ``u_lane3`` hold by
+  203.5 ps or more at SS.
 - Both pins, shift: the partition's shift constraints state ``scan_clk`` at
   445 ps at ``core_clk`` and 450 ps at ``lane_clk`` as source latency, the
   means over the four copies in the top's tree at SS with placement
-  parasitics. The routed top of ``third_pass`` reaches 475.7 to 487.5 ps at
-  ``core_clk`` and 273.2 to 434.9 ps at ``lane_clk`` at SS. The partition's
+  parasitics. The routed top of ``fourth_pass`` reaches 472.5 to 483.5 ps at
+  ``core_clk`` and 282.6 to 417.0 ps at ``lane_clk`` at SS. The partition's
   hold between its two trees is closed for the stated difference, and the
-  flat run times the copies as built.
+  flat run, which times the copies as built, meets shift hold at every corner
+  (+6.3 ps at FF).
 
 Resets
 ------
@@ -208,13 +217,14 @@ to 47 +     of copy N, the other nine on     and 216 or
 12N         its ``lane_clk_N``               217
 ==========  ===============================  ==========  ===========
 
-In ``third_pass`` the chains hold 16,805 flops, the longest chain 217. The
+In ``fourth_pass`` the chains hold 16,805 flops, the longest chain 217. The
 synchronizer first stages stay off the chains (67 at the top, 25 in each
-partition). The tester times the chains against the mean ``scan_clk`` arrival
-at our registers: ``scan_in`` may change from 0.5 to 3.0 ns after the edge,
-and ``scan_out`` and ``sdi_data`` are strobed with 3.0 ns of output delay.
-Only the shift is constrained; a capture cycle is not timed as a mode of its
-own.
+partition). The scan shift simulation of the ``fourth_pass`` netlists passes,
+with 538 cycles shifted through the 84 chains. The tester times the chains
+against the mean ``scan_clk`` arrival at our registers: ``scan_in`` may change
+from 0.5 to 3.0 ns after the edge, and ``scan_out`` and ``sdi_data`` are
+strobed with 3.0 ns of output delay. Only the shift is constrained; a capture
+cycle is not timed as a mode of its own.
 
 Routing over the block
 ----------------------
@@ -249,8 +259,8 @@ band   y (um)               tracks k
 The partition's LEF abstract draws its M6 obstruction band by band, so a
 reserved band shows as an obstruction of its own. In ``third_pass`` the
 partition has 1,525 signal and 550 supply shapes on M6, none in a reserved
-band. The top has no signal shape over a partition on any layer but M7, apart
-from its 912 landings on the partitions' pins.
+band. In ``fourth_pass`` the top has no signal shape over a partition on any
+layer but M7, apart from its 912 landings on the partitions' pins.
 
 Supplies and IR drop
 --------------------
@@ -264,16 +274,13 @@ bump every 50 um, the two rails offset by half a pitch.
 The static drop limit of 3% is split as below. Sign-off adds each memory's
 power from the level's limits, in the second table.
 
-=================================  ===========  ==================================================
-part                               budget       third_pass
-=================================  ===========  ==================================================
-inside a partition, from its M6    0.8%         not measured, since the records of
-pins                                            ``third_pass`` give no drop figure (the
-                                                partition signs off)
-top, from the bumps to any cell    2.2%         not measured, since only the top's sign-off
-or partition pin                                report gives it (the drop is no longer an
-                                                open item)
-=================================  ===========  ==================================================
+================================================  ======  ===============================================
+part                                              budget  static drop at sign-off
+================================================  ======  ===============================================
+inside a partition, from its M6 pins              0.8%    0.48% (3.35 mV at the skew RAM), ``third_pass``
+top, from the bumps to any cell or partition pin  2.2%    1.20% on ``VSS`` (8.37 mV) and 1.03% on
+                                                          ``VDD`` (7.21 mV), ``fourth_pass`` on ``eco``
+================================================  ======  ===============================================
 
 ======================  ======  ==============
 macro                   copies  power for IR
@@ -283,10 +290,12 @@ macro                   copies  power for IR
 ``fakeregfile_128x64``  4       2 mW each
 ======================  ======  ==============
 
+Both levels take the drop statically, with ideal supplies at their pins.
 The power of the ``third_pass`` workload at TT is 8.52 mW in each partition,
-from the partition's sign-off. The power of the whole block and of its macros
-is not measured for ``third_pass``, since only the top's sign-off report gives
-it.
+from the partition's sign-off. The top's sign-off of ``fourth_pass`` puts the
+whole block at 166.9 mW on the same workload at TT. Of that, 145.5 mW is in
+the macros, which are the four partitions at 8.52 mW each and the memories,
+whose power is an estimate.
 
 Memories
 --------
@@ -302,11 +311,9 @@ four copies, cell for cell.
 Crossings
 ---------
 
-Every clock is asynchronous to every other. In ``third_pass`` the partition's
-whole sign-off passed, its crossing check with it, but the records give no
-count of its items. The top's crossing check of ``third_pass`` is not
-measured, since only the top's sign-off report gives it, and it is not among
-the open items. Each
+Every clock is asynchronous to every other. The partition's crossing check
+passed in ``third_pass`` over 1,427 crossings, and the top's in
+``fourth_pass`` over 422, with none lacking an entry at either level. Each
 synchronizer input is bounded to one core period (880 ps) and has no hold
 relation.
 
@@ -347,7 +354,9 @@ and the flat run of the own checks. The text views go to
 ``build/handoff/handoff``, which is committed as ``handoff/``, and the
 layouts, netlists, parasitics and databases to ``build/handoff/layout``. The
 manifest names every file with what it is, the run that made it and its
-SHA-256 checksum.
+SHA-256 checksum. The package of the current databases is built with
+``HANDOFF_RUN=fourth_pass``, and its partition files are those of
+``third_pass``.
 
 =========================================  =====================================================
 file                                       content
@@ -373,49 +382,63 @@ Liberty. The constraints need nothing from our tools: each file names the
 registers that sign-off took for its port budgets at each corner, selected by
 ``handoff_corner`` (SS unless set).
 
-Hold buffers stay within their budget at both levels in ``third_pass``. The
-partition has 2,354 (240.2 um2, 6.63% of standard-cell area, limit 8%) and the
-top 4,206 (429.3 um2, 6.31%, limit 10%).
+Hold buffers stay within their budget at both levels. The partition has
+2,354 in ``third_pass`` (240.2 um2, 6.63% of standard-cell area, limit 8%) and
+the top 4,484 in ``fourth_pass`` (457.6 um2, 6.67%, limit 10%).
 
 Open items
 ----------
 
-The partition signs off in ``third_pass``. The top is routed to GDS with no
-router violation, and these items are open. Every figure is from
-``third_pass`` except where a row names another run.
+Both levels pass sign-off. The partition gives SIGNOFF PASS in ``third_pass``,
+with 28 checks in its recorded run and 30 in a release run. The top gives
+SIGNOFF PASS in ``fourth_pass``, with 29 checks recorded on ``eco``. Its timing
+there is setup +28.1 ps (SS), hold +0.08 ps (FF) and output hold +9.7 ps (FF,
+shift), with no pin over the slew or capacitance limit and no router
+violation. The release runs of both levels (release 1.0, on ``eco_flat`` for
+the top) give SIGNOFF PASS with 30 checks each.
 
-===========================  ==================================================================
-item                         figure
-===========================  ==================================================================
-setup, top, func             -96.6 ps at SS at 13 endpoints, from the line store bank read owner
-                             to the link readers' chroma registers, whose launch branch reaches
-                             the line store 106 ps after the capture once routed (the flow's
-                             repair had met it at global routing). An ECO stage has been run
-                             and is not signed off.
-hold, top, func              -2.6 ps at FF at 3 endpoints, all SDI formatter scan inputs
-                             (``u_sdi0`` from ``u_sdi1``)
-hold, top, shift             -2.6 ps at FF at 2 endpoints, the same SDI formatter scan inputs
-output hold, top, shift      -12.6 ps at TT at 2 of 244 ports and -27.8 ps at FF at 7 of 244,
-                             where ``u_lane0``'s chain outputs reach their top ports too early
-                             for the 0 ns hold budget
-slew, top                    pins over 320 ps in func and shift, 51 at SS (worst 439 ps), 7 at
-                             TT (320.5 ps) and 26 at FF (333.9 ps), on nets that the flow's
-                             repair left at the limit once routed
-``core_clk`` tree            registers 501.8 to 610.0 ps, skew 108.2 ps, against 595 and 100 ps
-                             (flat at SS)
-``sdi_clk`` tree             registers 513.0 to 626.5 ps, skew 113.5 ps, against 350 and 80 ps
-                             (flat at SS)
-lane clock trees             ``lane_clk_1`` to ``lane_clk_3`` reach 441.7, 472.1 and 379.7 ps
-                             against 350 ps (``lane_clk_0`` 291.4 ps, flat at SS), since each
-                             lane mux drives its partition's ``lane_clk`` pin over an
-                             unbuffered wire up the partition column
-SRAM clock lead              line store and link FIFO write pins lead their drivers by -38.9 to
-                             57.2 ps (banks 4, 6 and 8 late by 16 to 39 ps), link FIFO read
-                             pins by -22.9 to 64.5 ps, and in the partitions the skew RAM's
-                             write clock by 72 ps and its read clock by 33.6 ps (flat at SS).
-                             The SRAM hold passes at every corner without the lead.
-flat timing                  func setup -96.6 ps at SS (13 top endpoints, as at sign-off), func
-                             hold +11.9, +4.6 and -2.6 ps at SS, TT and FF (the SDI formatter
-                             scan inputs), shift hold -2.6 ps at FF. View and flat slack agree
-                             within 4.2 ps on the boundary paths (run ``view_agreement``).
-===========================  ==================================================================
+The design is not signed off as a whole, since the project's own checks on the
+final databases still miss the items below. Every figure is from the flat run
+of ``fourth_pass``.
+
+===================  ==========================================================================
+item                 figure
+===================  ==========================================================================
+hold, flat, func     -0.1 ps at FF at one endpoint, ``u_front.u_merge.count[1][1]``, captured
+                     from ``u_lane1``'s ``rd_valid``, which sign-off on the partition views
+                     reads at +0.08 ps. Its gates are at the slowest threshold already, so it
+                     needs a delay cell in another routed ECO round.
+``core_clk`` tree    registers 497.5 to 599.6 ps and skew 102.1 ps at SS, against 595 and
+                     100 ps. The skew is 110.2 ps at TT and 116.7 ps at FF.
+``sdi_clk`` tree     registers 445.6 to 512.2 ps at SS and up to 404.4 ps at TT, against
+                     350 ps. The skew of 66.6 ps meets its limit.
+lane clock trees     ``lane_clk_2`` and ``lane_clk_3`` reach 357.6 and 402.1 ps at SS against
+                     350 ps (``lane_clk_0`` and ``lane_clk_1`` 265.8 and 295.1 ps, skew
+                     23.4 ps). The trunks bring each lane clock to its partition's pin at 96.2
+                     to 232.4 ps, and the partition's tree takes about 170 ps more.
+===================  ==========================================================================
+
+The flat run of ``fourth_pass`` times both netlists, each with its own
+extraction, on ``eco_flat`` and the partition of ``third_pass``:
+
+============  ===========  ===========  ===========
+mode          SS           TT           FF
+============  ===========  ===========  ===========
+func setup    +28.3 ps     +153.9 ps    +217.8 ps
+func hold     +8.3 ps      +10.4 ps     -0.1 ps
+shift setup   +6,166.4 ps  +6,288.8 ps  +6,350.6 ps
+shift hold    +8.3 ps      +10.4 ps     +6.3 ps
+============  ===========  ===========  ===========
+
+The core reset into the partitions missed setup by 16.1 ps at SS in the flat
+run on ``eco``, and the threshold swaps of ``eco_flat`` close it. View and
+flat slack on the boundary paths were compared in run ``view_agreement``
+(within 4.2 ps), and not again in ``fourth_pass``.
+
+The SRAM clock lead is reported and has no limit. At SS the line store's
+clock pins lead the registers that drive them by 15.8 to 67.2 ps, the link
+FIFOs' write pins by -7.3 to 67.8 ps and their read pins by -6.5 to 40.1 ps.
+In the partitions the skew RAM's write clock leads by 71.8 ps and its read
+clock by 33.6 ps. Every SRAM input meets hold at every corner without the
+planned 60 ps lead, by 7.3 ps or more (at FF, line store bank 9's write
+enable).

@@ -8,16 +8,16 @@ if {![info exists handoff_corner]} {
 }
 set reference_registers {
   SS {
-    core_clk {u_front.u_merge.slot[3][25]$_DFFE_PP_/CLK}
-    sdi_clk {u_sdi2.crc_group[0][28]$_DFF_P_/CLK}
+    core_clk {u_status.underrun_last[3]$_SDFF_PP0_/CLK}
+    sdi_clk {u_status.u_sdi.status[192]$_SDFFE_PP0P_/CLK}
   }
   TT {
-    core_clk {u_front.u_merge.slot[3][9]$_DFFE_PP_/CLK}
-    sdi_clk {u_status.u_sdi.status[117]$_SDFFE_PP0P_/CLK}
+    core_clk {u_front.u_parse.cfg_data[15]$_DFF_P_/CLK}
+    sdi_clk {u_store.g_link[1].u_fifo.read_gray[4]$_SDFF_PP0_/CLK}
   }
   FF {
-    core_clk {u_status.snap_status[79]$_SDFFE_PN0P_/CLK}
-    sdi_clk {u_status.u_sdi.status[229]$_SDFFE_PP0P_/CLK}
+    core_clk {u_store.g_link[0].u_reader.luma[1][72]$_DFFE_PP_/CLK}
+    sdi_clk {u_sdi2.anc_sum[1]$_SDFFE_PN0P_/CLK}
   }
 }
 proc at_mean_arrival {clock} {

@@ -114,9 +114,11 @@ shift  TT       met / met           +2.3 / +10.4 ps     0 / 0
 shift  FF       met / met           -6.7 / +6.3 ps      0 / 0
 =====  =======  ==================  ==================  ===============
 
-The ``eco`` database is the one signed off: ``signoff/bowral_fsc.toml``
-names its ODB and GDS, and the own checks, the hand-off and the scan shift
-simulation read it.
+Whole sign-off, ``signoff run signoff/bowral_fsc.toml --record`` on the
+``eco`` database: **SIGNOFF PASS**, 29 checks (frozen, antenna, rebuilt,
+faults and record not applicable). Its figures: setup +28.1 ps and hold
++0.08 ps over SS, TT and FF in both modes, power 166.85 mW, cell area
+6,865.4 um2, wire length 779,370 um, 34,688 timed endpoints.
 
 Clock trees
 -----------
@@ -138,13 +140,69 @@ and its latest register from 626.5 to 512.2 ps; core skew 108.2 to
 102.1 ps; the lane trunks took lanes 1 to 3 from 441.7, 472.1 and 379.7 ps to
 295.1, 357.6 and 402.1 ps. At TT the core tree's skew is 110.2 ps and the SDI
 tree's insertion 404.4 ps; at FF core skew is 116.7 ps; everything else
-meets at TT and FF. Lane 3's trunk takes 193 ps from its pin to the
+meets at TT and FF. On the routed base database, lane 3's trunk takes 193 ps
+(capture path at SS) from its pin to the
 partition's ``lane_clk`` (mux 32 ps, mux buffer 24 ps, then four repeaters
 at 22 to 54 ps each, the first on the longest wire), and the partition's
 own lane tree 152 to 175 ps after it: a trunk of fewer, larger repeaters on
 the upper layers would be the next change.
 
-SRAM clock pins lead the registers that drive them by -7.3 to 67.2 ps in the
+SRAM clock pins lead the registers that drive them by -7.3 to 67.8 ps in the
 core tree and by -6.5 to 40.1 ps at the link FIFOs' read pins; the skew RAM
 in the partitions leads by 71.8 ps (write) and 33.6 ps (read). No SRAM input
 misses hold at any corner.
+
+Flat timing and threshold swaps
+-------------------------------
+
+Flat timing of the ``eco`` database (both netlists, each level's
+extraction) found one miss that sign-off on the partition views does not
+see: setup -16.1 ps at SS at 14 registers of ``u_lane2``'s pointer
+synchronizers, on the core reset from the top's ``lane_core_rst_n[0]``. At
+the view level that path ends at the partitions' ``core_rst_n`` pins under a
+bound that leaves out clock latency; flat, it is a core clock path that
+launches at 578 ps and is captured inside the partition at 439 ps. Six
+top-level cells of that reset tree (one inverter, five buffers, 352 ps of the
+path) moved to the fastest threshold, with their footprints and wires
+unchanged (``make bowral_fsc-eco-flat``, variant ``eco_flat``, which finds the
+cells from a flat run at SS with a 10 ps margin; 71 paths, worst -16.1 ps).
+Flat again on ``eco_flat``:
+
+==============  ==================  ==================  ==================
+mode            SS                  TT                  FF
+==============  ==================  ==================  ==================
+func setup      +28.3 ps            +153.9 ps           +217.8 ps
+func hold       +8.3 ps             +10.4 ps            -0.1 ps
+shift setup     +6,166.4 ps         +6,288.8 ps         +6,350.6 ps
+shift hold      +8.3 ps             +10.4 ps            +6.3 ps
+==============  ==================  ==================  ==================
+
+The FF hold miss is one endpoint, ``u_front.u_merge.count[1][1]``, captured
+from ``u_lane1``'s ``rd_valid``: the ECO's hold repair aimed at +5 ps on the
+view-level timing, the path came out at +0.08 ps once routed, and flat
+timing reads it 0.2 ps lower. Its gates are already at the slowest
+threshold, so a swap cannot mend it; a delay cell needs another routed ECO
+round. ``eco_flat`` is the database that ``signoff/bowral_fsc.toml`` names,
+and the own checks, the hand-off and the scan shift simulation read it.
+
+Other own checks on ``eco_flat``: hold buffers 6.67% of the top's
+standard-cell area (limit 10%), SLVT 5.58% of cells (5.57% on ``eco``), widest channel
+9.504 um, 84 chains of at most 250 flops, and the scan shift simulation of
+the final netlist returns every chain's pattern (84 chains, 16,805 flops).
+
+Open
+----
+
+- Flat hold -0.1 ps at FF at one endpoint (above).
+- core_clk registers 497.5 to 599.6 ps at SS (limit 595 ps), skew 102.1 ps
+  (limit 100 ps), 110.2 and 116.7 ps at TT and FF.
+- sdi_clk insertion 512.2 ps at SS and 404.4 ps at TT (limit 350 ps).
+- lane_clk_2 and lane_clk_3 insertion 357.6 and 402.1 ps at SS (limit
+  350 ps).
+
+Attempts on the clock targets so far: trees left to the tool
+(``second_pass``), muxes at the sinks' middle with repeated trunks (core 90 ps
+later), an SDI fence (placement diverged), muxes at their pins with latency
+matching (``third_pass``), and lane trunks (this pass). What the ECO stage
+did not try: a second round (``bowral_fsc-eco2``, which sizes drivers before
+splitting nets) was not needed for sign-off and was not run on this pass.

@@ -25,6 +25,11 @@ third_pass         frl_lane, GDS          +123.6      0          +17.5      0   
 third_pass         bowral_fsc, tree       +0.7        n/a        +8.9       n/a       n/a    n/a
 third_pass         bowral_fsc, glob. rte  -103.2      -1,437.2   -10.6      0         n/a    n/a
 third_pass         bowral_fsc, GDS        -96.6       -554.4     -2.6       0         0      6,807
+third_pass         bowral_fsc, ECO trial  -28.0       n/a        +5.2       0         0      n/a
+fourth_pass        bowral_fsc, tree       +40.2       n/a        +14.7      n/a       n/a    n/a
+fourth_pass        bowral_fsc, glob. rte  -145.4      -647.6     -0.8       0         n/a    n/a
+fourth_pass        bowral_fsc, GDS        -9.3        n/a        -17.6      0         0      n/a
+fourth_pass        bowral_fsc, ECO        +28.1       0          +0.08      0         0      6,865
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -47,3 +52,12 @@ and 353 hold endpoints, 435 buffers). DRC is sign-off's count.
 with the misses that repair found at global routing (144 setup endpoints,
 mended to +0.07 ps by sizing, and 330 hold endpoints, 274 buffers). The GDS
 rows are sign-off's, with the top's hold at FF.
+
+``fourth_pass``: the tree and global-routing rows are the flow's (two
+corners, repair aiming 40 ps past zero for setup and 15 ps for hold); the
+global-routing row gives the worst figures in the repair's own report before
+it mended 115 setup endpoints by sizing and 332 hold endpoints with 97
+buffers. The GDS row is the routed base database timed by the ECO stage on
+sign-off's extraction (its TNS was not written); the ECO row is sign-off's
+recorded run on the ``eco`` database. ``third_pass``'s ECO trial row is the
+ECO stage's own timing after routing, on a copy of that pass's top.

@@ -2,6 +2,8 @@
 # The text views in $(HANDOFF_OUT)/handoff are committed as handoff/; layouts, netlists, parasitics and databases
 # stay in $(HANDOFF_OUT)/layout, and the manifest names them with their checksums.
 HANDOFF_RUN          ?=
+# The partition's own run, where it is older than the top's
+HANDOFF_LANE_RUN     ?= $(HANDOFF_RUN)
 HANDOFF_OUT          ?= build/handoff
 HANDOFF_LANE         ?= build/frl_lane/results/asap7/frl_lane/base
 HANDOFF_TOP          ?= build/bowral_fsc/results/asap7/bowral_fsc/eco_flat
@@ -162,7 +164,7 @@ handoff_text_files = $(handoff_lane_views) $(handoff_views)/frl_lane.scan_chains
   $(handoff_hold_files)
 
 handoff-package: handoff-signed $(handoff_text_files) $(handoff_layout_files) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --run $(HANDOFF_RUN) --package $(HANDOFF_OUT) \
+	python3 scripts/handoff_manifest.py --run $(HANDOFF_RUN) --lane-run $(HANDOFF_LANE_RUN) --package $(HANDOFF_OUT) \
 	  --manifest $(handoff_views)/manifest.csv --rules $(foreach corner,$(handoff_corners),$(corner)=$(HANDOFF_RCX_$(corner)))
 	@echo "handoff: $(HANDOFF_OUT), manifest $(handoff_views)/manifest.csv"
 

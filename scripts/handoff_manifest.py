@@ -57,6 +57,7 @@ def sha256(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True)
+parser.add_argument("--lane-run", help="run of the partition's own files, when it is not the top's")
 parser.add_argument("--package", required=True)
 parser.add_argument("--manifest", required=True)
 parser.add_argument("--rules", nargs="*", default=[], help="CORNER=FILE for each corner's extraction rules")
@@ -87,7 +88,10 @@ for path in files:
     values = {"partition": LEVELS["frl_lane"], "top": LEVELS["bowral_fsc"], "level": LEVELS.get(level, level),
               "name": level, "corner": corner, "flow_corner": SLOW_FAST.get(corner, corner), "mode": fields.get("mode", ""),
               "rules": Path(rules.get(corner, "")).name}
-    rows.append([name, what.format(**values), f"{args.run}, {run.format(**values)}", sha256(path)])
+    # The partition's own files come from its own run; the clock arrival and the flat reports need both levels.
+    own_lane_file = re.match(r"(handoff|layout)/(hold/)?frl_lane\.", name) and "clock_arrival" not in name
+    run_name = args.lane_run if args.lane_run and own_lane_file else args.run
+    rows.append([name, what.format(**values), f"{run_name}, {run.format(**values)}", sha256(path)])
 
 partial = manifest.with_name(manifest.name + ".partial")
 with partial.open("w", newline="") as file:

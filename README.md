@@ -9,60 +9,67 @@ hardened once and placed four times. The top `bowral_fsc` merges the lanes,
 parses the stream, keeps five lines and a third in ten SRAMs, and formats the
 four links with TRS, line numbers, CRCs, payload ID and a status packet.
 
+**Release 1.0** is built from commit 1b456f6: `signoff run --release` gives
+SIGNOFF PASS at both levels there (30 checks each), and the release note
+(`doc/release.rst`) lists what was signed off, what stays open and why. Four
+of the project's own targets stay open, so the design is not signed off as a
+whole (below). The hand-off package of the release is in `handoff/`.
+
 ![bowral_fsc after routing, M2 to M9](runs/bowral_fsc_final.png)
 
-The top after routing (run `third_pass`, routing layers M2 and up): the four
-2:1 partitions stacked in the west, the ten line store SRAMs in two rows in
-the middle, the four link FIFOs and the SDI formatters in the east; the logic
-fills the channels between the macros.
+The top after routing and its ECO stages (run `fourth_pass`, routing layers
+M2 and up): the four 2:1 partitions stacked in the west, the ten line store
+SRAMs in two rows in the middle, the four link FIFOs and the SDI formatters
+in the east; the logic fills the channels between the macros.
 
 ![frl_lane after routing, M2 to M9](runs/frl_lane_final.png)
 
-The partition after routing (run `third_pass`): 127.008 x 63.36 um, the lane
-side in the west, the skew RAM in the middle with M6 over it in the
-partition's own bands, the core side in the east. The dense corner in the
-north-west holds the frl_data hold delay cells.
+The partition after routing (run `third_pass`, still current): 127.008 x
+63.36 um, the lane side in the west, the skew RAM in the middle with M6 over
+it in the partition's own bands, the core side in the east. The dense corner
+in the north-west holds the frl_data hold delay cells.
 
-The partition **signs off** at its 2:1 outline (`SIGNOFF PASS`, 28 checks,
-and 29 in a release run, run `third_pass`). The top is routed to GDS with no router violation, and its
-port buffers, clock port skew, clock slew and static IR drop now pass, but it
-is **not signed off**: setup misses by 96.6 ps at 13 endpoints, hold by 2.6 ps
-at FF on three scan inputs, two partition chain outputs miss their port hold
-in shift, and 51 pins exceed the slew limit. The clock trees miss their
-insertion and skew targets (below). The scripted ECO stage mended the hold
-and most slew misses on the routed top but lost 41 ps of setup, so the base
-database stays the signed-off one. No release has been made. Each miss stands in `signoff/pending`
-with its cause and the attempts made. The RTL is frozen (below).
+Both levels give `SIGNOFF PASS`: the partition at its 2:1 outline (run
+`third_pass`, 28 checks recorded, 30 in a release run) and the top after its
+scripted ECO (run `fourth_pass`, 29 checks recorded, 30 in a release run). The design is **not
+signed off as a whole**, because the project's own checks still miss on four
+items: flat timing across the hierarchy misses hold by 0.1 ps at FF at one
+endpoint that sign-off on the partition views reads at +0.08 ps, and the clock
+trees miss their insertion targets (`core_clk` 599.6 ps against 595 ps,
+`sdi_clk` 512.2 ps against 350 ps, `lane_clk_2` and `lane_clk_3` 357.6 and
+402.1 ps against 350 ps, at SS) and the core tree its skew target (102.1 ps
+against 100 ps). Each stands in `signoff/pending` with its figure and the
+attempts made. The RTL is frozen (below).
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`); `third_pass` is the
-current one. Timing is sign-off's, at SS, TT and FF with parasitics extracted
+Figures name the run that made them (records in `runs/`); `fourth_pass` is
+the current run of the top and `third_pass` of the partition. Timing is sign-off's, at SS, TT and FF with parasitics extracted
 from the layout, unless a stage or the flat run is named. Every figure that
 depends on an SRAM is an estimate, since the macros have only a typical view.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup and hold, partition, func and shift, SS TT FF | >= 0 | setup +123.6 ps, hold +17.5 ps | met (`third_pass`) |
-| setup and hold, top, func and shift, SS TT FF | >= 0 | setup -96.6 ps (13 endpoints, SS); hold -2.6 ps (3 scan inputs, FF); output hold in shift -12.6 ps (TT) and -27.8 ps (FF) at 7 partition chain outputs | open |
-| flat timing across the hierarchy | >= 0 | func setup -96.6 ps (SS); hold +11.9, +4.6 and -2.6 ps (SS, TT, FF); shift hold -2.6 ps (FF) | open |
+| setup and hold, partition, func and shift, SS TT FF | >= 0 | setup +123.6 ps, hold +17.5 ps (`third_pass`) | met |
+| setup and hold, top, func and shift, SS TT FF | >= 0 | setup +28.1 ps, hold +0.08 ps (`fourth_pass`, ECO database) | met |
+| flat timing across the hierarchy | >= 0 | func setup +28.3 ps (SS); hold +8.3, +10.4 and -0.1 ps (SS, TT, FF; one endpoint at FF); shift hold +6.3 ps (FF) | hold at FF open |
 | view against flat slack on boundary paths | within 5 ps | 4.2 ps at most (`view_agreement`) | met |
 | partition outline | 2:1, at most 8,300 um2 | 127.008 x 63.36 um, 8,047 um2 | met |
 | top outline | at most 108,000 um2 | 378.0 x 285.12 um, 107,775 um2 | met |
-| hold buffers | 8% partition, 10% top | 6.63% and 6.31% of standard-cell area | met |
-| core_clk insertion, skew | 595 ps, 100 ps | flat at SS: registers 501.8 to 610.0 ps, skew 108.2 ps (partitions' registers included) | open |
-| lane_clk insertion, skew | 350 ps, 80 ps | flat at SS: 291.4 ps (lane 0) to 472.1 ps (lane 2), skew 23.4 ps | insertion open |
-| sdi_clk insertion, skew | 350 ps, 80 ps | flat at SS: registers 513.0 to 626.5 ps, skew 113.5 ps | open |
-| SRAM clock lead | reported | -38.9 to 57.2 ps (core), -22.9 to 64.5 ps (SDI); skew RAM 72 ps (write) and 33.6 ps (read) | reported |
-| SLVT share | at most 32% of cells | 0.36% partition, 5.44% top | met |
+| hold buffers | 8% partition, 10% top | 6.63% and 6.67% of standard-cell area | met |
+| core_clk insertion, skew | 595 ps, 100 ps | flat at SS: registers 497.5 to 599.6 ps, skew 102.1 ps (partitions' registers included) | open |
+| lane_clk insertion, skew | 350 ps, 80 ps | flat at SS: 265.8, 295.1, 357.6 and 402.1 ps (lanes 0 to 3), skew 23.4 ps | lanes 2 and 3 open |
+| sdi_clk insertion, skew | 350 ps, 80 ps | flat at SS: registers 445.6 to 512.2 ps, skew 66.6 ps | insertion open |
+| SRAM clock lead | reported | -7.3 to 67.8 ps (core), -6.5 to 40.1 ps (SDI); skew RAM 71.8 ps (write) and 33.6 ps (read) | reported |
+| SLVT share | at most 32% of cells | 0.36% partition, 5.58% top | met |
 | partition utilization | 50% (51% allowed) | 50.81% at GDS | met |
 | top channels | at most 10 um | widest 9.504 um | met |
 | scan chains | at most 250 flops, one tree each | 84 chains, each in one tree | met |
-| scan shift simulation | every chain returns its pattern | 12 chains (partition), 84 chains and 16,805 flops (top), final netlists (`third_pass`) | met |
+| scan shift simulation | every chain returns its pattern | 12 chains (partition), 84 chains and 16,805 flops (top), final netlists | met |
 | four-state reset | no control output unknown | both levels, 10 us after reset | met |
 | detailed routing, DRC, LVS | no violation | 0 at both levels (router and sign-off) | met |
-| static IR drop | 0.8% partition, 2.2% top | partition passes; top 1.03% VDD, 1.17% VSS | met |
-| slew | 320 ps data, 60 ps clock | partition met; top 51 data pins over (SS), clock met | top open |
+| static IR drop | 0.8% partition, 2.2% top | partition passes; top 1.03% VDD, 1.20% VSS (`fourth_pass`) | met |
+| slew | 320 ps data, 60 ps clock | met at both levels | met |
 | line time (`bench_line_cycles`) | at most 4,167 core cycles | 3,688 | met |
 | coverage | 90% lines and branches | 99.4% and 96.7% | met |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 (`mutants`) | met |
@@ -86,7 +93,8 @@ the top), code coverage with its limit, the four-state reset runs and their
 self-test, the partition flow through detailed placement with its floorplan
 and placement checks, `signoff run --early` at both levels, and the top's
 synthesis, and the bank order bench (`make bank-order`). It took 20.9 minutes
-on a clean clone of this machine (15 cores) with an empty home folder.
+on a clean clone of commit 1b456f6 on this machine (15 cores) with an empty
+home folder.
 
 `make signoff` builds both levels to GDS (partition views in between, the
 partition's flow on 7 threads and the top's on 8, since results repeat only
@@ -106,9 +114,14 @@ chain maps, the partition's clock arrivals, hold reports per level, mode and
 corner, and the manifest with checksums of every file) in
 `build/handoff/handoff`, which `make handoff-copy` copies to `handoff/`.
 The committed partition views are compared with the rebuilt ones by
-sign-off (`[[rebuilt]]`). `make bowral_fsc-eco` runs the ECO stage on the
-routed top into the `eco` flow variant; its result is not the signed-off
-database (run notes, Third pass). Stage targets: `frl_lane-synth`, `-place`, `-cts`,
+sign-off (`[[rebuilt]]`). The top is signed off after two scripted ECO
+stages on its routed database, which `make signoff` runs: `make
+bowral_fsc-eco` (setup, slew and hold repair on sign-off's extraction, then
+routing of the changed nets, into the `eco` flow variant) and `make
+bowral_fsc-eco-flat` (threshold swaps that flat timing asks for, without new
+wires, into `eco_flat`, the database that sign-off reads); `make
+bowral_fsc-eco2` would run a second ECO round (run notes, Fourth pass).
+Stage targets: `frl_lane-synth`, `-place`, `-cts`,
 `-route`, `-final`, `-views`, and the same for `bowral_fsc`; `pictures`.
 Every result is built under `build/`. Detailed routing stops after a bounded
 number of passes (`DRT_END_ITERATION`, `BOWRAL_FSC_DRT_END_ITERATION`), and
@@ -133,4 +146,4 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest (installed by
 | `scripts/` | own checks, coverage, scan shift driver and pictures |
 | `signoff/` | sign-off configurations, locked limits and the open items in `signoff/pending` |
 | `runs/` | run table and records |
-| `handoff/` | hand-off views and reports of run `third_pass`, generated by `make handoff` (`scripts/handoff.mk`), with their manifest |
+| `handoff/` | hand-off views and reports of release 1.0 (top `fourth_pass`, partition `third_pass`), generated by `make handoff HANDOFF_RUN=fourth_pass HANDOFF_LANE_RUN=third_pass` (`scripts/handoff.mk`), with their manifest |
