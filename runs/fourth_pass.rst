@@ -206,3 +206,12 @@ later), an SDI fence (placement diverged), muxes at their pins with latency
 matching (``third_pass``), and lane trunks (this pass). What the ECO stage
 did not try: a second round (``bowral_fsc-eco2``, which sizes drivers before
 splitting nets) was not needed for sign-off and was not run on this pass.
+
+A second ECO round on ``eco_flat`` was tried for the flat hold miss (variant
+``eco2``: ``make bowral_fsc-eco BOWRAL_FSC_ECO_VARIANT=eco2`` with the base
+set to ``eco_flat`` and the second round's slew settings). On its new
+extraction it read setup +28.1 ps (SS) and hold +0.1 ps (FF); hold repair at
+the 5 ps margin put 15 buffers in, slew repair sized one driver, and routing
+of the changed nets ended with 0 violations (18.5 min). The run then stopped
+after placing the fill cells, with no message in its log, so no database was
+written, and the attempt was not repeated in this pass.
