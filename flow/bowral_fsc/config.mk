@@ -124,10 +124,11 @@ export CLOCK_TRIM_PARTITION_INSERTION ?= 130
 # round them (120 to 185 ps a stage): a buffer at least every 60 um.
 export CTS_BUF_DISTANCE       = 60
 
-# The tree's long nets take the trunks' wide rule on M6 and M7, and are estimated so from the matching on: M6 and
-# M7 at double width have about 6 ohm/um (clock_trim.tcl).
+# The tree's long nets take the trunks' wide rule on M6 and M7, and are estimated so from the matching on: at three
+# times the minimum width, a third of the platform's 11.9 and 12.5 ohm/um for M6 and M7, about 4.1 ohm/um, with
+# the capacitance taken a little above the two layers' minimum-width figures (clock_trim.tcl).
 export CLOCK_WIDE_MIN_LENGTH  = 20
-export CLOCK_WIRE_RC          = 0.0062 0.16
+export CLOCK_WIRE_RC          = 0.0041 0.17
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL   = flow/common/pre_grt.tcl

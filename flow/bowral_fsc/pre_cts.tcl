@@ -143,12 +143,14 @@ foreach mux $clock_muxes {
 }
 
 # TRUNK RULE
-# Trunks, the long single wires from a mux buffer to a tree's root or to a partition's pin, route on a rule of
-# double width and double spacing: on the first 165 um of lane 3's trunk, a wire of the default width took 81 ps at
-# SS, nearly all of it the wire's resistance. The rule covers M6 and M7 only, where the trunks route
-# (CLOCK_ROUTING_LAYERS, pre_grt.tcl): on M4 and M5 a first run with the rule there too left 4,792 rectangle-only and
-# 960 more cut spacing violations after the router's first pass.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Trunks, the long single wires from a mux buffer to a tree's root or to a partition's pin, route on a wide rule: on
+# the first 165 um of lane 3's trunk, a wire of the default width took 81 ps at SS, nearly all of it the wire's
+# resistance. The rule covers M6 and M7 only, where the trunks route (CLOCK_ROUTING_LAYERS, pre_grt.tcl): on M4 and
+# M5 a first run with the rule there too left 4,792 rectangle-only and 960 more cut spacing violations after the
+# router's first pass. The width is three times the minimum (96 nm), since the deck bars every even multiple of
+# the 32 nm minimum across a wire on M6 and M7 (M6.W.3, M7.W.3), which the router does not check; at double
+# spacing a 96 nm wire keeps its neighbours two tracks off, as a 64 nm one did.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 set ::trunk_nets {}
 proc trunk_rule {net} {
   assign_ndr -ndr clock_trunk -net [$net getName]
