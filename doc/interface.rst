@@ -25,7 +25,9 @@ port                     dir   width  clock       description
 ``sdi_rst_n``            in    1      async       SDI reset, at least 13 ns low
 ``sdi_data_N``           out   40     sdi_clk     scrambled NRZI link word, bit 0 first
                                                   on the line; stable from 1.5 ns before
-                                                  to 0.15 ns after the edge at the pin
+                                                  to 0.15 ns after the edge at the pin;
+                                                  0 while ``sdi_rst_n`` is low, from the
+                                                  third ``sdi_clk`` edge on
 ``scan_clk``             in    1                  tester clock, 100 MHz, used in shift
 ``test_mode``            in    1      static      1 selects scan_clk for all six trees
 ``scan_en``              in    1      static      1 shifts the chains
@@ -106,7 +108,8 @@ Status packet
 -------------
 
 The status packet carries 37 user words. Counts cover the frame before the
-snapshot and saturate at their width.
+snapshot and saturate at their width. Until the first snapshot after a core
+or SDI reset crosses, every user word is 0.
 
 ============  ================================================================
 user words    content
@@ -125,9 +128,14 @@ user words    content
 30            FIFO underruns, all links
 31            raster realignments
 32, 33        ``line_cycles``, low byte first
-34            frame count, modulo 256
+34            frame starts since the core reset, this one included, modulo
+              256
 35, 36        lines written in the frame, low byte first
 ============  ================================================================
+
+A core reset counts as one entry into FLUSH (word 27) and one restart (word
+28). Causes that reach the core in the same cycle count as one restart, and
+word 30 counts the underrun of each link.
 
 Shared resources and order
 --------------------------

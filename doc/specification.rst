@@ -32,6 +32,11 @@ character every cycle and two characters in most cycles (see pixel_unpack
 below), which is 2.13 pixels a cycle or 2.4 Gpixel/s against the source's
 2.376 Gpixel/s within a line.
 
+Within a line the source sends no video character before its pixels, which
+arrive at 2.376 Gpixel/s (7.5 characters per ``sdi_clk`` cycle). It may hold
+up to 392 characters back (one block on each lane) and then send them at the
+lane rate.
+
 FRL lane format
 ---------------
 
@@ -222,8 +227,10 @@ marker payloads.
 
 lane_status counts, in the core domain: characters with an invalid header,
 corrected blocks, uncorrectable blocks and overflows, and it keeps the peak
-buffer occupancy (the synchronized write pointer less the read pointer). Counts
-saturate and clear at each status snapshot.
+buffer occupancy (the synchronized write pointer less the read pointer).
+Invalid headers are counted in every word that the core side reads, marker
+words and check characters included. Counts saturate and clear at each status
+snapshot.
 
 Character stream
 ----------------
@@ -264,17 +271,24 @@ gap_filter removes every ``GAP`` character and keeps the order of the rest.
 packet_parse reads the remaining characters:
 
 - ``FS`` starts active line 0 of a new frame and ``LS`` the next active line.
-  Exactly 7,200 data characters of video follow. A control character among
-  them ends the line short, which is an input error that restarts the output
-  path.
+  Exactly 7,200 data characters of video follow, and marked ones are written
+  as video too. A control character among them ends the line short, which is
+  an input error that restarts the output path. Lines after line 4,319 of a
+  frame are not written.
 - ``PK`` starts a packet outside video. The next data character is its header
   (``type`` in bits 15 to 8, ``length`` in bits 7 to 0), followed by
   ``length`` payload characters.
 - Data characters outside a line or a packet are counted as stray and
   dropped.
+- Any other control character ends a line or packet in progress and is
+  otherwise ignored.
 
-A packet with a marked character is dropped and counted, whatever its type.
-Packets of types other than ``8'h81`` are skipped.
+A packet's characters are its header and its payload. A packet with a marked
+character among them is dropped and counted, whatever its type, and a mark on
+its ``PK`` alone does not drop it. A packet that a control character ends
+before its last payload character is dropped and counted, and the control
+character then acts as usual. Packets of types other than ``8'h81`` are
+skipped.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -337,9 +351,11 @@ pixel in 19 to 10, Cb in 29 to 20, Cr in 39 to 30, and control bits 45 to 40.
 Bit 40 is set on the first word of a link line (``w = 0``, ``h = 0``) and bit
 41 on the first word of a frame (link line 0). Bits 45 to 42 are zero.
 
-A reader reads a word only after the writer has written it. It reads nothing
-beyond the line that the writer is on, so a slow writer makes the FIFO run
-empty, which the formatter reports.
+A reader reads a word only after the writer has written it. Since every
+reader reads all four lines of a group, it takes a store word of the group
+only once the writer has written that word in all four lines. It reads
+nothing beyond the line that the writer is on, so a slow writer makes the
+FIFO run empty, which the formatter reports.
 
 Link format
 -----------
@@ -383,9 +399,9 @@ processed bit 0 of each word first: for each bit ``d``, ``f = d ^ c[0]``,
 at word 140 of every line and covers words 140 to 1,099 and then words 0 to 5
 of the next line. CR0 is ``{~c[8], c[8:0]}`` and CR1 is ``{~c[17], c[17:9]}``.
 The CRC covers the words before sync bits are inserted. When the raster is
-aligned, every CRC register is set to the value that words 140 to 1,099 of a
-blanking line give, so the CRCs of line 42 read as if line 41 had been sent in
-full.
+aligned, and after ``sdi_rst_n``, every CRC register is set to the value that
+words 140 to 1,099 of a blanking line give, so the CRCs of line 42 read as if
+line 41 had been sent in full.
 
 Ancillary packets
 ~~~~~~~~~~~~~~~~~
@@ -459,6 +475,9 @@ next ``FS``, except after an early frame start, where that ``FS`` is itself
 line 0. The readers start at HD line 0 of the new frame, and the formatters
 realign to it.
 
+An entry of lane_merge into FLUSH also returns packet_parse to idle, so the
+data characters of a line or packet that it cuts are counted as stray.
+
 Resets
 ------
 
@@ -479,9 +498,10 @@ reset             alone, it does                                             min
                   aligners keep their lock. Lane writes resume at the next
                   marker word after the core side leaves reset.
 ``sdi_rst_n``     Formatters: raster to line 1, cycle 0, unaligned,          13 ns
-                  scrambler and NRZI zero. The SDI side of the link FIFOs
-                  and the status handshake. The core restarts the output
-                  path.
+                  scrambler and NRZI zero, and their copy of the
+                  configuration and counts at reset values until the next
+                  snapshot crosses. The SDI side of the link FIFOs and the
+                  status handshake. The core restarts the output path.
 ================  =========================================================  ===========
 
 Each minimum is three cycles of the slowest clock that the reset reaches and
