@@ -314,7 +314,10 @@ Every clock is asynchronous to every other. The partition's crossing check
 passed in ``third_pass`` over 1,427 crossings, and the top's in
 ``fourth_pass`` over 422, with none lacking an entry at either level. Each
 synchronizer input is bounded to one core period (880 ps) and has no hold
-relation.
+relation. At the partitions' ``core_rst_n`` pins the bound covers only the
+capture by the lane clocks, since the same pins reset core-clock registers
+inside the partitions, and those paths are timed for setup and hold like any
+other.
 
 ==========  ============  ======================================================================
 level       scheme        crossing
