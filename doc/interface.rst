@@ -133,9 +133,11 @@ user words    content
 35, 36        lines written in the frame, low byte first
 ============  ================================================================
 
-A core reset counts as one entry into FLUSH (word 27) and one restart (word
-28). Causes that reach the core in the same cycle count as one restart, and
-word 30 counts the underrun of each link.
+A core reset counts as one entry into FLUSH (word 27) and two restarts (word
+28): the flush itself, and the first ``FS`` after it, which is taken as an
+early frame start since the flush leaves packet_parse with no frame in
+progress. Causes that reach the core in the same cycle count as one restart,
+and word 30 counts the underrun of each link.
 
 Shared resources and order
 --------------------------
