@@ -246,9 +246,11 @@ def main():
     parser.add_argument("--worst", type=int, default=8, help="files listed")
     parser.add_argument("--data", nargs="+", help="score these coverage files instead of building and running")
     parser.add_argument("--runs", nargs="+", help="plusargs of the runs, instead of those of design.json")
+    parser.add_argument("--more-runs", nargs="*", default=[], help="plusargs of runs made besides those")
     options = parser.parse_args()
 
     out = os.path.join(ROOT, options.out)
+    failed = []
     try:
         ranges = []
         if options.data:
@@ -263,17 +265,17 @@ def main():
             config, ranges = write_exclusions(out)
             binary = build(design, out, options.jobs, config)
             period = design["clocks"][0]["period_ns"]
-            runs = options.runs or design["bench"]["plusargs"]
-            failed = []
+            runs = (options.runs or design["bench"]["plusargs"]) + options.more_runs
             inputs = []
             with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
                 for name, problem, data, seconds in pool.map(lambda p: run_bench(binary, p, period, out), runs):
                     print("run %-10s %5.1f s  %s" % (name, seconds, problem or "pass"))
                     if problem:
                         failed.append(name)
-                    inputs.append(data)
-            if failed:
-                raise CoverageError("%d of %d runs failed: %s" % (len(failed), len(runs), ", ".join(failed)))
+                    if os.path.exists(data) and os.path.getsize(data) > 0:
+                        inputs.append(data)
+            if len(inputs) < len(runs):
+                raise CoverageError("%d of %d runs left no coverage file" % (len(runs) - len(inputs), len(runs)))
 
         for name in inputs:
             read_points(name)
@@ -295,6 +297,8 @@ def main():
     print("branches %5d of %5d  %5.1f%%  (limit %g%%)" % (arms_hit, arms, arm_share, options.branch_limit))
     print("not reached: %s" % os.path.relpath(os.path.join(out, "uncovered.txt"), ROOT))
     below = []
+    if failed:
+        below.append("%d runs failed: %s" % (len(failed), ", ".join(failed)))
     if line_share < options.line_limit:
         below.append("lines %.1f%% below %g%%" % (line_share, options.line_limit))
     if arm_share < options.branch_limit:

@@ -247,6 +247,9 @@ module bowral_fsc_tb;
   bit scatter_gaps = 0;
   int scatter_count = 0;
 
+  // Video sent in groups of this many characters, each once its last character is due; 0 paces them evenly
+  int group_chars = 0;
+
   // Source pause within one line, in lane words
   int pause_frame = -1;
   int pause_line = 0;
@@ -303,6 +306,8 @@ module bowral_fsc_tb;
   bit loose_interval [32];
   bit expect_flush [32];
   bit expect_overflow [32];
+  int flush_count [32];               // exact FLUSH entries and restarts, -1 where a run leaves them open
+  int restart_count [32];
   int status_frame_count [32];
   bit status_seen [32];
 
@@ -534,6 +539,15 @@ module bowral_fsc_tb;
   endfunction
 
   // SOURCE STREAM
+  // The character whose pixels release video character `index`: itself, or the last one of its group
+  function automatic int release_index(int index);
+    int last;
+    if (group_chars <= 0)
+      return index;
+    last = (index / group_chars + 1) * group_chars - 1;
+    return (last < CHARS_PER_LINE) ? last : CHARS_PER_LINE - 1;
+  endfunction
+
   function automatic char_t next_char(real t);
     char_t ch;
     ch = '0;
@@ -570,7 +584,7 @@ module bowral_fsc_tb;
       elapsed = t - source_video_start;
       if (slot_frame[source_slot] == pause_frame && slot_line[source_slot] == pause_line && source_video >= pause_char)
         elapsed -= pause_words;
-      if (real'(source_video) < (elapsed + 1.0) * VIDEO_RATE) begin
+      if (real'(release_index(source_video)) < (elapsed + 1.0) * VIDEO_RATE) begin
         ch.ctrl = 1'b0;
         ch.data = video_char(frame_picture[slot_frame[source_slot]], slot_frame[source_slot], slot_line[source_slot],
                              source_video);
@@ -1206,6 +1220,12 @@ module bowral_fsc_tb;
         fail($sformatf("status interval %0d: no buffer overflow counted on lane %0d", iv, n));
     if (expect_flush[iv] && (user[27] == 0 || user[28] == 0))
       fail($sformatf("status interval %0d: no lane_merge flush or restart counted", iv));
+    if (flush_count[iv] >= 0 && user[27] != flush_count[iv])
+      fail($sformatf("status interval %0d: %0d lane_merge entries into FLUSH, expected %0d", iv, user[27],
+                     flush_count[iv]));
+    if (restart_count[iv] >= 0 && user[28] != restart_count[iv])
+      fail($sformatf("status interval %0d: %0d restarts of the output path, expected %0d", iv, user[28],
+                     restart_count[iv]));
     // Each link whose FIFO runs empty before the flush reaches it counts once
     if (expect_underrun[iv]) begin
       if (user[30] < 1 || user[30] > 4)
@@ -1222,9 +1242,9 @@ module bowral_fsc_tb;
       fail($sformatf("status interval %0d: frame count %0d after %0d", iv, user[34], status_frame_count[iv - 1]));
     if (loose_interval[iv])
       return;
-    if (user[24] != expect_dropped[iv])
+    if (user[24] != (expect_dropped[iv] > 255 ? 255 : expect_dropped[iv]))
       fail($sformatf("status interval %0d: packets dropped %0d, expected %0d", iv, user[24], expect_dropped[iv]));
-    if (user[25] != expect_stray[iv])
+    if (user[25] != (expect_stray[iv] > 255 ? 255 : expect_stray[iv]))
       fail($sformatf("status interval %0d: stray characters %0d, expected %0d", iv, user[25], expect_stray[iv]));
     if (user[26] != (expect_writes[iv] > 255 ? 255 : expect_writes[iv]))
       fail($sformatf("status interval %0d: configuration writes %0d, expected %0d", iv, user[26], expect_writes[iv]));
@@ -1978,6 +1998,107 @@ module bowral_fsc_tb;
     run_end = source_time(fs2) + ALIGN_DELAY + 4.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
+  // One bit of character 0's fixed payload broken in two markers in a row on lane 1 during frame 1, and in
+  // three in a row on lane 3 during frame 2; the aligners stay locked through up to three misses.
+  function automatic void setup_marker_miss();
+    int fs2;
+    int fs3;
+    skew_chars = '{5, 0, 9, 2};
+    bit_offset = '{12, 47, 3, 66};
+    preamble(42, 42, 3);
+    void'(add_frame(1, 8, 0, real'(fs1_word)));
+    for (int k = 0; k < 2; k++)
+      damage_marker(1, $rtoi(word_time(fs1_word, 1.3)) + k * WORDS_PER_SUPERBLOCK, 0);
+    fs2 = $rtoi(word_time(fs1_word, SAFE_FS_8));
+    void'(add_frame(2, 8, 0, real'(fs2)));
+    for (int k = 0; k < 3; k++)
+      damage_marker(3, $rtoi(word_time(fs2, 2.2)) + k * WORDS_PER_SUPERBLOCK, 0);
+    fs3 = $rtoi(word_time(fs2, SAFE_FS_8));
+    void'(add_frame(3, 4, 0, real'(fs3)));
+    for (int k = 2; k <= 3; k++) begin
+      required_video[k - 1] = 2;
+      required_status[k] = 1;
+      flush_count[k] = 0;
+      restart_count[k] = 1;
+    end
+    run_end = source_time(fs3) + ALIGN_DELAY + 6000.0;
+  endfunction
+
+  // Video of every line in groups of 250 characters at the lane rate, each group once its last character is due,
+  // GAPs in between, and up to 60 characters of lane skew
+  function automatic void setup_source_groups();
+    int fs2;
+    skew_chars = '{0, 60, 25, 41};
+    bit_offset = '{33, 8, 61, 20};
+    group_chars = 250;
+    preamble(42, 42, 3);
+    void'(add_frame(1, 12, 0, real'(fs1_word)));
+    fs2 = $rtoi(word_time(fs1_word, SAFE_FS_12));
+    void'(add_frame(2, 4, 0, real'(fs2)));
+    required_video[1] = 3;
+    required_status[2] = 1;
+    flush_count[2] = 0;
+    restart_count[2] = 1;
+    run_end = source_time(fs2) + ALIGN_DELAY + 6000.0;
+  endfunction
+
+  // A run of characters that ends three lane words before a frame start
+  function automatic void run_before(int frame_start_word, int packets [], int chars);
+    int slot;
+    slot = add_slot(SLOT_BLANK, 0, 0, real'(frame_start_word - chars * 2 / 31 - 3));
+    foreach (packets[k])
+      attach(slot, packets[k]);
+  endfunction
+
+  // Stray characters, configuration writes and dropped packets in runs at the lane rate just before frame starts
+  // 3 to 6, each to be counted in the frame where it was sent
+  function automatic void setup_late_events();
+    int fs [7];
+    int packets [];
+    int count;
+    skew_chars = '{3, 8, 0, 5};
+    bit_offset = '{50, 19, 7, 38};
+    preamble(42, 42, 3);
+    fs[1] = fs1_word;
+    for (int f = 1; f <= 6; f++) begin
+      if (f > 1)
+        fs[f] = $rtoi(word_time(fs[f - 1], SAFE_FS_4));
+      case (f)
+        3, 4: begin
+          count = (f == 3) ? random_range(500, 700) : random_range(10, 110);
+          packets = new [1];
+          packets[0] = stray_packet(count);
+          run_before(fs[f], packets, count);
+          $display("SOURCE %0d stray characters before frame %0d start", count, f);
+        end
+        5: begin
+          packets = new [30];
+          foreach (packets[k])
+            packets[k] = standard_config(42);
+          run_before(fs[f], packets, 9 * 30);
+        end
+        6: begin
+          // Type 81 with length 0, dropped
+          packets = new [120];
+          foreach (packets[k]) begin
+            packets[k] = packet_open(8'h81);
+            packet_close(packets[k]);
+          end
+          run_before(fs[f], packets, 2 * 120);
+        end
+        default: ;
+      endcase
+      void'(add_frame(f, 4, 0, real'(fs[f])));
+      if (f > 1) begin
+        required_video[f] = 1;
+        required_status[f] = 1;
+        flush_count[f] = 0;
+        restart_count[f] = 1;
+      end
+    end
+    run_end = source_time(fs[6]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
+  endfunction
+
   function automatic void setup_config();
     int fs2;
     int packet;
@@ -2302,6 +2423,8 @@ module bowral_fsc_tb;
       loose_interval[k] = 0;
       expect_flush[k] = 0;
       expect_overflow[k] = 0;
+      flush_count[k] = -1;
+      restart_count[k] = -1;
       expect_underrun[k] = 0;
       lines_cut[k] = 0;
       frame_picture[k] = 0;
@@ -2357,6 +2480,9 @@ module bowral_fsc_tb;
       "rs_errors": setup_rs_errors();
       "skew": setup_skew();
       "lock_loss": setup_lock_loss();
+      "marker_miss": setup_marker_miss();
+      "source_groups": setup_source_groups();
+      "late_events": setup_late_events();
       "config": setup_config();
       "overflow": setup_overflow();
       "reset_lane": setup_reset(0);

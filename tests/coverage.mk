@@ -1,6 +1,8 @@
 # CODE COVERAGE
-# Line and branch coverage of rtl/lib, rtl/lane and rtl/top over every bench run; fails below 90%.
+# Line and branch coverage of rtl/lib, rtl/lane and rtl/top over every run of the top-level bench, those of
+# design.json and BENCH_MORE_RUNS; fails below 90% or when a run fails.
 .PHONY: coverage
 
 coverage:
-	python3 scripts/coverage.py --out build/coverage --jobs $(or $(NUM_CORES),4)
+	python3 scripts/coverage.py --out build/coverage --jobs $(or $(NUM_CORES),4) \
+	  --more-runs $(foreach run,$(BENCH_MORE_RUNS),+test=$(run))

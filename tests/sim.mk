@@ -77,6 +77,36 @@ bank-order:
 	  echo "bank order: run $$run passed"; \
 	done
 
+# MORE RUNS OF THE TOP-LEVEL BENCH
+# Sign-off takes at most twelve runs of the bench, all in design.json, so the runs below are made here on the same
+# bench and sources, and coverage counts them too. Every run is made, and the target fails at the end with the list
+# of the runs that failed.
+BENCH_MORE_RUNS ?= marker_miss source_groups late_events
+bench_more = build/bench_more
+
+.PHONY: bench-more
+ci-sim: bench-more
+
+bench-more:
+	mkdir -p $(bench_more)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  -j $(or $(NUM_CORES),4) --Mdir $(bench_more)/obj --top-module bowral_fsc_tb -o bench -Itb \
+	  rtl/models/*.sv rtl/lib/*.sv rtl/lane/*.sv rtl/top/*.sv tb/bowral_fsc_tb.sv \
+	  > $(bench_more)/build.log 2>&1 || (tail -20 $(bench_more)/build.log; exit 1)
+	@failed=""; for run in $(BENCH_MORE_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(bench_more)/obj/bench +test=$$run +period_ns=0.8888 > $(bench_more)/$$run.log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  if grep -q "BENCH FAIL" $(bench_more)/$$run.log || \
+	     [ "$$(grep -v '^- ' $(bench_more)/$$run.log | grep -v '^$$' | tail -1)" != "BENCH PASS" ]; then \
+	    grep "BENCH FAIL" $(bench_more)/$$run.log | head -12; \
+	    printf "bench: run %s FAILED (%.1f s)\n" $$run $$seconds; failed="$$failed $$run"; \
+	  else \
+	    printf "bench: run %s passed (%.1f s)\n" $$run $$seconds; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-more: failed:$$failed"; exit 1; fi
+
 # MUTANT PROOFS
 # Decides whether a surviving mutant changes the outputs of its module, and fails if the verdict differs from the
 # record of the mutants.
