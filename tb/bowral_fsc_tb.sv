@@ -2185,7 +2185,7 @@ module bowral_fsc_tb;
     run_end = source_time(fs2) + ALIGN_DELAY + 4.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
-  int reset_kind = 0;   // 0 lane, 1 core, 2 sdi, 3 all six
+  int reset_kind = 0;   // 0 lane, 1 core, 2 sdi, 3 all six, 4 core inside the lane skew
   real reset_at [2];
   real reset_phase [2];
 
@@ -2231,6 +2231,50 @@ module bowral_fsc_tb;
     end
     required_pid_frame = (kind == 2) ? 3 : 0;
     run_end = source_time(fs3) + ALIGN_DELAY + 4.0 * 4400.0 * SDI_PERIOD;
+  endfunction
+
+  // Time at which lane `lane` samples the last bit of marker word n at its pins
+  function automatic real marker_arrival(int lane, int n);
+    int last_bit;
+    last_bit = 72 * WORDS_PER_SUPERBLOCK * n + 71 + 18 * skew_chars[lane] + bit_offset[lane];
+    return lane_phase[lane] + LANE_PERIOD / 2.0 + LANE_PERIOD * real'(SOURCE_LEAD + last_bit / 72 + 1);
+  endfunction
+
+  // Core resets in GAP traffic after frames 1 and 3, each released reset_phase ns after a marker word has reached
+  // lane 0 and before it reaches lanes 1 to 3, which are 30, 30 and 60 characters later. A reset cuts the output of
+  // its own frame, so frames 2 and 4 carry the picture.
+  function automatic void setup_reset_core_skew();
+    int fs [5];
+    int slot;
+    reset_kind = 4;
+    skew_chars = '{0, 30, 30, 60};
+    bit_offset = '{23, 23, 23, 23};
+    preamble(42, 42, 3);
+    fs[1] = fs1_word;
+    for (int f = 1; f <= 4; f++) begin
+      if (f > 1)
+        fs[f] = $rtoi(word_time(fs[f - 1], SAFE_FS_4));
+      void'(add_frame(f, 4, 0, real'(fs[f])));
+      if (f % 2 == 1) begin
+        // The core reset returns the registers to their reset values
+        slot = add_slot(SLOT_BLANK, 0, 0, word_time(fs[f], 6.2));
+        attach(slot, standard_config(42));
+        attach(slot, line_config(42, 3));
+        reset_at[f / 2] = source_time(word_time(fs[f], 5.2));
+        add_quiet(reset_at[f / 2], source_time(fs[f]) + LANE_PERIOD * SAFE_FS_4 * LINE_WORDS + 3000.0);
+        loose_interval[f + 1] = 1;
+        flush_count[f + 1] = 1;
+      end else begin
+        restart_count[f + 1] = 1;
+        flush_count[f + 1] = 0;
+      end
+    end
+    reset_phase = '{12.0, 30.0};
+    for (int k = 2; k <= 4; k++) begin
+      required_video[k] = (k % 2 == 0);
+      required_status[k] = 1;
+    end
+    run_end = source_time(fs[4]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
   // Asserts a reset at a phase of the chosen clock, for exactly its minimum length
@@ -2292,8 +2336,25 @@ module bowral_fsc_tb;
         lane_rst_n_3 = 1'b1;
         core_rst_n = 1'b1;
       end
+      4: begin
+        int n;
+        real arrival [4];
+        n = ($rtoi(reset_at[pulse] / LANE_PERIOD) - SOURCE_LEAD) / WORDS_PER_SUPERBLOCK + 1;
+        for (int lane = 0; lane < 4; lane++)
+          arrival[lane] = marker_arrival(lane, n);
+        release_time = arrival[0] + reset_phase[pulse];
+        if (release_time >= arrival[1] || release_time >= arrival[2] || release_time >= arrival[3])
+          fail("bench: core reset released after the marker reached a later lane");
+        #(release_time - 21.0 - $realtime);
+        core_rst_n = 1'b0;
+        $display("RESET core from %0.3f ns for 21 ns, released %0.1f ns after marker %0d reached lane 0 and %0.1f, %0.1f and %0.1f ns before it reaches lanes 1 to 3",
+                 $realtime, reset_phase[pulse], n, arrival[1] - release_time, arrival[2] - release_time,
+                 arrival[3] - release_time);
+        #21.0;
+        core_rst_n = 1'b1;
+      end
     endcase
-    if (reset_kind == 1 || reset_kind == 3) begin
+    if (reset_kind == 1 || reset_kind == 3 || reset_kind == 4) begin
       logic [7:0] defaults [9];
       defaults = RESET_CONFIG;
       push_config($realtime, defaults);
@@ -2489,6 +2550,7 @@ module bowral_fsc_tb;
       "reset_core": setup_reset(1);
       "reset_sdi": setup_reset(2);
       "reset_all": setup_reset(3);
+      "reset_core_skew": setup_reset_core_skew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("RUN %s, core period %0.4f ns", test_name, core_period);
