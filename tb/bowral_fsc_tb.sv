@@ -250,6 +250,15 @@ module bowral_fsc_tb;
   // Video sent in groups of this many characters, each once its last character is due; 0 paces them evenly
   int group_chars = 0;
 
+  // Status packets judged by the interval that their frame count names, which is this one or the one before
+  bit status_by_frame = 0;
+
+  // Stream 0 word of link 0's line 43 at which each frame start reached the formatter, and the words required
+  real line43_time = -1.0;
+  int landing_word [32];
+  int landing_from [32];
+  int landing_to [32];
+
   // Source pause within one line, in lane words
   int pause_frame = -1;
   int pause_line = 0;
@@ -1171,6 +1180,11 @@ module bowral_fsc_tb;
     int line_cycles;
     string text;
     iv = fs_before(t);
+    if (status_by_frame) begin
+      if (user[34] != iv && user[34] != iv - 1)
+        fail($sformatf("status packet with frame count %0d after frame start %0d", user[34], iv));
+      iv = user[34];
+    end
     text = $sformatf("STATUS interval %0d:", iv);
     for (int n = 0; n < 4; n++)
       text = {text, $sformatf(" lane%0d locked=%0d overflow=%0d code=%0d corrected=%0d uncorrectable=%0d peak=%0d;", n,
@@ -1299,6 +1313,7 @@ module bowral_fsc_tb;
     int user [4][40];
     int p;
     int sum;
+    int bad_parity;
     logic [7:0] cfg_old [9];
     logic [7:0] cfg_new [9];
     bit ok;
@@ -1318,14 +1333,19 @@ module bowral_fsc_tb;
         fail($sformatf("link %0d line %0d: packet at word %0d runs past the blanking", link, ln, p));
         return;
       end
+      bad_parity = 0;
       for (int k = 0; k < dc[found]; k++) begin
         logic [9:0] word;
         word = line_streams[0][p + 6 + k];
         if (word != parity_word(word[7:0]))
+          bad_parity++;
+        if (word != parity_word(word[7:0]) && bad_parity == 1)
           fail($sformatf("link %0d line %0d: user word %0d parity", link, ln, k));
         if (k < 40)
           user[found][k] = word[7:0];
       end
+      if (bad_parity > 1)
+        $display("SINK link %0d line %0d: %0d user words with bad parity", link, ln, bad_parity);
       for (int k = 3; k < 6 + dc[found]; k++)
         sum += line_streams[0][p + k][8:0];
       sum = sum & 511;
@@ -1383,6 +1403,8 @@ module bowral_fsc_tb;
     ln1 = line_streams[0][5];
     ln = {ln1[5:2], ln0[8:2]};
     line_number[link] = ln;
+    if (link == 0 && ln == 43 && !selftest_mode)
+      line43_time = t;
     checks_ln++;
     if (ln0[9] != ~ln0[8] || ln0[1:0] != 2'b00 || ln1[9:6] != 4'b1000 || ln1[1:0] != 2'b00 || ln < 1 || ln > 1125)
       fail($sformatf("link %0d: line number words %03x %03x", link, ln0, ln1));
@@ -1462,6 +1484,13 @@ module bowral_fsc_tb;
       return;
     end
     delay = t - fs_time[k] - ALIGN_DELAY;
+    // The formatter saw the frame start exactly 3480 cycles before line 42
+    if (line43_time >= 0.0 && t - ALIGN_DELAY >= line43_time
+        && t - ALIGN_DELAY < line43_time + real'(CYCLES_PER_LINE) * SDI_PERIOD) begin
+      landing_word[k] = $rtoi((t - ALIGN_DELAY - line43_time) / SDI_PERIOD + 0.5) / 4;
+      if (landing_from[k] >= 0)
+        $display("HANC frame %0d start reached the formatter at stream word %0d of link line 43", k, landing_word[k]);
+    end
     $display("RASTER aligned to line 42 at %0.1f ns, %0.1f ns after frame %0d start plus 3480 sdi cycles", t, delay, k);
     if (delay < 0.0 || delay > 2500.0)
       fail($sformatf("raster aligned %0.1f ns from the expected time", delay));
@@ -2099,6 +2128,51 @@ module bowral_fsc_tb;
     run_end = source_time(fs[6]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
+  // Frame starts after frames of one HD line, placed so that each reaches the formatter while link 0 sends an
+  // ancillary packet in line 43. Frames 1 to 5 have STATUS_LINE 43 and 42 in turn, written 1 us before each frame
+  // start. Frames 5 to 9 keep 43, and consecutive snapshots differ in their stray count (1 to 4 and 9 to 12).
+  // Frames 10 to 13 have STATUS_LINE 42 and PID_LINE 43 and 42 in turn.
+  localparam real HANC_FS_STATUS = 7.2545;    // lines between frame starts: stream word 25 of line 43
+  localparam real HANC_FS_STRAY = 7.3255;     // stream word 44, between user words 25 and 34
+  localparam real HANC_FS_PID = 7.2109;       // stream word 13, inside the payload ID
+
+  function automatic void setup_hanc_change();
+    int fs [14];
+    int slot;
+    int address [7];
+    int value [7];
+    status_by_frame = 1;
+    skew_chars = '{2, 0, 6, 3};
+    bit_offset = '{44, 15, 69, 30};
+    preamble(0, 43, 3);
+    fs[1] = fs1_word;
+    for (int f = 1; f <= 13; f++) begin
+      void'(add_frame(f, 4, 0, real'(fs[f])));
+      required_video[f] = 1;
+      required_status[f] = 1;
+      if (f > 1) begin
+        flush_count[f] = 0;
+        restart_count[f] = 1;
+        landing_from[f] = (f <= 5) ? 11 : (f <= 9) ? 40 : 9;
+        landing_to[f] = (f <= 5) ? 50 : (f <= 9) ? 47 : 17;
+      end
+      if (f == 13)
+        break;
+      fs[f + 1] = $rtoi(word_time(fs[f], (f < 5) ? HANC_FS_STATUS : (f < 9) ? HANC_FS_STRAY : HANC_FS_PID));
+      slot = add_slot(SLOT_BLANK, 0, 0, real'(fs[f + 1]) - 1000.0 / LANE_PERIOD);
+      if (f < 5) begin
+        attach(slot, line_config((f % 2 == 1) ? 42 : 43, 3));
+      end else if (f < 9) begin
+        attach(slot, stray_packet((f % 2 == 1) ? random_range(1, 4) : random_range(9, 12)));
+      end else begin
+        address = '{6, 7, 0, 0, 0, 0, 0};
+        value = '{(f % 2 == 1) ? 43 : 42, 42, 0, 0, 0, 0, 0};
+        attach(slot, config_packet(2, address, value));
+      end
+    end
+    run_end = source_time(fs[13]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
+  endfunction
+
   function automatic void setup_config();
     int fs2;
     int packet;
@@ -2444,6 +2518,10 @@ module bowral_fsc_tb;
       if (jumps != expected_jumps)
         fail($sformatf("raster moved %0d times, expected %0d", jumps, expected_jumps));
     end
+    for (int f = 1; f < 32; f++)
+      if (landing_from[f] >= 0 && (landing_word[f] < landing_from[f] || landing_word[f] > landing_to[f]))
+        fail($sformatf("bench: frame %0d start reached link 0 at word %0d of line 43, not within words %0d to %0d", f,
+                       landing_word[f], landing_from[f], landing_to[f]));
     if (required_edge_frame > 0 && frame_picture[required_edge_frame] != 1)
       fail("bench: edge frame without the edge picture");
     if (lines_checked == 0 || checks_trs == 0 || checks_ln == 0 || checks_crc == 0 || checks_hanc == 0
@@ -2486,6 +2564,9 @@ module bowral_fsc_tb;
       expect_overflow[k] = 0;
       flush_count[k] = -1;
       restart_count[k] = -1;
+      landing_word[k] = -1;
+      landing_from[k] = -1;
+      landing_to[k] = -1;
       expect_underrun[k] = 0;
       lines_cut[k] = 0;
       frame_picture[k] = 0;
@@ -2544,6 +2625,7 @@ module bowral_fsc_tb;
       "marker_miss": setup_marker_miss();
       "source_groups": setup_source_groups();
       "late_events": setup_late_events();
+      "hanc_change": setup_hanc_change();
       "config": setup_config();
       "overflow": setup_overflow();
       "reset_lane": setup_reset(0);

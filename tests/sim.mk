@@ -81,7 +81,7 @@ bank-order:
 # Sign-off takes at most twelve runs of the bench, all in design.json, so the runs below are made here on the same
 # bench and sources, and coverage counts them too. Every run is made, and the target fails at the end with the list
 # of the runs that failed.
-BENCH_MORE_RUNS ?= marker_miss source_groups late_events reset_core_skew
+BENCH_MORE_RUNS ?= marker_miss source_groups late_events reset_core_skew hanc_change
 bench_more = build/bench_more
 
 .PHONY: bench-more
