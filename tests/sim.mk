@@ -77,6 +77,30 @@ bank-order:
 	  echo "bank order: run $$run passed"; \
 	done
 
+# SRAM ENABLES IN SHIFT
+# A bench around the top-level bench watches the enable pins of all eighteen SRAM macros. The workload runs until
+# video flows, and then test_mode and scan_en go to 1 for 540 scan_clk cycles with frl_data held low; every enable
+# must stay 0 at every clock edge of its macro while each pin still sees scan_clk. On the RTL alone, like the bank
+# order bench.
+scan_enables = build/scan_enables
+
+.PHONY: scan-enables
+ci-sim: scan-enables
+
+scan-enables:
+	mkdir -p $(scan_enables)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  -j $(or $(NUM_CORES),4) -MAKEFLAGS '$(bank_order_make)' --Mdir $(scan_enables)/obj --top-module scan_enable_tb \
+	  -o bench -Itb \
+	  rtl/models/*.sv rtl/lib/*.sv rtl/lane/*.sv rtl/top/*.sv tb/bowral_fsc_tb.sv tb/scan_enable_tb.sv \
+	  > $(scan_enables)/build.log 2>&1 || (tail -20 $(scan_enables)/build.log; exit 1)
+	$(scan_enables)/obj/bench +test=workload +period_ns=0.8888 > $(scan_enables)/workload.log 2>&1; \
+	grep "^SCAN" $(scan_enables)/workload.log; \
+	if grep -q "BENCH FAIL" $(scan_enables)/workload.log || ! grep -q "^BENCH PASS" $(scan_enables)/workload.log; then \
+	  grep "BENCH FAIL" $(scan_enables)/workload.log | head -10; echo "scan enables: FAILED"; exit 1; \
+	fi; \
+	echo "scan enables: passed"
+
 # MORE RUNS OF THE TOP-LEVEL BENCH
 # Sign-off takes at most twelve runs of the bench, all in design.json, so the runs below are made here on the same
 # bench and sources, and coverage counts them too. Every run is made, and the target fails at the end with the list
