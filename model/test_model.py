@@ -589,6 +589,20 @@ def test_merge_aligns_lanes_whose_sequences_differ():
     assert stream.store_of(result["frames"][0])[0] == picture(0)
 
 
+def test_missed_markers_pass_the_merge_check():
+    lanes = encoded_frame(2)
+    reference = frl.merge([frl.decode_lane(words, n) for n, words in enumerate(lanes)])
+    for count in (2, 3):
+        broken = list(lanes[1])
+        for n in range(4, 4 + count):
+            broken[n * 101] ^= 1 << 5
+        decoded = [frl.decode_lane(words, n) for n, words in enumerate(lanes[:1] + [broken] + lanes[2:])]
+        assert all(decoded[1][i][3] for i in range(0, len(decoded[1]), 101))
+        status = {}
+        assert frl.merge(decoded, status) == reference
+        assert status == {"flush": 0, "failed": 0}
+
+
 def test_merge_flushes_after_two_failed_marker_checks():
     lanes = encoded_frame(2)
     decoded = [frl.decode_lane(words, n) for n, words in enumerate(lanes)]
