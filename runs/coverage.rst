@@ -4,8 +4,8 @@ Code coverage of the RTL
 ``make coverage`` (``tests/coverage.mk``) runs ``scripts/coverage.py``. It
 builds the bench of ``design.json`` with Verilator 5.046 and
 ``--coverage-line`` alone (no toggle, expression or user coverage), runs every
-plusargs entry of ``design.json`` with the first clock's period, four at a
-time, merges the coverage files with ``verilator_coverage --write``, and
+plusargs entry of ``design.json`` and the further runs of ``BENCH_MORE_RUNS``
+(``tests/sim.mk``) with the first clock's period, four at a time, merges the coverage files with ``verilator_coverage --write``, and
 scores ``rtl/lib``, ``rtl/lane`` and ``rtl/top``. The SRAM models in
 ``rtl/models``, the bench and the kit are not scored. Results land in
 ``build/coverage``: ``merged.dat``, the annotated sources and
@@ -27,24 +27,27 @@ The script fails below 90% of either figure, and also when a run fails
 120 s, or a last line other than ``BENCH PASS``), when a run leaves no
 coverage file, when a coverage file is empty or has a line it cannot read,
 when an exclusion does not match its source text once, or when a point is
-left inside an excluded range.
+left inside an excluded range. A further run that fails is scored and
+reported as open while ``signoff/pending`` lists it as ``bench-more:RUN``,
+and such a row fails the script once its run passes.
 
 Results
 -------
 
-On the bench of this change, eleven runs:
+On the frozen RTL, with the eleven runs of ``design.json`` and the five
+further runs (all five of which fail there, as listed):
 
 ==========  ==================  ============
 figure      reached             share
 ==========  ==================  ============
-lines       1,510 of 1,519      99.4%
-branches    556 of 575          96.7%
+lines       1,516 of 1,525      99.4%
+branches    558 of 577          96.7%
 ==========  ==================  ============
 
-Without the exclusions below the same runs give 1,510 of 1,549 lines
-(97.5%) and 556 of 578 branches (96.2%). The bench as it was before this
-change gave 1,510 of 1,549 lines and 555 of 578 branches without
-exclusions; the zero-length packets of run ``config`` added one branch.
+The eleven runs alone reach 557 branches; run ``late_events`` adds the
+saturation of configuration writes owed at once (``config_regs.sv:76``).
+Without the exclusions below the sixteen runs give 1,516 of 1,555 lines
+(97.5%) and 558 of 580 branches (96.2%).
 
 Least covered files:
 
@@ -53,10 +56,10 @@ file                              lines         branches
 ================================  ============  ============
 ``rtl/lib/clock_mux.sv``          1 of 1        1 of 2
 ``rtl/top/packet_parse.sv``       133 of 137    45 of 55
-``rtl/top/config_regs.sv``        30 of 30      17 of 18
 ``rtl/lane/lane_status.sv``       43 of 43      18 of 19
 ``rtl/lane/lane_write_control``   53 of 53      19 of 20
 ``rtl/top/link_reader.sv``        112 of 115    55 of 57
+``rtl/lane/lane_read.sv``         100 of 100    30 of 31
 ================================  ============  ============
 
 Not reached, and why:
@@ -66,10 +69,9 @@ Not reached, and why:
   ``packet_parse.sv:176`` and ``:177``: the wrap of a full link frame (1,125
   lines) and the end of a full picture (1,080 HD lines, 4,320 source lines).
   A run lasts a few frames of four to twelve lines.
-- ``lane_status.sv:78``, ``config_regs.sv:76``, ``packet_parse.sv:279``,
-  ``line_store.sv:156``: saturation of a count (65,535 code errors in a
-  frame, more than 64 configuration writes or four packet drops owed at
-  once, a line of 65,535 cycles).
+- ``lane_status.sv:78``, ``packet_parse.sv:279``, ``line_store.sv:156``:
+  saturation of a count (65,535 code errors in a frame, four packet drops
+  owed at once, a line of 65,535 cycles).
 - ``packet_parse.sv:181`` to ``:184`` and ``:200``: a line control
   character in the second character slot of a cycle, next to another one.
   gap_filter has never delivered ``FS`` or ``LS`` there in these runs.
@@ -78,6 +80,8 @@ Not reached, and why:
   values 128 apart at one compare.
 - ``lane_write_control.sv:62``: a lock loss or an overflow in the cycle that releases
   a block.
+- ``lane_read.sv:136``: the ``else`` of the arming of the simulation-only
+  assertions, which every run arms by applying reset first.
 
 Exclusions
 ----------

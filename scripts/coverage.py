@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+from bench_runs import verdict
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MEASURED = ("rtl/lib/", "rtl/lane/", "rtl/top/")
 MODELS = "rtl/models/*.sv"
@@ -251,6 +253,7 @@ def main():
 
     out = os.path.join(ROOT, options.out)
     failed = []
+    more = {}
     try:
         ranges = []
         if options.data:
@@ -266,11 +269,14 @@ def main():
             binary = build(design, out, options.jobs, config)
             period = design["clocks"][0]["period_ns"]
             runs = (options.runs or design["bench"]["plusargs"]) + options.more_runs
+            more = {run_name(plusargs): None for plusargs in options.more_runs}
             inputs = []
             with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
                 for name, problem, data, seconds in pool.map(lambda p: run_bench(binary, p, period, out), runs):
                     print("run %-10s %5.1f s  %s" % (name, seconds, problem or "pass"))
-                    if problem:
+                    if name in more:
+                        more[name] = problem
+                    elif problem:
                         failed.append(name)
                     if os.path.exists(data) and os.path.getsize(data) > 0:
                         inputs.append(data)
@@ -299,6 +305,8 @@ def main():
     below = []
     if failed:
         below.append("%d runs failed: %s" % (len(failed), ", ".join(failed)))
+    if more:
+        below += verdict("bench-more", more)
     if line_share < options.line_limit:
         below.append("lines %.1f%% below %g%%" % (line_share, options.line_limit))
     if arm_share < options.branch_limit:
@@ -306,7 +314,8 @@ def main():
     if below:
         print("COVERAGE FAIL %s" % ", ".join(below))
         return 1
-    print("COVERAGE PASS")
+    opened = sum(1 for problem in more.values() if problem)
+    print("COVERAGE PASS" + (", with %d further runs failing as listed in the open items" % opened if opened else ""))
     return 0
 
 

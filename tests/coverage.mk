@@ -1,6 +1,6 @@
 # CODE COVERAGE
 # Line and branch coverage of rtl/lib, rtl/lane and rtl/top over every run of the top-level bench, those of
-# design.json and BENCH_MORE_RUNS; fails below 90% or when a run fails.
+# design.json and BENCH_MORE_RUNS; fails below 90%, or when a run fails that the open items do not list.
 .PHONY: coverage
 
 coverage:

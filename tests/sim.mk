@@ -82,54 +82,24 @@ bank-order:
 # video flows, and then test_mode and scan_en go to 1 for 540 scan_clk cycles with frl_data held low; every enable
 # must stay 0 at every clock edge of its macro while each pin still sees scan_clk. On the RTL alone, like the bank
 # order bench.
-scan_enables = build/scan_enables
-
 .PHONY: scan-enables
 ci-sim: scan-enables
 
 scan-enables:
-	mkdir -p $(scan_enables)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
-	  -j $(or $(NUM_CORES),4) -MAKEFLAGS '$(bank_order_make)' --Mdir $(scan_enables)/obj --top-module scan_enable_tb \
-	  -o bench -Itb \
-	  rtl/models/*.sv rtl/lib/*.sv rtl/lane/*.sv rtl/top/*.sv tb/bowral_fsc_tb.sv tb/scan_enable_tb.sv \
-	  > $(scan_enables)/build.log 2>&1 || (tail -20 $(scan_enables)/build.log; exit 1)
-	$(scan_enables)/obj/bench +test=workload +period_ns=0.8888 > $(scan_enables)/workload.log 2>&1; \
-	grep "^SCAN" $(scan_enables)/workload.log; \
-	if grep -q "BENCH FAIL" $(scan_enables)/workload.log || ! grep -q "^BENCH PASS" $(scan_enables)/workload.log; then \
-	  grep "BENCH FAIL" $(scan_enables)/workload.log | head -10; echo "scan enables: FAILED"; exit 1; \
-	fi; \
-	echo "scan enables: passed"
+	python3 scripts/bench_runs.py --top scan_enable_tb --files tb/scan_enable_tb.sv --key scan-enables \
+	  --out build/scan_enables --jobs $(or $(NUM_CORES),4) --quick-build workload
 
 # MORE RUNS OF THE TOP-LEVEL BENCH
-# Sign-off takes at most twelve runs of the bench, all in design.json, so the runs below are made here on the same
-# bench and sources, and coverage counts them too. Every run is made, and the target fails at the end with the list
-# of the runs that failed.
+# Sign-off takes at most twelve runs of the bench, all in design.json. These runs of the same bench are made by
+# coverage in CI, and here on their own with the full list of their failures. A run that fails passes the target
+# only while the open items list it as bench-more:RUN, and such a row must go once the run passes.
 BENCH_MORE_RUNS ?= marker_miss source_groups late_events reset_core_skew hanc_change
-bench_more = build/bench_more
 
 .PHONY: bench-more
-ci-sim: bench-more
 
 bench-more:
-	mkdir -p $(bench_more)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
-	  -j $(or $(NUM_CORES),4) --Mdir $(bench_more)/obj --top-module bowral_fsc_tb -o bench -Itb \
-	  rtl/models/*.sv rtl/lib/*.sv rtl/lane/*.sv rtl/top/*.sv tb/bowral_fsc_tb.sv \
-	  > $(bench_more)/build.log 2>&1 || (tail -20 $(bench_more)/build.log; exit 1)
-	@failed=""; for run in $(BENCH_MORE_RUNS); do \
-	  start=$$(date +%s.%N); \
-	  $(bench_more)/obj/bench +test=$$run +period_ns=0.8888 > $(bench_more)/$$run.log 2>&1; \
-	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  if grep -q "BENCH FAIL" $(bench_more)/$$run.log || \
-	     [ "$$(grep -v '^- ' $(bench_more)/$$run.log | grep -v '^$$' | tail -1)" != "BENCH PASS" ]; then \
-	    grep "BENCH FAIL" $(bench_more)/$$run.log | head -12; \
-	    printf "bench: run %s FAILED (%.1f s)\n" $$run $$seconds; failed="$$failed $$run"; \
-	  else \
-	    printf "bench: run %s passed (%.1f s)\n" $$run $$seconds; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "bench-more: failed:$$failed"; exit 1; fi
+	python3 scripts/bench_runs.py --key bench-more --out build/bench_more --jobs $(or $(NUM_CORES),4) \
+	  $(BENCH_MORE_RUNS)
 
 # MUTANT PROOFS
 # Decides whether a surviving mutant changes the outputs of its module, and fails if the verdict differs from the

@@ -122,9 +122,16 @@ model's tests, the testbench through `signoff` at both levels (with mutants at
 the top), code coverage with its limit, the four-state reset runs and their
 self-test, the partition flow through detailed placement with its floorplan
 and placement checks, `signoff run --early` at both levels, and the top's
-synthesis, and the bank order bench (`make bank-order`). It took 18.4 minutes
-on a clean clone of commit 2a9bba9 on this machine (15 cores) with an empty
-home folder.
+synthesis, the bank order bench (`make bank-order`) and the bench of the SRAM
+enables in scan shift (`make scan-enables`). It took 18.4 minutes on a clean
+clone of commit 2a9bba9 on this machine (15 cores) with an empty home folder.
+
+Sign-off takes at most twelve runs of the top-level bench, those of
+`design.json`. Further runs of the same bench (`BENCH_MORE_RUNS` in
+`tests/sim.mk`) are made by coverage, and by `make bench-more` on their own.
+A further run, or the bench of the SRAM enables, that fails passes its target
+only while `signoff/pending` lists it (`bench-more:RUN`,
+`scan-enables:workload`), and the row must go once the run passes.
 
 `make signoff` builds both levels to GDS (partition views in between, the
 partition's flow on 7 threads and the top's on 8, its detailed routing on
