@@ -247,8 +247,9 @@ module bowral_fsc_tb;
   bit scatter_gaps = 0;
   int scatter_count = 0;
 
-  // Video sent in groups of this many characters, each once its last character is due; 0 paces them evenly
-  int group_chars = 0;
+  // Video of each frame sent in groups of this many characters, each once its last character is due; 0 paces
+  // the characters evenly
+  int group_chars [32];
 
   // Status packets judged by the interval that their frame count names, which is this one or the one before
   bit status_by_frame = 0;
@@ -549,11 +550,11 @@ module bowral_fsc_tb;
 
   // SOURCE STREAM
   // The character whose pixels release video character `index`: itself, or the last one of its group
-  function automatic int release_index(int index);
+  function automatic int release_index(int frame, int index);
     int last;
-    if (group_chars <= 0)
+    if (group_chars[frame] <= 0)
       return index;
-    last = (index / group_chars + 1) * group_chars - 1;
+    last = (index / group_chars[frame] + 1) * group_chars[frame] - 1;
     return (last < CHARS_PER_LINE) ? last : CHARS_PER_LINE - 1;
   endfunction
 
@@ -593,7 +594,7 @@ module bowral_fsc_tb;
       elapsed = t - source_video_start;
       if (slot_frame[source_slot] == pause_frame && slot_line[source_slot] == pause_line && source_video >= pause_char)
         elapsed -= pause_words;
-      if (real'(release_index(source_video)) < (elapsed + 1.0) * VIDEO_RATE) begin
+      if (real'(release_index(slot_frame[source_slot], source_video)) < (elapsed + 1.0) * VIDEO_RATE) begin
         ch.ctrl = 1'b0;
         ch.data = video_char(frame_picture[slot_frame[source_slot]], slot_frame[source_slot], slot_line[source_slot],
                              source_video);
@@ -2053,25 +2054,32 @@ module bowral_fsc_tb;
     run_end = source_time(fs3) + ALIGN_DELAY + 6000.0;
   endfunction
 
-  // Video of every line in groups of 250 characters at the lane rate, each group once its last character is due,
-  // GAPs in between, and up to 60 characters of lane skew
+  // Video of every line in groups at the lane rate, each group once its last character is due, with GAPs in
+  // between and up to 60 characters of lane skew: groups of 250 characters in frame 1, and of 392, one block on
+  // each lane, in frame 2
   function automatic void setup_source_groups();
     int fs2;
+    int fs3;
     skew_chars = '{0, 60, 25, 41};
     bit_offset = '{33, 8, 61, 20};
-    group_chars = 250;
+    group_chars[1] = 250;
+    group_chars[2] = 392;
     preamble(42, 42, 3);
     void'(add_frame(1, 12, 0, real'(fs1_word)));
     fs2 = $rtoi(word_time(fs1_word, SAFE_FS_12));
-    void'(add_frame(2, 4, 0, real'(fs2)));
-    required_video[1] = 3;
-    required_status[2] = 1;
-    flush_count[2] = 0;
-    restart_count[2] = 1;
-    run_end = source_time(fs2) + ALIGN_DELAY + 6000.0;
+    void'(add_frame(2, 12, 0, real'(fs2)));
+    fs3 = $rtoi(word_time(fs2, SAFE_FS_12));
+    void'(add_frame(3, 4, 0, real'(fs3)));
+    for (int k = 2; k <= 3; k++) begin
+      required_video[k - 1] = 3;
+      required_status[k] = 1;
+      flush_count[k] = 0;
+      restart_count[k] = 1;
+    end
+    run_end = source_time(fs3) + ALIGN_DELAY + 6000.0;
   endfunction
 
-  // A run of characters that ends three lane words before a frame start
+  // A run of characters that ends three lane words before a frame start, at 15.5 characters a lane word
   function automatic void run_before(int frame_start_word, int packets [], int chars);
     int slot;
     slot = add_slot(SLOT_BLANK, 0, 0, real'(frame_start_word - chars * 2 / 31 - 3));
@@ -2565,6 +2573,7 @@ module bowral_fsc_tb;
       flush_count[k] = -1;
       restart_count[k] = -1;
       landing_word[k] = -1;
+      group_chars[k] = 0;
       landing_from[k] = -1;
       landing_to[k] = -1;
       expect_underrun[k] = 0;
