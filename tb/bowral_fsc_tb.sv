@@ -254,8 +254,9 @@ module bowral_fsc_tb;
   // Status packets judged by the interval that their frame count names, which is this one or the one before
   bit status_by_frame = 0;
 
-  // Stream 0 word of link 0's line 43 at which each frame start reached the formatter, and the words required
-  real line43_time = -1.0;
+  // Stream 0 word of a line of link 0 at which each frame start reached the formatter, and the words required
+  real line_start [48];
+  int landing_line [32];
   int landing_word [32];
   int landing_from [32];
   int landing_to [32];
@@ -1404,8 +1405,8 @@ module bowral_fsc_tb;
     ln1 = line_streams[0][5];
     ln = {ln1[5:2], ln0[8:2]};
     line_number[link] = ln;
-    if (link == 0 && ln == 43 && !selftest_mode)
-      line43_time = t;
+    if (link == 0 && ln < 48 && !selftest_mode)
+      line_start[ln] = t;
     checks_ln++;
     if (ln0[9] != ~ln0[8] || ln0[1:0] != 2'b00 || ln1[9:6] != 4'b1000 || ln1[1:0] != 2'b00 || ln < 1 || ln > 1125)
       fail($sformatf("link %0d: line number words %03x %03x", link, ln0, ln1));
@@ -1486,11 +1487,11 @@ module bowral_fsc_tb;
     end
     delay = t - fs_time[k] - ALIGN_DELAY;
     // The formatter saw the frame start exactly 3480 cycles before line 42
-    if (line43_time >= 0.0 && t - ALIGN_DELAY >= line43_time
-        && t - ALIGN_DELAY < line43_time + real'(CYCLES_PER_LINE) * SDI_PERIOD) begin
-      landing_word[k] = $rtoi((t - ALIGN_DELAY - line43_time) / SDI_PERIOD + 0.5) / 4;
-      if (landing_from[k] >= 0)
-        $display("HANC frame %0d start reached the formatter at stream word %0d of link line 43", k, landing_word[k]);
+    if (landing_from[k] >= 0 && line_start[landing_line[k]] >= 0.0 && t - ALIGN_DELAY >= line_start[landing_line[k]]
+        && t - ALIGN_DELAY < line_start[landing_line[k]] + real'(CYCLES_PER_LINE) * SDI_PERIOD) begin
+      landing_word[k] = $rtoi((t - ALIGN_DELAY - line_start[landing_line[k]]) / SDI_PERIOD + 0.5) / 4;
+      $display("HANC frame %0d start reached the formatter at stream word %0d of link line %0d", k, landing_word[k],
+               landing_line[k]);
     end
     $display("RASTER aligned to line 42 at %0.1f ns, %0.1f ns after frame %0d start plus 3480 sdi cycles", t, delay, k);
     if (delay < 0.0 || delay > 2500.0)
@@ -2136,13 +2137,17 @@ module bowral_fsc_tb;
     run_end = source_time(fs[6]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
-  // Frame starts after frames of one HD line, placed so that each reaches the formatter while link 0 sends an
-  // ancillary packet in line 43. Frames 1 to 5 have STATUS_LINE 43 and 42 in turn, written 1 us before each frame
-  // start. Frames 5 to 9 keep 43, and consecutive snapshots differ in their stray count (1 to 4 and 9 to 12).
-  // Frames 10 to 13 have STATUS_LINE 42 and PID_LINE 43 and 42 in turn.
-  localparam real HANC_FS_STATUS = 7.2545;    // lines between frame starts: stream word 25 of line 43
-  localparam real HANC_FS_STRAY = 7.3255;     // stream word 44, between user words 25 and 34
-  localparam real HANC_FS_PID = 7.2109;       // stream word 13, inside the payload ID
+  // Early frame starts placed so that each reaches the formatter while link 0 sends an ancillary packet. Frames 1
+  // to 5 have STATUS_LINE 43 and 42 in turn, written 1 us before each frame start. Frames 5 to 9 keep 43, and
+  // consecutive snapshots differ in their stray count (1 to 4 and 9 to 12). Frames 1 to 9 have one HD line, and the
+  // frame start after each reaches the status packet in line 43. Frames 10 to 13 have two HD lines, STATUS_LINE 42
+  // and PID_LINE 44 and 42 in turn, and the frame start after each reaches the payload ID in line 44.
+  // Consecutive frame starts are whole super-blocks and blocks apart, so each sits at the same place in its RS
+  // block and reaches the formatter after the same delay. The raster of one frame then meets the next frame start
+  // at a word that depends on the spacing alone: 101 n + 25 b lane words less 7,880 or 12,280 sdi_clk cycles.
+  localparam int HANC_FS_STATUS = 44 * WORDS_PER_SUPERBLOCK + 2 * WORDS_PER_BLOCK;   // stream word 32 of line 43
+  localparam int HANC_FS_STRAY = 44 * WORDS_PER_SUPERBLOCK + 3 * WORDS_PER_BLOCK;    // word 43, between user words 25 and 34
+  localparam int HANC_FS_PID = 68 * WORDS_PER_SUPERBLOCK + 2 * WORDS_PER_BLOCK;      // word 12 of line 44
 
   function automatic void setup_hanc_change();
     int fs [14];
@@ -2155,18 +2160,19 @@ module bowral_fsc_tb;
     preamble(0, 43, 3);
     fs[1] = fs1_word;
     for (int f = 1; f <= 13; f++) begin
-      void'(add_frame(f, 4, 0, real'(fs[f])));
-      required_video[f] = 1;
+      void'(add_frame(f, (f < 10) ? 4 : 8, 0, real'(fs[f])));
+      required_video[f] = (f < 10) ? 1 : 2;
       required_status[f] = 1;
       if (f > 1) begin
         flush_count[f] = 0;
         restart_count[f] = 1;
-        landing_from[f] = (f <= 5) ? 11 : (f <= 9) ? 40 : 9;
-        landing_to[f] = (f <= 5) ? 50 : (f <= 9) ? 47 : 17;
+        landing_line[f] = (f <= 10) ? 43 : 44;
+        landing_from[f] = (f <= 5) ? 11 : (f <= 9) ? 40 : (f == 10) ? 11 : 9;
+        landing_to[f] = (f <= 5) ? 50 : (f <= 9) ? 47 : (f == 10) ? 50 : 17;
       end
       if (f == 13)
         break;
-      fs[f + 1] = $rtoi(word_time(fs[f], (f < 5) ? HANC_FS_STATUS : (f < 9) ? HANC_FS_STRAY : HANC_FS_PID));
+      fs[f + 1] = fs[f] + ((f < 5) ? HANC_FS_STATUS : (f < 10) ? HANC_FS_STRAY : HANC_FS_PID);
       slot = add_slot(SLOT_BLANK, 0, 0, real'(fs[f + 1]) - 1000.0 / LANE_PERIOD);
       if (f < 5) begin
         attach(slot, line_config((f % 2 == 1) ? 42 : 43, 3));
@@ -2174,11 +2180,11 @@ module bowral_fsc_tb;
         attach(slot, stray_packet((f % 2 == 1) ? random_range(1, 4) : random_range(9, 12)));
       end else begin
         address = '{6, 7, 0, 0, 0, 0, 0};
-        value = '{(f % 2 == 1) ? 43 : 42, 42, 0, 0, 0, 0, 0};
+        value = '{(f % 2 == 1) ? 44 : 42, 42, 0, 0, 0, 0, 0};
         attach(slot, config_packet(2, address, value));
       end
     end
-    run_end = source_time(fs[13]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
+    run_end = source_time(fs[13]) + ALIGN_DELAY + 3.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
   function automatic void setup_config();
@@ -2528,8 +2534,8 @@ module bowral_fsc_tb;
     end
     for (int f = 1; f < 32; f++)
       if (landing_from[f] >= 0 && (landing_word[f] < landing_from[f] || landing_word[f] > landing_to[f]))
-        fail($sformatf("bench: frame %0d start reached link 0 at word %0d of line 43, not within words %0d to %0d", f,
-                       landing_word[f], landing_from[f], landing_to[f]));
+        fail($sformatf("bench: frame %0d start reached link 0 at word %0d of line %0d, not within words %0d to %0d", f,
+                       landing_word[f], landing_line[f], landing_from[f], landing_to[f]));
     if (required_edge_frame > 0 && frame_picture[required_edge_frame] != 1)
       fail("bench: edge frame without the edge picture");
     if (lines_checked == 0 || checks_trs == 0 || checks_ln == 0 || checks_crc == 0 || checks_hanc == 0
@@ -2573,6 +2579,7 @@ module bowral_fsc_tb;
       flush_count[k] = -1;
       restart_count[k] = -1;
       landing_word[k] = -1;
+      landing_line[k] = 43;
       group_chars[k] = 0;
       landing_from[k] = -1;
       landing_to[k] = -1;
@@ -2621,6 +2628,8 @@ module bowral_fsc_tb;
     for (int l = 0; l < 4; l++)
       for (int k = 0; k < 8192; k++)
         sink_ring[l][k] = '0;
+    for (int ln = 0; ln < 48; ln++)
+      line_start[ln] = -1.0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
