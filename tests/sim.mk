@@ -77,6 +77,30 @@ bank-order:
 	  echo "bank order: run $$run passed"; \
 	done
 
+# SRAM ENABLES IN SHIFT
+# A bench around the top-level bench watches the enable pins of all eighteen SRAM macros. The workload runs until
+# video flows, and then test_mode and scan_en go to 1 for 540 scan_clk cycles with frl_data held low; every enable
+# must stay 0 at every clock edge of its macro while each pin still sees scan_clk. On the RTL alone, like the bank
+# order bench.
+.PHONY: scan-enables
+ci-sim: scan-enables
+
+scan-enables:
+	python3 scripts/bench_runs.py --top scan_enable_tb --files tb/scan_enable_tb.sv --key scan-enables \
+	  --out build/scan_enables --jobs $(or $(NUM_CORES),4) --quick-build workload
+
+# MORE RUNS OF THE TOP-LEVEL BENCH
+# Sign-off takes at most twelve runs of the bench, all in design.json. These runs of the same bench are made by
+# coverage in CI, and here on their own with the full list of their failures. A run that fails passes the target
+# only while the open items list it as bench-more:RUN, and such a row must go once the run passes.
+BENCH_MORE_RUNS ?= marker_miss source_groups late_events reset_core_skew hanc_change
+
+.PHONY: bench-more
+
+bench-more:
+	python3 scripts/bench_runs.py --key bench-more --out build/bench_more --jobs $(or $(NUM_CORES),4) \
+	  $(BENCH_MORE_RUNS)
+
 # MUTANT PROOFS
 # Decides whether a surviving mutant changes the outputs of its module, and fails if the verdict differs from the
 # record of the mutants.
