@@ -237,9 +237,9 @@ module bowral_fsc (
   logic         merge_flush;
   logic         rq_short_line;
   logic         rq_early_fs;
-  logic         ev_pkt_drop;
-  logic         ev_stray;
-  logic         ev_cfg_write;
+  logic [1:0]   ev_pkt_drop;
+  logic [1:0]   ev_stray;
+  logic [2:0]   ev_cfg_write;
   logic [71:0]  cfg_active;
 
   frontend u_front (

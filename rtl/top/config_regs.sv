@@ -9,7 +9,7 @@ module config_regs (
   input  logic        discard,
   input  logic        load,
   output logic [71:0] cfg_active,   // byte a holds register address a
-  output logic        ev_cfg_write
+  output logic [2:0]  ev_cfg_write  // writes applied this cycle, 0 to 7
 );
 
   // CE CA 00 01 50 01 0A 0B 03 from address 0 up
@@ -21,8 +21,7 @@ module config_regs (
   logic [71:0] staged_next;
   logic [1:0]  known;
   logic [2:0]  staged_writes;
-  logic [3:0]  packet_writes;
-  logic [5:0]  owed;
+  logic [2:0]  packet_writes;
 
   // WRITES TO THE STAGED SET
   logic [7:0] address [2];
@@ -40,7 +39,7 @@ module config_regs (
         end
       end
     end
-    packet_writes = {1'b0, staged_writes} + 4'(known[0]) + 4'(known[1]);
+    packet_writes = staged_writes + 3'(known[0]) + 3'(known[1]);
   end
 
   // A packet that ends in the cycle of an FS goes into the active set with it.
@@ -55,25 +54,20 @@ module config_regs (
         pending <= staged_next;
       end
       staged        <= (discard || flush) && !commit ? pending : staged_next;
-      staged_writes <= commit || discard || flush ? 3'd0 : packet_writes[2:0];
+      staged_writes <= commit || discard || flush ? 3'd0 : packet_writes;
       if (load) begin
         cfg_active <= commit ? staged_next : pending;
       end
     end
   end
 
-  // WRITE PULSES
-  logic [6:0] total;
-
-  assign total = {1'b0, owed} + (commit ? 7'(packet_writes) : 7'd0);
-
+  // WRITE COUNT
+  // A vendor packet carries at most seven writes, so the count of a commit fits three bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed         <= 6'd0;
-      ev_cfg_write <= 1'b0;
+      ev_cfg_write <= 3'd0;
     end else begin
-      ev_cfg_write <= total != 7'd0;
-      owed         <= total > 7'd64 ? 6'd63 : 6'(total - 7'(total != 7'd0));
+      ev_cfg_write <= commit ? packet_writes : 3'd0;
     end
   end
 

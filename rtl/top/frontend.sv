@@ -17,9 +17,9 @@ module frontend (
   output logic         merge_flush,
   output logic         rq_short_line,
   output logic         rq_early_fs,
-  output logic         ev_pkt_drop,
-  output logic         ev_stray,
-  output logic         ev_cfg_write,
+  output logic [1:0]   ev_pkt_drop,
+  output logic [1:0]   ev_stray,
+  output logic [2:0]   ev_cfg_write,
   output logic [71:0]  cfg_active
 );
 

@@ -18,8 +18,8 @@ module packet_parse (
   output logic        cfg_commit,
   output logic        cfg_discard,
   output logic        cfg_load,
-  output logic        ev_pkt_drop,
-  output logic        ev_stray
+  output logic [1:0]  ev_pkt_drop,  // events this cycle, 0 to 2
+  output logic [1:0]  ev_stray
 );
 
   typedef enum logic [1:0] {
@@ -70,8 +70,6 @@ module packet_parse (
   logic [12:0] line_count;          // PAST_FRAME once the frame has run over
   logic        line_written;
   logic        line_fresh;          // no video character of the line seen yet
-  logic [7:0]  stray_owed;
-  logic [1:0]  drop_owed;
 
   parse_context_t context_now [3];
   parse_result_t  result [2];
@@ -226,6 +224,8 @@ module packet_parse (
       cfg_commit   <= 1'b0;
       cfg_discard  <= 1'b0;
       cfg_load     <= 1'b0;
+      ev_stray     <= 2'd0;
+      ev_pkt_drop  <= 2'd0;
     end else begin
       mode         <= context_now[2].mode;
       vendor       <= context_now[2].vendor;
@@ -244,6 +244,8 @@ module packet_parse (
       cfg_commit   <= result[0].commit || result[1].commit;
       cfg_discard  <= result[0].drop || result[1].drop;
       cfg_load     <= result[0].frame || result[1].frame;
+      ev_stray     <= 2'(result[0].stray) + 2'(result[1].stray);
+      ev_pkt_drop  <= 2'(result[0].drop) + 2'(result[1].drop);
     end
   end
 
@@ -253,31 +255,6 @@ module packet_parse (
     video_data[31:16] <= in_data[31:16];
     video_line        <= video0 ? line_count : line_after0;
     cfg_data          <= in_data;
-  end
-
-  // EVENT PULSES
-  // Two events can fall in one cycle, so each pulse line runs from a small
-  // saturating count of events not yet signalled.
-  always_ff @(posedge clk) begin
-    logic [8:0] stray_total;
-    logic [2:0] drop_total;
-    stray_total = {1'b0, stray_owed};
-    drop_total  = {1'b0, drop_owed};
-    if (!flush) begin
-      stray_total = stray_total + 9'(result[0].stray) + 9'(result[1].stray);
-      drop_total  = drop_total + 3'(result[0].drop) + 3'(result[1].drop);
-    end
-    if (!rst_n) begin
-      stray_owed  <= 8'd0;
-      drop_owed   <= 2'd0;
-      ev_stray    <= 1'b0;
-      ev_pkt_drop <= 1'b0;
-    end else begin
-      ev_stray    <= stray_total != 9'd0;
-      ev_pkt_drop <= drop_total != 3'd0;
-      stray_owed  <= stray_total > 9'd256 ? 8'd255 : 8'(stray_total - 9'(stray_total != 9'd0));
-      drop_owed   <= drop_total > 3'd4 ? 2'd3 : 2'(drop_total - 3'(drop_total != 3'd0));
-    end
   end
 
 endmodule

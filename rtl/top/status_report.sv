@@ -5,9 +5,9 @@ module status_report (
   input  logic         sdi_clk,
   input  logic         sdi_rst_n,
 
-  input  logic         ev_pkt_drop,
-  input  logic         ev_stray,
-  input  logic         ev_cfg_write,
+  input  logic [1:0]   ev_pkt_drop,      // events in this cycle
+  input  logic [1:0]   ev_stray,
+  input  logic [2:0]   ev_cfg_write,
   input  logic         merge_flush,
   input  logic         path_restart,
   input  logic         frame_start,
@@ -142,18 +142,18 @@ module status_report (
       realign_count   <= '0;
       frame_count     <= '0;
     end else if (frame_start) begin
-      pkt_drop_count  <= {7'd0, ev_pkt_drop};
-      stray_count     <= {7'd0, ev_stray};
-      cfg_write_count <= {7'd0, ev_cfg_write};
+      pkt_drop_count  <= {6'd0, ev_pkt_drop};
+      stray_count     <= {6'd0, ev_stray};
+      cfg_write_count <= {5'd0, ev_cfg_write};
       flush_count     <= {7'd0, merge_flush};
       restart_count   <= {7'd0, path_restart};
       underrun_count  <= {5'd0, underrun_events};
       realign_count   <= {5'd0, realign_events};
       frame_count     <= frame_count + 8'd1;
     end else begin
-      pkt_drop_count  <= count_add(pkt_drop_count, {2'd0, ev_pkt_drop});
-      stray_count     <= count_add(stray_count, {2'd0, ev_stray});
-      cfg_write_count <= count_add(cfg_write_count, {2'd0, ev_cfg_write});
+      pkt_drop_count  <= count_add(pkt_drop_count, {1'b0, ev_pkt_drop});
+      stray_count     <= count_add(stray_count, {1'b0, ev_stray});
+      cfg_write_count <= count_add(cfg_write_count, ev_cfg_write);
       flush_count     <= count_add(flush_count, {2'd0, merge_flush});
       restart_count   <= count_add(restart_count, {2'd0, path_restart});
       underrun_count  <= count_add(underrun_count, underrun_events);
