@@ -10,9 +10,7 @@ module sdi_formatter (
   input  logic         fifo_valid,
   input  logic [45:0]  fifo_data,
   output logic         fifo_pop,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [71:0]  cfg,            // PID3 bits 7 and 6 and CONTROL bits 7 to 2 unused
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic [71:0]  cfg,
   input  logic [295:0] status,
   output logic [39:0]  sdi_data,
   output logic         underrun,
@@ -181,6 +179,22 @@ module sdi_formatter (
   assign good        = take && fifo_valid && !misplaced;
   assign fifo_pop    = take && fifo_valid;
 
+  // PACKET COPY OF CONFIGURATION AND STATUS
+  // Packets are built from a copy taken at word 0 of each line, so that a configuration or snapshot arriving
+  // mid-line waits for the next line. The copy needs no reset of its own: sdi_rst_n holds the raster at cycle 0
+  // and the status side at its reset values, which the copy then takes.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [71:0]  packet_cfg;         // PID3 bits 7 and 6 and CONTROL bits 7 to 2 unused
+  // verilator lint_on UNUSEDSIGNAL
+  logic [295:0] packet_status;
+
+  always_ff @(posedge sdi_clk) begin
+    if (cycle == 13'd0) begin
+      packet_cfg    <= cfg;
+      packet_status <= status;
+    end
+  end
+
   // ANCILLARY PACKET POSITION
   logic [7:0] pid_line;
   logic [7:0] status_line;
@@ -202,10 +216,10 @@ module sdi_formatter (
   logic       anc_summed;
   logic [8:0] anc_sum;
 
-  assign pid_line    = cfg[55:48];
-  assign status_line = cfg[63:56];
-  assign pid_enable    = cfg[64];
-  assign status_enable = cfg[65];
+  assign pid_line    = packet_cfg[55:48];
+  assign status_line = packet_cfg[63:56];
+  assign pid_enable    = packet_cfg[64];
+  assign status_enable = packet_cfg[65];
 
   assign pid_here      = pid_enable && pid_line != 8'd0 && line == {3'd0, pid_line};
   assign status_here   = status_enable && link_id == 2'd0 && status_line != 8'd0 && line == {3'd0, status_line};
@@ -236,7 +250,7 @@ module sdi_formatter (
     status_value = '0;
     for (int n = 0; n < 37; n++) begin
       if (user_index == 6'(n)) begin
-        status_value = status[8*n +: 8];
+        status_value = packet_status[8*n +: 8];
       end
     end
   end
@@ -244,21 +258,21 @@ module sdi_formatter (
   always_comb begin
     anc_value = '0;
     if (anc_index == 6'd3) begin
-      anc_value = anc_status ? cfg[39:32] : 8'h41;
+      anc_value = anc_status ? packet_cfg[39:32] : 8'h41;
     end else if (anc_index == 6'd4) begin
-      anc_value = anc_status ? cfg[47:40] : 8'h01;
+      anc_value = anc_status ? packet_cfg[47:40] : 8'h01;
     end else if (anc_index == 6'd5) begin
       anc_value = {2'd0, anc_count};
     end else if (anc_status) begin
       anc_value = status_value;
     end else if (anc_index == 6'd6) begin
-      anc_value = cfg[7:0];
+      anc_value = packet_cfg[7:0];
     end else if (anc_index == 6'd7) begin
-      anc_value = cfg[15:8];
+      anc_value = packet_cfg[15:8];
     end else if (anc_index == 6'd8) begin
-      anc_value = cfg[23:16];
+      anc_value = packet_cfg[23:16];
     end else begin
-      anc_value = {link_id, cfg[29:24]};
+      anc_value = {link_id, packet_cfg[29:24]};
     end
   end
 
