@@ -94,12 +94,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after synthesis; functional mode holds both test inputs at 0"
 
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the top selects scan_clk into both clock pins; the partition has no clock gate or bypass that test_mode would drive"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -186,7 +186,8 @@ module frl_lane (
     .read_clk      (core_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .test_mode     (test_mode)
   );
 
   lane_flag_array u_flags (
@@ -305,7 +306,7 @@ module frl_lane (
 
   // SCAN
   // The chains are stitched after synthesis; until then the outputs are tied
-  // low and test_mode, scan_en and scan_in are unread.
+  // low and scan_en and scan_in are unread.
   assign scan_out = 12'd0;
 
 endmodule

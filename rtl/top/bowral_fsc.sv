@@ -301,7 +301,8 @@ module bowral_fsc (
     .fifo_valid    (fifo_valid),
     .fifo_data     (fifo_data),
     .fifo_pop      (fifo_pop),
-    .sdi_flush     (sdi_flush)
+    .sdi_flush     (sdi_flush),
+    .test_mode     (test_mode)
   );
 
   // STATUS

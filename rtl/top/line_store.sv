@@ -24,7 +24,8 @@ module line_store (
   input  logic [31:0]  request_row,
   output logic [3:0]   grant,
   output logic [959:0] read_word,
-  input  logic [23:0]  read_count           // words popped from each link FIFO
+  input  logic [23:0]  read_count,          // words popped from each link FIFO
+  input  logic         test_mode
 );
 
   localparam int BANKS = 10;
@@ -241,7 +242,8 @@ module line_store (
       .reader_row     (request_row),
       .reader_grant   (bank_grant[b]),
       .read_data      (bank_read[b]),
-      .read_owner     (bank_owner[b])
+      .read_owner     (bank_owner[b]),
+      .test_mode      (test_mode)
     );
   end
 

@@ -5,8 +5,16 @@ module line_store_ram (
   input  logic         write,
   input  logic [7:0]   address,
   input  logic [239:0] write_data,
-  output logic [239:0] read_data
+  output logic [239:0] read_data,
+  input  logic         test_mode
 );
+
+  // test_mode holds the chip and write enables off while the chains shift.
+  logic macro_enable;
+  logic macro_write;
+
+  assign macro_enable = enable && !test_mode;
+  assign macro_write  = write && !test_mode;
 
   // verilator lint_off UNUSEDSIGNAL
   logic [255:0] macro_read;  // bits 255 to 240 unused
@@ -14,8 +22,8 @@ module line_store_ram (
 
   fakeram7_256x256 u_macro (
     .clk     (clk),
-    .ce_in   (enable),
-    .we_in   (write),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
     .addr_in (address),
     .wd_in   ({16'h0000, write_data}),
     .rd_out  (macro_read)

@@ -13,7 +13,8 @@ module link_fifo (
   output logic        sdi_flush,
   output logic        fifo_valid,
   output logic [45:0] fifo_data,
-  input  logic        fifo_pop
+  input  logic        fifo_pop,
+  input  logic        test_mode
 );
 
   // RESET CROSSINGS
@@ -157,7 +158,8 @@ module link_fifo (
     .read_clk      (sdi_clk),
     .read_enable   (fetch),
     .read_address  (read_next[4:0]),
-    .read_data     (fifo_data)
+    .read_data     (fifo_data),
+    .test_mode     (test_mode)
   );
 
 endmodule

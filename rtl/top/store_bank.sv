@@ -10,7 +10,8 @@ module store_bank (
   input  logic [31:0]  reader_row,
   output logic [3:0]   reader_grant,
   output logic [239:0] read_data,
-  output logic [3:0]   read_owner          // reader of the word on read_data
+  output logic [3:0]   read_owner,         // reader of the word on read_data
+  input  logic         test_mode
 );
 
   // ARBITRATION
@@ -78,7 +79,8 @@ module store_bank (
     .write      (write),
     .address    (row),
     .write_data (write_data),
-    .read_data  (read_data)
+    .read_data  (read_data),
+    .test_mode  (test_mode)
   );
 
 endmodule

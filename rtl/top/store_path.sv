@@ -21,7 +21,8 @@ module store_path (
   output logic [3:0]   fifo_valid,
   output logic [183:0] fifo_data,
   input  logic [3:0]   fifo_pop,
-  output logic         sdi_flush
+  output logic         sdi_flush,
+  input  logic         test_mode
 );
 
   logic         rq_overflow;
@@ -71,7 +72,8 @@ module store_path (
     .request_row      (request_row),
     .grant            (grant),
     .read_word        (read_word),
-    .read_count       (read_count)
+    .read_count       (read_count),
+    .test_mode        (test_mode)
   );
 
   // LINKS
@@ -112,7 +114,8 @@ module store_path (
       .sdi_flush     (link_flush[l]),
       .fifo_valid    (fifo_valid[l]),
       .fifo_data     (fifo_data[46*l +: 46]),
-      .fifo_pop      (fifo_pop[l])
+      .fifo_pop      (fifo_pop[l]),
+      .test_mode     (test_mode)
     );
   end
 
