@@ -3,20 +3,51 @@ RTL changes after the freeze
 
 Each change to ``rtl/`` after the freeze, with the report that called for it.
 
-=====================  ============================  ====================================================
-file                   change                        reason
-=====================  ============================  ====================================================
-rtl/lane/lane_align    ``fsm_encoding = "none"`` on  sign-off ``rtl`` of the partition, run ``first_pass``:
-                       the lock state register       Yosys re-encoded the lock state machine in its first,
-                                                     hierarchy-keeping pass (``u_align.state`` gained a
-                                                     bit), so 24 registers' next states differed from the
-                                                     RTL and 57 skew-RAM inputs were undecided. The
-                                                     attribute keeps the written binary encoding; the
-                                                     logic is unchanged.
-rtl/lane/lane_read,    the assertions run only once  sign-off ``gatesim`` of the top, run ``second_pass``:
-rtl/lane/rs_solver     a reset has been applied      with every register started at one, the partition's
-                       (simulation only, outside     synchronized reset read as released at time 0, and
-                       ``SYNTHESIS``)                ``queue_count <= 8`` failed before any reset in all
-                                                     22 runs. The logic is unchanged; ``gatesim`` at the
-                                                     top then passed 22 of 22.
-=====================  ============================  ====================================================
+=======================  ============================  ====================================================
+file                     change                        reason
+=======================  ============================  ====================================================
+rtl/lane/lane_align      ``fsm_encoding = "none"`` on  sign-off ``rtl`` of the partition, run ``first_pass``:
+                         the lock state register       Yosys re-encoded the lock state machine in its first,
+                                                       hierarchy-keeping pass (``u_align.state`` gained a
+                                                       bit), so 24 registers' next states differed from the
+                                                       RTL and 57 skew-RAM inputs were undecided. The
+                                                       attribute keeps the written binary encoding; the
+                                                       logic is unchanged.
+rtl/lane/lane_read,      the assertions run only once  sign-off ``gatesim`` of the top, run ``second_pass``:
+rtl/lane/rs_solver       a reset has been applied      with every register started at one, the partition's
+                         (simulation only, outside     synchronized reset read as released at time 0, and
+                         ``SYNTHESIS``)                ``queue_count <= 8`` failed before any reset in all
+                                                       22 runs. The logic is unchanged; ``gatesim`` at the
+                                                       top then passed 22 of 22.
+rtl/top/packet_parse,    packet_parse gives stray      port-level simulation of the top, every link decoded
+rtl/top/config_regs,     characters and dropped        against the specification (Interface, Status
+rtl/top/status_report    packets as a count per cycle  packet): a run of 500 to 700 stray characters before
+                         (0 to 2), config_regs the     a frame start gave 255 in the status packet of the
+                         writes of each commit (0 to   next frame too, and shorter runs moved up to 32
+                         7), and status_report adds    characters into the next frame. The parser finds two
+                         both to its counts directly;  events a cycle and a commit applies up to seven
+                         ``stray_owed``,               writes, while each reached the counts as one pulse a
+                         ``drop_owed`` and ``owed``    cycle from a backlog that was still draining when
+                         are gone, and frontend and    the snapshot was taken. Every event now counts in
+                         bowral_fsc carry the wider    the frame in which the parser meets it.
+                         signals
+rtl/top/sdi_formatter    packets are built from a      the same simulation (Specification, Ancillary
+                         copy of ``cfg`` and           packets): a configuration or snapshot reaching the
+                         ``status`` taken at cycle 0   SDI side during a packet line cut a status packet
+                         of each line; the copy has    after 14 user words, started one in its middle, or
+                         no reset, since               sent user word 25 of one snapshot with word 34 of
+                         ``sdi_rst_n`` holds the       the next and a checksum over both. The payload ID
+                         raster at cycle 0 and         packet read the same registers. Every packet is now
+                         status_sdi at its reset       whole and from one configuration and one snapshot.
+                         values
+rtl/lane/lane_skew_ram,  each macro enable is ANDed    the same simulation (Implementation plan, Scan):
+rtl/top/link_fifo_ram,   with ``!test_mode`` in its    ``test_mode`` reached only the clock muxes, and in
+rtl/top/line_store_ram   wrapper: ``wen_in`` and       scan shift every SRAM was written and read at
+                         ``ren_in`` of the skew RAM    addresses that the chains set. The partition's
+                         and the link FIFOs,           ``test_mode`` pin, unread until now, drives its skew
+                         ``ce_in`` and ``we_in`` of    RAM's gates. The ports of bowral_fsc and frl_lane
+                         the line store; frl_lane,     are unchanged.
+                         store_path, line_store,
+                         store_bank and link_fifo
+                         carry ``test_mode`` down
+=======================  ============================  ====================================================
