@@ -247,6 +247,18 @@ module bowral_fsc_tb;
   bit scatter_gaps = 0;
   int scatter_count = 0;
 
+  // Video sent in groups of this many characters, each once its last character is due; 0 paces them evenly
+  int group_chars = 0;
+
+  // Status packets judged by the interval that their frame count names, which is this one or the one before
+  bit status_by_frame = 0;
+
+  // Stream 0 word of link 0's line 43 at which each frame start reached the formatter, and the words required
+  real line43_time = -1.0;
+  int landing_word [32];
+  int landing_from [32];
+  int landing_to [32];
+
   // Source pause within one line, in lane words
   int pause_frame = -1;
   int pause_line = 0;
@@ -303,6 +315,8 @@ module bowral_fsc_tb;
   bit loose_interval [32];
   bit expect_flush [32];
   bit expect_overflow [32];
+  int flush_count [32];               // exact FLUSH entries and restarts, -1 where a run leaves them open
+  int restart_count [32];
   int status_frame_count [32];
   bit status_seen [32];
 
@@ -534,6 +548,15 @@ module bowral_fsc_tb;
   endfunction
 
   // SOURCE STREAM
+  // The character whose pixels release video character `index`: itself, or the last one of its group
+  function automatic int release_index(int index);
+    int last;
+    if (group_chars <= 0)
+      return index;
+    last = (index / group_chars + 1) * group_chars - 1;
+    return (last < CHARS_PER_LINE) ? last : CHARS_PER_LINE - 1;
+  endfunction
+
   function automatic char_t next_char(real t);
     char_t ch;
     ch = '0;
@@ -570,7 +593,7 @@ module bowral_fsc_tb;
       elapsed = t - source_video_start;
       if (slot_frame[source_slot] == pause_frame && slot_line[source_slot] == pause_line && source_video >= pause_char)
         elapsed -= pause_words;
-      if (real'(source_video) < (elapsed + 1.0) * VIDEO_RATE) begin
+      if (real'(release_index(source_video)) < (elapsed + 1.0) * VIDEO_RATE) begin
         ch.ctrl = 1'b0;
         ch.data = video_char(frame_picture[slot_frame[source_slot]], slot_frame[source_slot], slot_line[source_slot],
                              source_video);
@@ -1157,6 +1180,11 @@ module bowral_fsc_tb;
     int line_cycles;
     string text;
     iv = fs_before(t);
+    if (status_by_frame) begin
+      if (user[34] != iv && user[34] != iv - 1)
+        fail($sformatf("status packet with frame count %0d after frame start %0d", user[34], iv));
+      iv = user[34];
+    end
     text = $sformatf("STATUS interval %0d:", iv);
     for (int n = 0; n < 4; n++)
       text = {text, $sformatf(" lane%0d locked=%0d overflow=%0d code=%0d corrected=%0d uncorrectable=%0d peak=%0d;", n,
@@ -1206,6 +1234,12 @@ module bowral_fsc_tb;
         fail($sformatf("status interval %0d: no buffer overflow counted on lane %0d", iv, n));
     if (expect_flush[iv] && (user[27] == 0 || user[28] == 0))
       fail($sformatf("status interval %0d: no lane_merge flush or restart counted", iv));
+    if (flush_count[iv] >= 0 && user[27] != flush_count[iv])
+      fail($sformatf("status interval %0d: %0d lane_merge entries into FLUSH, expected %0d", iv, user[27],
+                     flush_count[iv]));
+    if (restart_count[iv] >= 0 && user[28] != restart_count[iv])
+      fail($sformatf("status interval %0d: %0d restarts of the output path, expected %0d", iv, user[28],
+                     restart_count[iv]));
     // Each link whose FIFO runs empty before the flush reaches it counts once
     if (expect_underrun[iv]) begin
       if (user[30] < 1 || user[30] > 4)
@@ -1222,9 +1256,9 @@ module bowral_fsc_tb;
       fail($sformatf("status interval %0d: frame count %0d after %0d", iv, user[34], status_frame_count[iv - 1]));
     if (loose_interval[iv])
       return;
-    if (user[24] != expect_dropped[iv])
+    if (user[24] != (expect_dropped[iv] > 255 ? 255 : expect_dropped[iv]))
       fail($sformatf("status interval %0d: packets dropped %0d, expected %0d", iv, user[24], expect_dropped[iv]));
-    if (user[25] != expect_stray[iv])
+    if (user[25] != (expect_stray[iv] > 255 ? 255 : expect_stray[iv]))
       fail($sformatf("status interval %0d: stray characters %0d, expected %0d", iv, user[25], expect_stray[iv]));
     if (user[26] != (expect_writes[iv] > 255 ? 255 : expect_writes[iv]))
       fail($sformatf("status interval %0d: configuration writes %0d, expected %0d", iv, user[26], expect_writes[iv]));
@@ -1279,6 +1313,7 @@ module bowral_fsc_tb;
     int user [4][40];
     int p;
     int sum;
+    int bad_parity;
     logic [7:0] cfg_old [9];
     logic [7:0] cfg_new [9];
     bit ok;
@@ -1298,14 +1333,19 @@ module bowral_fsc_tb;
         fail($sformatf("link %0d line %0d: packet at word %0d runs past the blanking", link, ln, p));
         return;
       end
+      bad_parity = 0;
       for (int k = 0; k < dc[found]; k++) begin
         logic [9:0] word;
         word = line_streams[0][p + 6 + k];
         if (word != parity_word(word[7:0]))
+          bad_parity++;
+        if (word != parity_word(word[7:0]) && bad_parity == 1)
           fail($sformatf("link %0d line %0d: user word %0d parity", link, ln, k));
         if (k < 40)
           user[found][k] = word[7:0];
       end
+      if (bad_parity > 1)
+        $display("SINK link %0d line %0d: %0d user words with bad parity", link, ln, bad_parity);
       for (int k = 3; k < 6 + dc[found]; k++)
         sum += line_streams[0][p + k][8:0];
       sum = sum & 511;
@@ -1363,6 +1403,8 @@ module bowral_fsc_tb;
     ln1 = line_streams[0][5];
     ln = {ln1[5:2], ln0[8:2]};
     line_number[link] = ln;
+    if (link == 0 && ln == 43 && !selftest_mode)
+      line43_time = t;
     checks_ln++;
     if (ln0[9] != ~ln0[8] || ln0[1:0] != 2'b00 || ln1[9:6] != 4'b1000 || ln1[1:0] != 2'b00 || ln < 1 || ln > 1125)
       fail($sformatf("link %0d: line number words %03x %03x", link, ln0, ln1));
@@ -1442,6 +1484,13 @@ module bowral_fsc_tb;
       return;
     end
     delay = t - fs_time[k] - ALIGN_DELAY;
+    // The formatter saw the frame start exactly 3480 cycles before line 42
+    if (line43_time >= 0.0 && t - ALIGN_DELAY >= line43_time
+        && t - ALIGN_DELAY < line43_time + real'(CYCLES_PER_LINE) * SDI_PERIOD) begin
+      landing_word[k] = $rtoi((t - ALIGN_DELAY - line43_time) / SDI_PERIOD + 0.5) / 4;
+      if (landing_from[k] >= 0)
+        $display("HANC frame %0d start reached the formatter at stream word %0d of link line 43", k, landing_word[k]);
+    end
     $display("RASTER aligned to line 42 at %0.1f ns, %0.1f ns after frame %0d start plus 3480 sdi cycles", t, delay, k);
     if (delay < 0.0 || delay > 2500.0)
       fail($sformatf("raster aligned %0.1f ns from the expected time", delay));
@@ -1978,6 +2027,152 @@ module bowral_fsc_tb;
     run_end = source_time(fs2) + ALIGN_DELAY + 4.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
+  // One bit of character 0's fixed payload broken in two markers in a row on lane 1 during frame 1, and in
+  // three in a row on lane 3 during frame 2; the aligners stay locked through up to three misses.
+  function automatic void setup_marker_miss();
+    int fs2;
+    int fs3;
+    skew_chars = '{5, 0, 9, 2};
+    bit_offset = '{12, 47, 3, 66};
+    preamble(42, 42, 3);
+    void'(add_frame(1, 8, 0, real'(fs1_word)));
+    for (int k = 0; k < 2; k++)
+      damage_marker(1, $rtoi(word_time(fs1_word, 1.3)) + k * WORDS_PER_SUPERBLOCK, 0);
+    fs2 = $rtoi(word_time(fs1_word, SAFE_FS_8));
+    void'(add_frame(2, 8, 0, real'(fs2)));
+    for (int k = 0; k < 3; k++)
+      damage_marker(3, $rtoi(word_time(fs2, 2.2)) + k * WORDS_PER_SUPERBLOCK, 0);
+    fs3 = $rtoi(word_time(fs2, SAFE_FS_8));
+    void'(add_frame(3, 4, 0, real'(fs3)));
+    for (int k = 2; k <= 3; k++) begin
+      required_video[k - 1] = 2;
+      required_status[k] = 1;
+      flush_count[k] = 0;
+      restart_count[k] = 1;
+    end
+    run_end = source_time(fs3) + ALIGN_DELAY + 6000.0;
+  endfunction
+
+  // Video of every line in groups of 250 characters at the lane rate, each group once its last character is due,
+  // GAPs in between, and up to 60 characters of lane skew
+  function automatic void setup_source_groups();
+    int fs2;
+    skew_chars = '{0, 60, 25, 41};
+    bit_offset = '{33, 8, 61, 20};
+    group_chars = 250;
+    preamble(42, 42, 3);
+    void'(add_frame(1, 12, 0, real'(fs1_word)));
+    fs2 = $rtoi(word_time(fs1_word, SAFE_FS_12));
+    void'(add_frame(2, 4, 0, real'(fs2)));
+    required_video[1] = 3;
+    required_status[2] = 1;
+    flush_count[2] = 0;
+    restart_count[2] = 1;
+    run_end = source_time(fs2) + ALIGN_DELAY + 6000.0;
+  endfunction
+
+  // A run of characters that ends three lane words before a frame start
+  function automatic void run_before(int frame_start_word, int packets [], int chars);
+    int slot;
+    slot = add_slot(SLOT_BLANK, 0, 0, real'(frame_start_word - chars * 2 / 31 - 3));
+    foreach (packets[k])
+      attach(slot, packets[k]);
+  endfunction
+
+  // Stray characters, configuration writes and dropped packets in runs at the lane rate just before frame starts
+  // 3 to 6, each to be counted in the frame where it was sent
+  function automatic void setup_late_events();
+    int fs [7];
+    int packets [];
+    int count;
+    skew_chars = '{3, 8, 0, 5};
+    bit_offset = '{50, 19, 7, 38};
+    preamble(42, 42, 3);
+    fs[1] = fs1_word;
+    for (int f = 1; f <= 6; f++) begin
+      if (f > 1)
+        fs[f] = $rtoi(word_time(fs[f - 1], SAFE_FS_4));
+      case (f)
+        3, 4: begin
+          count = (f == 3) ? random_range(500, 700) : random_range(10, 110);
+          packets = new [1];
+          packets[0] = stray_packet(count);
+          run_before(fs[f], packets, count);
+          $display("SOURCE %0d stray characters before frame %0d start", count, f);
+        end
+        5: begin
+          packets = new [30];
+          foreach (packets[k])
+            packets[k] = standard_config(42);
+          run_before(fs[f], packets, 9 * 30);
+        end
+        6: begin
+          // Type 81 with length 0, dropped
+          packets = new [120];
+          foreach (packets[k]) begin
+            packets[k] = packet_open(8'h81);
+            packet_close(packets[k]);
+          end
+          run_before(fs[f], packets, 2 * 120);
+        end
+        default: ;
+      endcase
+      void'(add_frame(f, 4, 0, real'(fs[f])));
+      if (f > 1) begin
+        required_video[f] = 1;
+        required_status[f] = 1;
+        flush_count[f] = 0;
+        restart_count[f] = 1;
+      end
+    end
+    run_end = source_time(fs[6]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
+  endfunction
+
+  // Frame starts after frames of one HD line, placed so that each reaches the formatter while link 0 sends an
+  // ancillary packet in line 43. Frames 1 to 5 have STATUS_LINE 43 and 42 in turn, written 1 us before each frame
+  // start. Frames 5 to 9 keep 43, and consecutive snapshots differ in their stray count (1 to 4 and 9 to 12).
+  // Frames 10 to 13 have STATUS_LINE 42 and PID_LINE 43 and 42 in turn.
+  localparam real HANC_FS_STATUS = 7.2545;    // lines between frame starts: stream word 25 of line 43
+  localparam real HANC_FS_STRAY = 7.3255;     // stream word 44, between user words 25 and 34
+  localparam real HANC_FS_PID = 7.2109;       // stream word 13, inside the payload ID
+
+  function automatic void setup_hanc_change();
+    int fs [14];
+    int slot;
+    int address [7];
+    int value [7];
+    status_by_frame = 1;
+    skew_chars = '{2, 0, 6, 3};
+    bit_offset = '{44, 15, 69, 30};
+    preamble(0, 43, 3);
+    fs[1] = fs1_word;
+    for (int f = 1; f <= 13; f++) begin
+      void'(add_frame(f, 4, 0, real'(fs[f])));
+      required_video[f] = 1;
+      required_status[f] = 1;
+      if (f > 1) begin
+        flush_count[f] = 0;
+        restart_count[f] = 1;
+        landing_from[f] = (f <= 5) ? 11 : (f <= 9) ? 40 : 9;
+        landing_to[f] = (f <= 5) ? 50 : (f <= 9) ? 47 : 17;
+      end
+      if (f == 13)
+        break;
+      fs[f + 1] = $rtoi(word_time(fs[f], (f < 5) ? HANC_FS_STATUS : (f < 9) ? HANC_FS_STRAY : HANC_FS_PID));
+      slot = add_slot(SLOT_BLANK, 0, 0, real'(fs[f + 1]) - 1000.0 / LANE_PERIOD);
+      if (f < 5) begin
+        attach(slot, line_config((f % 2 == 1) ? 42 : 43, 3));
+      end else if (f < 9) begin
+        attach(slot, stray_packet((f % 2 == 1) ? random_range(1, 4) : random_range(9, 12)));
+      end else begin
+        address = '{6, 7, 0, 0, 0, 0, 0};
+        value = '{(f % 2 == 1) ? 43 : 42, 42, 0, 0, 0, 0, 0};
+        attach(slot, config_packet(2, address, value));
+      end
+    end
+    run_end = source_time(fs[13]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
+  endfunction
+
   function automatic void setup_config();
     int fs2;
     int packet;
@@ -2064,7 +2259,7 @@ module bowral_fsc_tb;
     run_end = source_time(fs2) + ALIGN_DELAY + 4.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
-  int reset_kind = 0;   // 0 lane, 1 core, 2 sdi, 3 all six
+  int reset_kind = 0;   // 0 lane, 1 core, 2 sdi, 3 all six, 4 core inside the lane skew
   real reset_at [2];
   real reset_phase [2];
 
@@ -2110,6 +2305,50 @@ module bowral_fsc_tb;
     end
     required_pid_frame = (kind == 2) ? 3 : 0;
     run_end = source_time(fs3) + ALIGN_DELAY + 4.0 * 4400.0 * SDI_PERIOD;
+  endfunction
+
+  // Time at which lane `lane` samples the last bit of marker word n at its pins
+  function automatic real marker_arrival(int lane, int n);
+    int last_bit;
+    last_bit = 72 * WORDS_PER_SUPERBLOCK * n + 71 + 18 * skew_chars[lane] + bit_offset[lane];
+    return lane_phase[lane] + LANE_PERIOD / 2.0 + LANE_PERIOD * real'(SOURCE_LEAD + last_bit / 72 + 1);
+  endfunction
+
+  // Core resets in GAP traffic after frames 1 and 3, each released reset_phase ns after a marker word has reached
+  // lane 0 and before it reaches lanes 1 to 3, which are 30, 30 and 60 characters later. A reset cuts the output of
+  // its own frame, so frames 2 and 4 carry the picture.
+  function automatic void setup_reset_core_skew();
+    int fs [5];
+    int slot;
+    reset_kind = 4;
+    skew_chars = '{0, 30, 30, 60};
+    bit_offset = '{23, 23, 23, 23};
+    preamble(42, 42, 3);
+    fs[1] = fs1_word;
+    for (int f = 1; f <= 4; f++) begin
+      if (f > 1)
+        fs[f] = $rtoi(word_time(fs[f - 1], SAFE_FS_4));
+      void'(add_frame(f, 4, 0, real'(fs[f])));
+      if (f % 2 == 1) begin
+        // The core reset returns the registers to their reset values
+        slot = add_slot(SLOT_BLANK, 0, 0, word_time(fs[f], 6.2));
+        attach(slot, standard_config(42));
+        attach(slot, line_config(42, 3));
+        reset_at[f / 2] = source_time(word_time(fs[f], 5.2));
+        add_quiet(reset_at[f / 2], source_time(fs[f]) + LANE_PERIOD * SAFE_FS_4 * LINE_WORDS + 3000.0);
+        loose_interval[f + 1] = 1;
+        flush_count[f + 1] = 1;
+      end else begin
+        restart_count[f + 1] = 1;
+        flush_count[f + 1] = 0;
+      end
+    end
+    reset_phase = '{12.0, 30.0};
+    for (int k = 2; k <= 4; k++) begin
+      required_video[k] = (k % 2 == 0);
+      required_status[k] = 1;
+    end
+    run_end = source_time(fs[4]) + ALIGN_DELAY + 2.0 * 4400.0 * SDI_PERIOD;
   endfunction
 
   // Asserts a reset at a phase of the chosen clock, for exactly its minimum length
@@ -2171,8 +2410,25 @@ module bowral_fsc_tb;
         lane_rst_n_3 = 1'b1;
         core_rst_n = 1'b1;
       end
+      4: begin
+        int n;
+        real arrival [4];
+        n = ($rtoi(reset_at[pulse] / LANE_PERIOD) - SOURCE_LEAD) / WORDS_PER_SUPERBLOCK + 1;
+        for (int lane = 0; lane < 4; lane++)
+          arrival[lane] = marker_arrival(lane, n);
+        release_time = arrival[0] + reset_phase[pulse];
+        if (release_time >= arrival[1] || release_time >= arrival[2] || release_time >= arrival[3])
+          fail("bench: core reset released after the marker reached a later lane");
+        #(release_time - 21.0 - $realtime);
+        core_rst_n = 1'b0;
+        $display("RESET core from %0.3f ns for 21 ns, released %0.1f ns after marker %0d reached lane 0 and %0.1f, %0.1f and %0.1f ns before it reaches lanes 1 to 3",
+                 $realtime, reset_phase[pulse], n, arrival[1] - release_time, arrival[2] - release_time,
+                 arrival[3] - release_time);
+        #21.0;
+        core_rst_n = 1'b1;
+      end
     endcase
-    if (reset_kind == 1 || reset_kind == 3) begin
+    if (reset_kind == 1 || reset_kind == 3 || reset_kind == 4) begin
       logic [7:0] defaults [9];
       defaults = RESET_CONFIG;
       push_config($realtime, defaults);
@@ -2262,6 +2518,10 @@ module bowral_fsc_tb;
       if (jumps != expected_jumps)
         fail($sformatf("raster moved %0d times, expected %0d", jumps, expected_jumps));
     end
+    for (int f = 1; f < 32; f++)
+      if (landing_from[f] >= 0 && (landing_word[f] < landing_from[f] || landing_word[f] > landing_to[f]))
+        fail($sformatf("bench: frame %0d start reached link 0 at word %0d of line 43, not within words %0d to %0d", f,
+                       landing_word[f], landing_from[f], landing_to[f]));
     if (required_edge_frame > 0 && frame_picture[required_edge_frame] != 1)
       fail("bench: edge frame without the edge picture");
     if (lines_checked == 0 || checks_trs == 0 || checks_ln == 0 || checks_crc == 0 || checks_hanc == 0
@@ -2302,6 +2562,11 @@ module bowral_fsc_tb;
       loose_interval[k] = 0;
       expect_flush[k] = 0;
       expect_overflow[k] = 0;
+      flush_count[k] = -1;
+      restart_count[k] = -1;
+      landing_word[k] = -1;
+      landing_from[k] = -1;
+      landing_to[k] = -1;
       expect_underrun[k] = 0;
       lines_cut[k] = 0;
       frame_picture[k] = 0;
@@ -2357,12 +2622,17 @@ module bowral_fsc_tb;
       "rs_errors": setup_rs_errors();
       "skew": setup_skew();
       "lock_loss": setup_lock_loss();
+      "marker_miss": setup_marker_miss();
+      "source_groups": setup_source_groups();
+      "late_events": setup_late_events();
+      "hanc_change": setup_hanc_change();
       "config": setup_config();
       "overflow": setup_overflow();
       "reset_lane": setup_reset(0);
       "reset_core": setup_reset(1);
       "reset_sdi": setup_reset(2);
       "reset_all": setup_reset(3);
+      "reset_core_skew": setup_reset_core_skew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("RUN %s, core period %0.4f ns", test_name, core_period);
