@@ -30,6 +30,7 @@ port                     dir   width  clock       description
                                                   third ``sdi_clk`` edge on
 ``scan_clk``             in    1                  tester clock, 100 MHz, used in shift
 ``test_mode``            in    1      static      1 selects scan_clk for all six trees
+                                                  and holds every SRAM enable off
 ``scan_en``              in    1      static      1 shifts the chains
 ``scan_in``              in    84     scan_clk    chain inputs
 ``scan_out``             out   84     scan_clk    chain outputs
@@ -68,7 +69,8 @@ port              dir   width  clock     description
 ``st_uncorr``     out   8      core_clk  uncorrectable blocks
 ``st_overflow``   out   6      core_clk  buffer overflows
 ``st_peak``       out   8      core_clk  peak buffer occupancy in words
-``test_mode``     in    1      static    scan clock selected at the top
+``test_mode``     in    1      static    1 holds the skew RAM's enables off (the top selects
+                                         scan_clk)
 ``scan_en``       in    1      static    shift enable
 ``scan_in``       in    12     scan_clk  chain inputs
 ``scan_out``      out   12     scan_clk  chain outputs
@@ -161,7 +163,10 @@ Configuration at frame start
   the last write to an address wins.
 
 Status snapshot
-  An event in the cycle of the snapshot counts towards the next frame.
+  A stray character, dropped packet or configuration write that packet_parse
+  meets before an ``FS`` counts in the frame that the ``FS`` ends, however
+  many arrive in one cycle. An event in the cycle of the snapshot counts
+  towards the next frame.
 
 Link FIFOs
   A FIFO is flushed on both sides at every restart of the output path. No word

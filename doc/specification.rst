@@ -420,6 +420,12 @@ modulo 512, sent as ``{~s[8], s[8:0]}``.
   interface notes. Where both packets fall on one line, the status packet
   follows the payload ID at word 19.
 
+Each formatter builds its packets from a copy of the active configuration and
+the status snapshot that it takes at word 0 of every line. A configuration or
+snapshot that reaches the SDI side within a line is used from the next line
+on, so every packet is whole and comes from one configuration and one
+snapshot.
+
 Sync bits, scrambler and NRZI
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -525,7 +531,7 @@ Status
 status_report takes a snapshot of every count at each frame start and then
 clears the counts. The snapshot, together with the active configuration,
 crosses to the SDI domain by a request and acknowledge handshake, and link 0
-sends it in its next status packet. The user words are listed in the interface
-notes. Among them is the largest number of core cycles between the writes of
-the first and the last word of one line (``line_cycles``), whose goal is at
-most 4,167.
+sends it in the first status packet whose line starts after it has crossed.
+The user words are listed in the interface notes. Among them is the largest
+number of core cycles between the writes of the first and the last word of
+one line (``line_cycles``), whose goal is at most 4,167.
