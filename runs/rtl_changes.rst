@@ -51,3 +51,42 @@ rtl/top/line_store_ram   wrapper: ``wen_in`` and       scan shift every SRAM was
                          store_bank and link_fifo
                          carry ``test_mode`` down
 =======================  ============================  ====================================================
+
+Checks of the last three changes
+--------------------------------
+
+Synthesis (``make bowral_fsc-synth``, ``make frl_lane-synth``) of the RTL
+before and after the three changes, with the same flow and tools:
+
+==================================  ========  ========
+figure                              before    after
+==================================  ========  ========
+top cells                           41,438    43,116
+top flops                           7,156     7,611
+top standard-cell area (um2)        5,311.2   5,553.0
+partition cells                     26,140    26,143
+==================================  ========  ========
+
+Nearly all of the growth is the formatters' copy: the configuration bits that
+each link uses and, in link 0 only, the 296 status bits. The event counts lose
+12 flops. In the partition, ``test_mode`` adds one inverter and two AND gates
+beside the skew RAM.
+
+On the RTL after the changes the sign-off bench passes 20 of 20 runs, the
+mutant check catches 26 of 30 over all modules and 15 of 20 in control logic,
+and coverage reaches 99.4% of lines and 96.8% of branches. The runs
+``late_events`` and ``hanc_change`` of ``make bench-more`` and ``make
+scan-enables`` fail on the RTL before the changes and pass after them. A
+Yosys proof on the synthesized top, with the registers and macros cut out,
+shows every line store ``ce_in`` and ``we_in`` and every link FIFO ``wen_in``
+and ``ren_in`` at 0 whenever ``test_mode`` is 1.
+
+Not checked: layout, timing, crossings and structure on a final netlist,
+since neither level has been laid out again. In the synthesized top
+``test_mode`` drives one buffer, whose net reaches the clock mux logic and,
+through two more buffers, the enable gates of the line store and the link
+FIFOs. The test-net distribution in ``flow/bowral_fsc/pre_cts.tcl`` repeats
+only the port's own net and the nets at the clock muxes' inputs, and the
+repair leaves nets under case analysis alone, so whether the buffered nets to
+the enable gates need repeaters of their own is to be seen at the next
+placement.
