@@ -83,10 +83,9 @@ and ``ren_in`` at 0 whenever ``test_mode`` is 1.
 
 Not checked: layout, timing, crossings and structure on a final netlist,
 since neither level has been laid out again. In the synthesized top
-``test_mode`` drives one buffer, whose net reaches the clock mux logic and,
-through two more buffers, the enable gates of the line store and the link
-FIFOs. The test-net distribution in ``flow/bowral_fsc/pre_cts.tcl`` repeats
+``test_mode`` drives one buffer, and a small tree of buffers and inverters
+behind it reaches the clock mux logic and the enable gates of the line store
+and the link FIFOs. The test-net distribution in ``flow/bowral_fsc/pre_cts.tcl`` repeats
 only the port's own net and the nets at the clock muxes' inputs, and the
-repair leaves nets under case analysis alone, so whether the buffered nets to
-the enable gates need repeaters of their own is to be seen at the next
-placement.
+repair leaves nets under case analysis alone, so whether the nets to the
+enable gates need repeaters of their own is to be seen at the next placement.
