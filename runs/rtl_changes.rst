@@ -19,4 +19,13 @@ rtl/lane/rs_solver     a reset has been applied      with every register started
                        ``SYNTHESIS``)                ``queue_count <= 8`` failed before any reset in all
                                                      22 runs. The logic is unchanged; ``gatesim`` at the
                                                      top then passed 22 of 22.
+rtl/top/lane_merge     a head counts as a marker     port-level simulation of the top: two markers in a
+                       word on ``rd_marker`` alone   row on one lane, each with one payload bit
+                       (payloads, control flags and  flipped, left the aligner locked but failed two
+                       marks no longer compared)     marker checks, so lane_merge flushed and the links
+                                                     lost the frame. With three, ALIGN also passed over
+                                                     the third and a lane buffer overflowed. A missed
+                                                     marker position is still a super-block start, and
+                                                     ``rd_marker`` is set there. Two and three such
+                                                     markers now give no flush.
 =====================  ============================  ====================================================
