@@ -28,4 +28,18 @@ rtl/top/lane_merge     a head counts as a marker     port-level simulation of th
                                                      marker position is still a super-block start, and
                                                      ``rd_marker`` is set there. Two and three such
                                                      markers now give no flush.
+rtl/top/lane_merge     ALIGN drops the super-block   port-level simulation of the top: a core reset
+                       of lanes whose marker head    released after a marker reached lane 0 and before
+                       has waited 256 cycles for     it reached lanes 1 to 3 (skew 0, 30, 30 and 60
+                       the others, until its first   characters) made lanes 1 to 3 resume a super-block
+                       compare of seq values         before lane 0. ALIGN held them at that marker until
+                                                     lane 0's next one, lanes 1 and 2 overflowed at 126
+                                                     words and relocked, and lane_merge flushed twice.
+                                                     Lanes that resumed at one marker show their heads
+                                                     within 113 cycles at 64 characters of skew, and a
+                                                     super-block apart at least 570 cycles apart, so
+                                                     the lanes that wait 256 cycles are a super-block
+                                                     early. Releases swept over 22 words at 60 and 64
+                                                     characters of skew now give one flush and peaks
+                                                     of 69 words at most.
 =====================  ============================  ====================================================

@@ -48,6 +48,8 @@ module lane_merge (
   logic         compare_valid;
   logic         seq_equal_q;
   logic [3:0]   behind_q;
+  logic [7:0]   marker_wait;         // cycles that a marker head has waited for the other lanes
+  logic         compared;            // the heads' seq values were compared in this ALIGN
 
   logic [71:0]  head [4];
   logic [7:0]   head_seq [4];        // flop copy of the head's seq
@@ -65,6 +67,8 @@ module lane_merge (
   logic         emit;
   logic         marker_step;
   logic         align_done;
+  logic         waiting;
+  logic         wait_over;
   logic         enter_flush;
 
   assign rd_req = request;
@@ -100,6 +104,8 @@ module lane_merge (
   assign check_pass = &head_good && seq_equal;
   assign all_valid  = &head_valid;
   assign lanes_up   = &lane_up_q;
+  assign waiting    = |(head_valid & head_good) && !(all_valid && &head_good);
+  assign wait_over  = waiting && !compared && &marker_wait;
   assign load       = !out_valid || out_ready;
   assign last_slice = (block_word == 5'd24) ? slice == 2'd1 : slice == 2'd3;
 
@@ -134,6 +140,12 @@ module lane_merge (
           end else begin
             pop = 4'b1111;
           end
+        end else if (wait_over) begin
+          // Until the first compare, a marker head waits at most 256 cycles for
+          // the others, about twice the 64-character skew. Lanes that resumed
+          // writing a super-block before the rest (a core reset released inside
+          // the skew) then drop it instead of filling their buffers with it.
+          pop = head_valid;
         end else begin
           pop = head_valid & ~head_good;
         end
@@ -219,6 +231,8 @@ module lane_merge (
       compare_valid <= 1'b0;
       seq_equal_q   <= 1'b0;
       behind_q      <= 4'b0000;
+      marker_wait   <= 8'd0;
+      compared      <= 1'b0;
     end else begin
       state         <= next_state;
       lane_up_q     <= lane_up;
@@ -228,6 +242,8 @@ module lane_merge (
       compare_valid <= state == ALIGN && all_valid && &head_good && pop == 4'b0000;
       seq_equal_q   <= seq_equal;
       behind_q      <= behind;
+      marker_wait   <= (state == ALIGN && waiting && !wait_over) ? marker_wait + 8'd1 : 8'd0;
+      compared      <= state == ALIGN && (compared || compare_valid);
 
       if (align_done) begin
         failed     <= 1'b0;
