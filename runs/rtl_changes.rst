@@ -42,4 +42,17 @@ rtl/top/lane_merge     ALIGN drops the super-block   port-level simulation of th
                                                      early. Releases swept over 22 words at 60 and 64
                                                      characters of skew now give one flush and peaks
                                                      of 69 words at most.
+rtl/top/lane_merge     groups of four GAPs are       port-level simulation of the top: with each line's
+                       skipped and a step ends at    video released in groups of 250 characters at the
+                       its last group with a         source's pixel rate and 60 characters of skew, a
+                       character to pass; three      line took 3,830 to 3,835 cycles, a lane buffer
+                       words a lane in the queue     overflowed and the links blanked. Every group of
+                       instead of two                four GAPs cost a cycle, and the two-word queue left
+                                                     lane_merge without a group for a cycle or two at
+                                                     each fast step. Now consecutive lines end 4,157 to
+                                                     4,174 cycles apart, as the source's, with peaks of
+                                                     52 words. Evenly paced lines end in the same cycle
+                                                     as before, and ``line_cycles`` rose from 3,688 to
+                                                     3,744 only because their first word is written
+                                                     earlier.
 =====================  ============================  ====================================================

@@ -25,12 +25,19 @@ module lane_merge (
     MERGE
   } merge_state_t;
 
+  localparam logic [15:0] GAP = 16'hC3C3;
+
   // LANE WORD QUEUES
-  logic [71:0] slot [4][2];          // {mark, ctrl, data}
-  logic [1:0]  slot_good [4];        // the slot holds a marker word
+  // Three words a lane against the four-cycle read latency, so that a step of
+  // GAPs can be passed every other cycle.
+  logic [71:0] slot [4][3];          // {mark, ctrl, data}
+  logic [2:0]  slot_good [4];        // the slot holds a marker word
+  logic [3:0]  slot_gap [4][3];      // characters of the slot word that are GAPs
   logic [3:0]  arriving_good;
-  logic [3:0]  write_ptr;
-  logic [3:0]  read_ptr;
+  logic [3:0]  arriving_gap [4];
+  logic [1:0]  write_ptr [4];
+  logic [1:0]  read_ptr [4];
+  logic [1:0]  read_next [4];        // read pointer after this cycle's pop
   logic [1:0]  count [4];
   logic [3:0]  flight [4];           // accepted requests, one bit per cycle of latency
   logic [3:0]  request;
@@ -55,12 +62,18 @@ module lane_merge (
   logic [7:0]   head_seq [4];        // flop copy of the head's seq
   logic [3:0]   head_valid;
   logic [3:0]   head_good;           // flop copy of the head's marker flag
+  logic [3:0]   head_gap [4];        // flop copy of the head's GAP characters
+  logic [3:0]   group_gap;           // group s of the step is four GAPs
+  logic [3:0]   useful;              // groups of the step with a character to pass
+  logic [3:0]   later;               // useful groups after the current one
+  logic [1:0]   next_slice;
+  logic         step_end;
+  logic         advance;
   logic [3:0]   behind;
   logic         seq_equal;
   logic         all_valid;
   logic         lanes_up;
   logic         load;
-  logic         last_slice;
   logic         check_pass;
   logic [3:0]   accept;
   logic [3:0]   pop;
@@ -70,6 +83,10 @@ module lane_merge (
   logic         waiting;
   logic         wait_over;
   logic         enter_flush;
+
+  function automatic logic [1:0] ring_next(logic [1:0] pointer);
+    return (pointer == 2'd2) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
   assign rd_req = request;
   assign accept = request & rd_ready;
@@ -82,7 +99,11 @@ module lane_merge (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       arriving_good[i] = rd_marker[i];
+      for (int c = 0; c < 4; c++) begin
+        arriving_gap[i][c] = rd_ctrl[4*i + c] && rd_data[64*i + 16*c +: 16] == GAP;
+      end
       head[i]          = slot[i][read_ptr[i]];
+      read_next[i]     = pop[i] ? ring_next(read_ptr[i]) : read_ptr[i];
       head_valid[i]    = count[i] != 2'd0;
     end
   end
@@ -107,13 +128,27 @@ module lane_merge (
   assign waiting    = |(head_valid & head_good) && !(all_valid && &head_good);
   assign wait_over  = waiting && !compared && &marker_wait;
   assign load       = !out_valid || out_ready;
-  assign last_slice = (block_word == 5'd24) ? slice == 2'd1 : slice == 2'd3;
+
+  // GROUP SELECTION
+  // Groups of four GAPs are skipped, and a step ends with its last group that
+  // has a character to pass, so runs of GAPs cost the raster path no cycle.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      group_gap[s] = head_gap[0][s] & head_gap[1][s] & head_gap[2][s] & head_gap[3][s];
+    end
+    useful     = ~group_gap & ((block_word == 5'd24) ? 4'b0011 : 4'b1111);
+    later      = useful & (4'b1110 << slice);
+    next_slice = later[1] ? 2'd1 : later[2] ? 2'd2 : 2'd3;
+  end
+
+  assign step_end = later == 4'b0000;
 
   // STATE DECISION
   always_comb begin
     next_state  = state;
     pop         = 4'b0000;
     emit        = 1'b0;
+    advance     = 1'b0;
     marker_step = 1'b0;
     align_done  = 1'b0;
     enter_flush = 1'b0;
@@ -160,9 +195,10 @@ module lane_merge (
           if (!check_pass && failed) begin
             enter_flush = 1'b1;
           end
-        end else if (all_valid && load) begin
-          emit = 1'b1;
-          if (last_slice) begin
+        end else if (all_valid && (load || !useful[slice])) begin
+          advance = 1'b1;
+          emit    = useful[slice];
+          if (step_end) begin
             pop = 4'b1111;
           end
         end
@@ -185,32 +221,35 @@ module lane_merge (
       if (rd_valid[i]) begin
         slot[i][write_ptr[i]]      <= {rd_mark[4*i +: 4], rd_ctrl[4*i +: 4], rd_data[64*i +: 64]};
         slot_good[i][write_ptr[i]] <= arriving_good[i];
+        slot_gap[i][write_ptr[i]]  <= arriving_gap[i];
       end
-      if (rd_valid[i] && write_ptr[i] == (read_ptr[i] ^ pop[i])) begin
+      if (rd_valid[i] && write_ptr[i] == read_next[i]) begin
         head_good[i] <= arriving_good[i];
+        head_gap[i]  <= arriving_gap[i];
         head_seq[i]  <= rd_data[64*i + 48 +: 8];
       end else begin
-        head_good[i] <= slot_good[i][read_ptr[i] ^ pop[i]];
-        head_seq[i]  <= slot[i][read_ptr[i] ^ pop[i]][55:48];
+        head_good[i] <= slot_good[i][read_next[i]];
+        head_gap[i]  <= slot_gap[i][read_next[i]];
+        head_seq[i]  <= slot[i][read_next[i]][55:48];
       end
     end
     if (!rst_n) begin
-      write_ptr <= 4'b0000;
-      read_ptr  <= 4'b0000;
-      request   <= 4'b0000;
+      request <= 4'b0000;
       for (int i = 0; i < 4; i++) begin
-        count[i]  <= 2'd0;
-        flight[i] <= 4'b0000;
+        write_ptr[i] <= 2'd0;
+        read_ptr[i]  <= 2'd0;
+        count[i]     <= 2'd0;
+        flight[i]    <= 4'b0000;
       end
     end else begin
-      write_ptr <= write_ptr ^ rd_valid;
-      read_ptr  <= read_ptr ^ pop;
       for (int i = 0; i < 4; i++) begin
-        count_next  = count[i] + {1'b0, rd_valid[i]} - {1'b0, pop[i]};
-        flight_next = {flight[i][2:0], accept[i]};
-        count[i]    <= count_next;
-        flight[i]   <= flight_next;
-        request[i]  <= {1'b0, count_next} + flight_next[0] + flight_next[1] + flight_next[2] + flight_next[3] < 3'd2;
+        count_next   = count[i] + {1'b0, rd_valid[i]} - {1'b0, pop[i]};
+        flight_next  = {flight[i][2:0], accept[i]};
+        write_ptr[i] <= rd_valid[i] ? ring_next(write_ptr[i]) : write_ptr[i];
+        read_ptr[i]  <= read_next[i];
+        count[i]     <= count_next;
+        flight[i]    <= flight_next;
+        request[i]   <= {1'b0, count_next} + flight_next[0] + flight_next[1] + flight_next[2] + flight_next[3] < 3'd3;
       end
     end
   end
@@ -258,9 +297,9 @@ module lane_merge (
         at_marker <= 1'b0;
       end
 
-      if (emit) begin
-        slice <= last_slice ? 2'd0 : slice + 2'd1;
-        if (last_slice) begin
+      if (advance) begin
+        slice <= step_end ? 2'd0 : next_slice;
+        if (step_end) begin
           block_word <= (block_word == 5'd24) ? 5'd0 : block_word + 5'd1;
           if (block_word == 5'd24) begin
             block     <= block + 2'd1;
