@@ -29,15 +29,14 @@ module lane_merge (
 
   // LANE WORD QUEUES
   // Three words a lane against the four-cycle read latency, so that a step of
-  // GAPs can be passed every other cycle.
+  // GAPs can be passed every other cycle. The words shift towards slot 0, the
+  // head, so that the head needs no read multiplexer.
   logic [71:0] slot [4][3];          // {mark, ctrl, data}
   logic [2:0]  slot_good [4];        // the slot holds a marker word
   logic [3:0]  slot_gap [4][3];      // characters of the slot word that are GAPs
   logic [3:0]  arriving_good;
   logic [3:0]  arriving_gap [4];
-  logic [1:0]  write_ptr [4];
-  logic [1:0]  read_ptr [4];
-  logic [1:0]  read_next [4];        // read pointer after this cycle's pop
+  logic [1:0]  landing [4];          // slot that an arriving word takes
   logic [1:0]  count [4];
   logic [3:0]  flight [4];           // accepted requests, one bit per cycle of latency
   logic [3:0]  request;
@@ -59,10 +58,10 @@ module lane_merge (
   logic         compared;            // the heads' seq values were compared in this ALIGN
 
   logic [71:0]  head [4];
-  logic [7:0]   head_seq [4];        // flop copy of the head's seq
+  logic [7:0]   head_seq [4];
   logic [3:0]   head_valid;
-  logic [3:0]   head_good;           // flop copy of the head's marker flag
-  logic [3:0]   head_gap [4];        // flop copy of the head's GAP characters
+  logic [3:0]   head_good;
+  logic [3:0]   head_gap [4];
   logic [3:0]   group_gap;           // group s of the step is four GAPs
   logic [3:0]   useful;              // groups of the step with a character to pass
   logic [3:0]   later;               // useful groups after the current one
@@ -84,27 +83,26 @@ module lane_merge (
   logic         wait_over;
   logic         enter_flush;
 
-  function automatic logic [1:0] ring_next(logic [1:0] pointer);
-    return (pointer == 2'd2) ? 2'd0 : pointer + 2'd1;
-  endfunction
-
   assign rd_req = request;
   assign accept = request & rd_ready;
 
   // HEAD EVALUATION
-  // Each head's marker flag and seq are kept in flops, which keeps the read
-  // pointer fanout and the compare out of the pop and request paths. A word at
-  // a marker position counts as a marker whatever its payload, since the
-  // aligner tolerates missed markers.
+  // Marker words and GAP characters are recognized as they arrive, which keeps
+  // the compares out of the pop and request paths. A word at a marker position
+  // counts as a marker whatever its payload, since the aligner tolerates missed
+  // markers.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       arriving_good[i] = rd_marker[i];
       for (int c = 0; c < 4; c++) begin
         arriving_gap[i][c] = rd_ctrl[4*i + c] && rd_data[64*i + 16*c +: 16] == GAP;
       end
-      head[i]          = slot[i][read_ptr[i]];
-      read_next[i]     = pop[i] ? ring_next(read_ptr[i]) : read_ptr[i];
-      head_valid[i]    = count[i] != 2'd0;
+      head[i]       = slot[i][0];
+      head_good[i]  = slot_good[i][0];
+      head_gap[i]   = slot_gap[i][0];
+      head_seq[i]   = slot[i][0][55:48];
+      head_valid[i] = count[i] != 2'd0;
+      landing[i]    = count[i] - {1'b0, pop[i]};
     end
   end
 
@@ -218,38 +216,32 @@ module lane_merge (
     logic [1:0] count_next;
     logic [3:0] flight_next;
     for (int i = 0; i < 4; i++) begin
-      if (rd_valid[i]) begin
-        slot[i][write_ptr[i]]      <= {rd_mark[4*i +: 4], rd_ctrl[4*i +: 4], rd_data[64*i +: 64]};
-        slot_good[i][write_ptr[i]] <= arriving_good[i];
-        slot_gap[i][write_ptr[i]]  <= arriving_gap[i];
+      for (int k = 0; k < 2; k++) begin
+        if (pop[i] && count[i] > 2'(k + 1)) begin
+          slot[i][k]      <= slot[i][k + 1];
+          slot_good[i][k] <= slot_good[i][k + 1];
+          slot_gap[i][k]  <= slot_gap[i][k + 1];
+        end
       end
-      if (rd_valid[i] && write_ptr[i] == read_next[i]) begin
-        head_good[i] <= arriving_good[i];
-        head_gap[i]  <= arriving_gap[i];
-        head_seq[i]  <= rd_data[64*i + 48 +: 8];
-      end else begin
-        head_good[i] <= slot_good[i][read_next[i]];
-        head_gap[i]  <= slot_gap[i][read_next[i]];
-        head_seq[i]  <= slot[i][read_next[i]][55:48];
+      if (rd_valid[i]) begin
+        slot[i][landing[i]]      <= {rd_mark[4*i +: 4], rd_ctrl[4*i +: 4], rd_data[64*i +: 64]};
+        slot_good[i][landing[i]] <= arriving_good[i];
+        slot_gap[i][landing[i]]  <= arriving_gap[i];
       end
     end
     if (!rst_n) begin
       request <= 4'b0000;
       for (int i = 0; i < 4; i++) begin
-        write_ptr[i] <= 2'd0;
-        read_ptr[i]  <= 2'd0;
-        count[i]     <= 2'd0;
-        flight[i]    <= 4'b0000;
+        count[i]  <= 2'd0;
+        flight[i] <= 4'b0000;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
-        count_next   = count[i] + {1'b0, rd_valid[i]} - {1'b0, pop[i]};
-        flight_next  = {flight[i][2:0], accept[i]};
-        write_ptr[i] <= rd_valid[i] ? ring_next(write_ptr[i]) : write_ptr[i];
-        read_ptr[i]  <= read_next[i];
-        count[i]     <= count_next;
-        flight[i]    <= flight_next;
-        request[i]   <= {1'b0, count_next} + flight_next[0] + flight_next[1] + flight_next[2] + flight_next[3] < 3'd3;
+        count_next  = count[i] + {1'b0, rd_valid[i]} - {1'b0, pop[i]};
+        flight_next = {flight[i][2:0], accept[i]};
+        count[i]    <= count_next;
+        flight[i]   <= flight_next;
+        request[i]  <= {1'b0, count_next} + flight_next[0] + flight_next[1] + flight_next[2] + flight_next[3] < 3'd3;
       end
     end
   end
