@@ -49,12 +49,13 @@ module lane_merge (
   logic         failed;              // the previous marker check failed
   logic         at_marker;           // the next step is a marker position
   logic [4:0]   block_word;
+  logic         last_word;           // the step is the last word of its block
   logic [1:0]   block;
   logic [1:0]   slice;
   logic         compare_valid;
   logic         seq_equal_q;
   logic [3:0]   behind_q;
-  logic [7:0]   marker_wait;         // cycles that a marker head has waited for the other lanes
+  logic [8:0]   marker_wait;         // cycles that a marker head has waited for the other lanes
   logic         compared;            // the heads' seq values were compared in this ALIGN
 
   logic [71:0]  head [4];
@@ -124,7 +125,7 @@ module lane_merge (
   assign all_valid  = &head_valid;
   assign lanes_up   = &lane_up_q;
   assign waiting    = |(head_valid & head_good) && !(all_valid && &head_good);
-  assign wait_over  = waiting && !compared && &marker_wait;
+  assign wait_over  = waiting && !compared && marker_wait[8];
   assign load       = !out_valid || out_ready;
 
   // GROUP SELECTION
@@ -134,7 +135,7 @@ module lane_merge (
     for (int s = 0; s < 4; s++) begin
       group_gap[s] = head_gap[0][s] & head_gap[1][s] & head_gap[2][s] & head_gap[3][s];
     end
-    useful     = ~group_gap & ((block_word == 5'd24) ? 4'b0011 : 4'b1111);
+    useful     = ~group_gap & (last_word ? 4'b0011 : 4'b1111);
     later      = useful & (4'b1110 << slice);
     next_slice = later[1] ? 2'd1 : later[2] ? 2'd2 : 2'd3;
   end
@@ -257,12 +258,13 @@ module lane_merge (
       failed        <= 1'b0;
       at_marker     <= 1'b0;
       block_word    <= 5'd0;
+      last_word     <= 1'b0;
       block         <= 2'd0;
       slice         <= 2'd0;
       compare_valid <= 1'b0;
       seq_equal_q   <= 1'b0;
       behind_q      <= 4'b0000;
-      marker_wait   <= 8'd0;
+      marker_wait   <= 9'd0;
       compared      <= 1'b0;
     end else begin
       state         <= next_state;
@@ -273,13 +275,14 @@ module lane_merge (
       compare_valid <= state == ALIGN && all_valid && &head_good && pop == 4'b0000;
       seq_equal_q   <= seq_equal;
       behind_q      <= behind;
-      marker_wait   <= (state == ALIGN && waiting && !wait_over) ? marker_wait + 8'd1 : 8'd0;
+      marker_wait   <= (state == ALIGN && waiting && !wait_over) ? marker_wait + 9'd1 : 9'd0;
       compared      <= state == ALIGN && (compared || compare_valid);
 
       if (align_done) begin
         failed     <= 1'b0;
         at_marker  <= 1'b0;
         block_word <= 5'd0;
+        last_word  <= 1'b0;
         block      <= 2'd0;
         slice      <= 2'd0;
       end
@@ -293,6 +296,7 @@ module lane_merge (
         slice <= step_end ? 2'd0 : next_slice;
         if (step_end) begin
           block_word <= (block_word == 5'd24) ? 5'd0 : block_word + 5'd1;
+          last_word  <= block_word == 5'd23;
           if (block_word == 5'd24) begin
             block     <= block + 2'd1;
             at_marker <= block == 2'd3;
