@@ -27,15 +27,28 @@ Video is 4:2:0 with 10-bit samples. Line ``2k`` carries 7,680 Y samples and the
 Line ``2k+1`` carries 7,680 Y samples and the 3,840 Cr samples of the same
 blocks. A line is therefore 115,200 bits, or 7,200 characters of 16 bits.
 
-The block carries one line per 4,167 core cycles. The raster path takes one
-character every cycle and two characters in most cycles (see pixel_unpack
-below), which is 2.13 pixels a cycle or 2.4 Gpixel/s against the source's
-2.376 Gpixel/s within a line.
+The block carries one line per 4,167 core cycles. The raster path takes up
+to two characters a cycle (see pixel_unpack below), which is 2.13 pixels a
+cycle or 2.4 Gpixel/s against the source's 2.376 Gpixel/s within a line. It
+takes two a cycle while the lane buffers hold released characters for it,
+except in the marker step of each super-block (one cycle in 784) and where
+slices carry fewer than two characters besides GAPs. GAPs cost it no cycle of
+their own, since lane_merge skips every slice of four GAPs and passes a read
+of GAPs alone in one cycle (see Merging lanes).
 
 Within a line the source sends no video character before its pixels, which
 arrive at 2.376 Gpixel/s (7.5 characters per ``sdi_clk`` cycle). It may hold
 up to 392 characters back (one block on each lane) and then send them at the
 lane rate.
+
+With that pacing the path keeps up with the source within a line. The lanes
+carry 2.59 G characters/s, GAPs included, and the path takes 2.25 G
+characters/s, so a burst of held-back characters puts it at most 368
+characters behind (23 words a lane), which it works off while the source
+sends GAPs. A run of GAPs costs the path time only where lane_merge, at one
+read of GAPs every other cycle, has not passed it by the time the characters
+behind it arrive. The lane buffer budget below holds both, and the path
+catches up fully in horizontal blanking.
 
 FRL lane format
 ---------------
@@ -181,21 +194,39 @@ dropped, the lane loses lock and the overflow is counted.
 
 The buffer budget, in words:
 
-=====================================  =====
-use                                    words
-=====================================  =====
-lane skew, 64 characters               16
-one block held until it is decoded     25
-solver, 16 lane cycles                 16
-pointer and correction crossing        4
-burst of one active line, with gaps    29
-total, of 128                          90
-=====================================  =====
+==========================================  =====
+use                                         words
+==========================================  =====
+lane skew, 64 characters                    16
+one block held until it is decoded          25
+solver, 16 lane cycles                      16
+pointer and correction crossing             4
+held-back characters sent at the lane rate  23
+runs of GAPs between bursts, two in a line  14
+total, of 128                               98
+==========================================  =====
 
-The budget is for steady traffic. While lane_merge aligns again after a lane
-relocks, the other lanes wait at a marker and hold up to one more super-block.
-The bench run ``lock_loss`` measured peaks of 107 to 116 words then, with no
-overflow.
+The last two rows follow from the source pacing (Video and rates). The source
+catches up after a burst of 392 held-back characters in 1.09 us, and the path
+falls 368 characters behind in that time. If the source then holds characters
+back again, it sends up to 455 GAPs (28.4 reads of four lane words) in 198
+cycles before its next burst. lane_merge passes them in 57 cycles once the
+path has drained its lag, so the next burst can find the path up to 43 cycles
+late, and after a second such run 93 cycles. A line has room for two such
+runs, which put the path up to 213 characters further behind, 14 words a
+lane. The bench run ``source_groups`` (groups of 250 characters, each sent
+once its last is due) measured peaks of 36 to 51 words.
+
+The budget is for traffic in MERGE. In ALIGN a lane waits at its marker for
+the other lanes' markers for at most 256 core cycles (38 lane words) until the
+first compare, so it holds at most its marker, first block, solver time and
+that wait, 84 words. After a compare that finds unequal ``seq`` values, the
+lanes that are not behind wait at their marker until the others reach their
+next one. With a damaged ``seq``, or with a lane that sends noise until it
+loses lock, that takes up to a super-block, which the buffer does not hold
+beside a decoded block, so those lanes can overflow. The bench run
+``reset_core_skew`` measured peaks of 68 words, and ``lock_loss`` 98 words on
+the lane that sent noise.
 
 The solver decodes each block in at most 16 lane cycles after its last word
 arrives, and then releases the block to the core side as one entry of the
@@ -245,6 +276,13 @@ restores the order, so that one read of four words gives 16 consecutive stream
 characters (character ``k`` of lane ``l`` is stream character ``4k + l`` of
 the group). It drops marker words and check characters.
 
+lane_merge passes a read as four slices, slice ``k`` being character ``k`` of
+each lane, at most one slice a cycle. It skips every slice of four GAPs and
+ends the read after its last slice that holds another character, so a read of
+GAPs alone takes one cycle. It keeps up to three words of each lane, read or
+requested, which lets it end a read every other cycle against the lanes' read
+latency of four cycles.
+
 lane_merge states:
 
 ==========  ==================================================================
@@ -256,7 +294,9 @@ ALIGN       Reads and discards words of each lane until a marker word is at
             its head. Then compares the four ``seq`` values. Equal values go
             to MERGE. Otherwise the lanes whose ``seq`` is behind (modulo 256,
             by less than 128) discard up to their next marker and the values
-            are compared again.
+            are compared again. Until the first compare, the lanes whose head
+            has been a marker word for 256 cycles while another lane's is not
+            discard up to their next marker.
 MERGE       Reads all four lanes in step. Every 101 words it checks that all
             four heads are marker words with equal ``seq``.
 ==========  ==================================================================
@@ -264,10 +304,22 @@ MERGE       Reads all four lanes in step. Every 101 words it checks that all
 Two failed checks in a row, or a change of any lane's lock or reset, go to
 FLUSH. Each entry into FLUSH restarts the output path (see Recovery).
 
+lane_merge takes every word that leaves its lane with ``rd_marker`` set for a
+marker word, whatever its payloads, so a missed marker passes its checks.
+
+The wait in ALIGN tells lanes that resumed writing at different markers apart,
+as they do after a core reset released between a marker's arrival on the
+earliest and the latest lane. Lanes that resumed at the same marker show it at
+their heads within 113 cycles of each other at 64 characters of skew, and lanes
+a super-block apart at least 570 cycles apart. So wherever the reset is
+released, the lanes that resumed a marker earlier drop that super-block after
+256 cycles and all four meet at the next marker.
+
 gap_filter and packet_parse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-gap_filter removes every ``GAP`` character and keeps the order of the rest.
+gap_filter removes the ``GAP`` characters that lane_merge passes and keeps the
+order of the rest.
 packet_parse reads the remaining characters:
 
 - ``FS`` starts active line 0 of a new frame and ``LS`` the next active line.
