@@ -31,9 +31,7 @@ module lane_merge (
   // Three words a lane against the four-cycle read latency, so that a step of
   // GAPs can be passed every other cycle. The words shift towards slot 0, the
   // head, so that the head needs no read multiplexer.
-  logic [71:0] slot [4][3];          // {mark, ctrl, data}
-  logic [2:0]  slot_good [4];        // the slot holds a marker word
-  logic [3:0]  slot_gap [4][3];      // characters of the slot word that are GAPs
+  logic [76:0] slot [4][3];          // {marker, GAP characters, mark, ctrl, data}
   logic [3:0]  arriving_good;
   logic [3:0]  arriving_gap [4];
   logic [1:0]  landing [4];          // slot that an arriving word takes
@@ -98,9 +96,9 @@ module lane_merge (
       for (int c = 0; c < 4; c++) begin
         arriving_gap[i][c] = rd_ctrl[4*i + c] && rd_data[64*i + 16*c +: 16] == GAP;
       end
-      head[i]       = slot[i][0];
-      head_good[i]  = slot_good[i][0];
-      head_gap[i]   = slot_gap[i][0];
+      head[i]       = slot[i][0][71:0];
+      head_good[i]  = slot[i][0][76];
+      head_gap[i]   = slot[i][0][75:72];
       head_seq[i]   = slot[i][0][55:48];
       head_valid[i] = count[i] != 2'd0;
       landing[i]    = count[i] - {1'b0, pop[i]};
@@ -219,15 +217,12 @@ module lane_merge (
     for (int i = 0; i < 4; i++) begin
       for (int k = 0; k < 2; k++) begin
         if (pop[i] && count[i] > 2'(k + 1)) begin
-          slot[i][k]      <= slot[i][k + 1];
-          slot_good[i][k] <= slot_good[i][k + 1];
-          slot_gap[i][k]  <= slot_gap[i][k + 1];
+          slot[i][k] <= slot[i][k + 1];
         end
       end
       if (rd_valid[i]) begin
-        slot[i][landing[i]]      <= {rd_mark[4*i +: 4], rd_ctrl[4*i +: 4], rd_data[64*i +: 64]};
-        slot_good[i][landing[i]] <= arriving_good[i];
-        slot_gap[i][landing[i]]  <= arriving_gap[i];
+        slot[i][landing[i]] <= {arriving_good[i], arriving_gap[i], rd_mark[4*i +: 4], rd_ctrl[4*i +: 4],
+                                rd_data[64*i +: 64]};
       end
     end
     if (!rst_n) begin
