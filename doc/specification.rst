@@ -214,8 +214,8 @@ cycles before its next burst. lane_merge passes them in 57 cycles once the
 path has drained its lag, so the next burst can find the path up to 43 cycles
 late, and after a second such run 93 cycles. A line has room for two such
 runs, which put the path up to 213 characters further behind, 14 words a
-lane. The bench run ``source_groups`` (groups of 250 characters, each sent
-once its last is due) measured peaks of 36 to 51 words.
+lane. The bench run ``source_groups`` (groups of 250 and of 392 characters,
+each sent once its last is due) measured peaks of 36 to 55 words.
 
 The budget is for traffic in MERGE. In ALIGN a lane waits at its marker for
 the other lanes' markers for at most 256 core cycles (38 lane words) until the
