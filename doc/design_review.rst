@@ -103,9 +103,19 @@ R17    minor     The designed lane trunks lived in a third stacked  Trees and tr
 R18    minor     make signoff stopped at the first failing own      Every part runs, and the target fails at the end     make signoff with two
                  check, before the scan shift simulation and the    with the list of those that missed.                  missing parts: both
                  reset runs.                                                                                             listed, exit 2
+R19    serious   The wide rule's double width (64 nm) is an even    The rule at three times the minimum width (96 nm),   sign-off drc alone on
+                 multiple of the 32 nm minimum, which the deck      spacing unchanged.                                   the sixth pass's first
+                 bars on M6 and M7 (M6.W.3, M7.W.3); the router                                                          routed base: passed,
+                 does not check it.                                                                                      221 windows
+R20    serious   The tree builder's own rule on the tree's root     The wide rule replaces any other rule on the long    own-clock-tree on the
+                 nets kept the wide rule off them, and global       tree nets.                                           sixth pass's second
+                 routing then took that rule off: core_clk 493.5                                                         routed base: every tree
+                 to 616.0 ps, skew 122.5 ps (sixth pass, first                                                           met (core skew 92.9 ps)
+                 base).
 =====  ========  =================================================  ===================================================  ==========================
 
 The fixes of R14 to R17 stand in the fifth pass, whose database ``eco2``
-meets the clock figures given but fails sign-off on drc (the wide rule's
-double width, an even multiple of the minimum, on M6 and M7), routing and electrical
-(``signoff/pending``); they are not released.
+meets the clock figures given but fails sign-off on drc, routing and
+electrical. R19 and R20 stand in the sixth pass, whose routed bases have no
+ECO round or whole sign-off yet (``signoff/pending``). None of them is
+released.

@@ -196,8 +196,11 @@ Test
 ``test_mode`` and ``scan_en`` are 0 in functional operation, where the tester
 is detached and ``scan_clk`` and every ``scan_in`` are held low. With
 ``test_mode`` at 1, a clock mux at the top passes ``scan_clk`` to all six
-clock trees and to both pins of every two-clock macro, and the SRAM enables
-are held off. ``scan_en`` at 1 makes every scan flop take its scan input.
+clock trees and to both pins of every two-clock macro, and the RTL on main
+holds every SRAM enable off. The release 1.1 netlists do not: their SRAM
+enables come from scan flops, so in shift the SRAMs are written and read at
+the addresses that the chains set. ``scan_en`` at 1 makes every scan flop
+take its scan input.
 While the chains shift the functional clocks are stopped, the resets are
 released and ``frl_data`` is held low.
 
@@ -314,10 +317,12 @@ Every clock is asynchronous to every other. The partition's crossing check
 passed in ``third_pass`` over 1,427 crossings, and the top's in
 ``fourth_pass`` over 422, with none lacking an entry at either level. Each
 synchronizer input is bounded to one core period (880 ps) and has no hold
-relation. At the partitions' ``core_rst_n`` pins the bound covers only the
-capture by the lane clocks, since the same pins reset core-clock registers
-inside the partitions, and those paths are timed for setup and hold like any
-other.
+relation. At the partitions' ``core_rst_n`` pins the top's constraints on
+main bound only the capture by the lane clocks, since the same pins reset
+core-clock registers inside the partitions, and those paths are timed for
+setup and hold like any other. The constraints of the release 1.1 package
+still bound both capture clocks at those pins, so they leave the pins'
+core-clock setup and hold untimed; this changes with the next package.
 
 ==========  ============  ======================================================================
 level       scheme        crossing

@@ -88,6 +88,29 @@ The clock targets are the specification's budgets for the chip's clock
 planning, which must take the insertion as measured (integration notes,
 Clocks and PHY timing).
 
+Known faults
+~~~~~~~~~~~~
+
+Simulation at the ports after the release found faults that the release's
+RTL and netlists carry. Each is mended on main with a bench run that fails
+before the mend (``runs/rtl_changes.rst``), and none of the mends is laid out
+yet:
+
+- Two missed markers in a row on one lane take lane_merge into FLUSH, so the
+  frame is lost.
+- A configuration or status snapshot that reaches the SDI side within a line
+  can cut, start or mix an ancillary packet on that line.
+- A core reset released while a marker word is between the earliest and the
+  latest lane can overflow a lane buffer, and that lane relocks.
+- A source that sends a line's video in groups at the lane rate (250
+  characters, for example) overflows a lane buffer within the line.
+- Stray characters, dropped packets and configuration writes met just
+  before a frame start are counted in the next frame's status.
+- In scan shift the SRAM enables come from scan flops, so every SRAM is
+  written and read at addresses that the chains set.
+- The hand-off constraints bound the partitions' ``core_rst_n`` pins by
+  pin, so their core-clock setup and hold are not timed.
+
 Reproduction and times
 ~~~~~~~~~~~~~~~~~~~~~~
 

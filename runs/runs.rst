@@ -36,6 +36,11 @@ fifth_pass         bowral_fsc, glob. rte  -118.7      -470.3     -26.8      0   
 fifth_pass         bowral_fsc, GDS        -27.4       n/a        -11.0      0         6      n/a
 fifth_pass         bowral_fsc, ECO        +18.7       n/a        +5.4       0         3      n/a
 fifth_pass         bowral_fsc, ECO 2      +31.1       0          +5.4       0         226    6,992
+sixth_pass         bowral_fsc, tree       +40.7       n/a        +14.8      n/a       n/a    n/a
+sixth_pass         bowral_fsc, glob. rte  -105.9      -1,638.3   -36.7      0         n/a    n/a
+sixth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0         0      n/a
+sixth_pass         bowral_fsc, glob. rte  -544.9      -2,046.2   -6.9       0         n/a    n/a
+sixth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0         0      n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -85,3 +90,12 @@ second round's database (SIGNOFF FAIL; its record was not kept), whose DRC
 column counts sign-off's deck (225 width markers, in 221 of 1,102 windows)
 and its routing check (one spacing marker); it fails electrical as well (11
 slew pins at SS; Fifth pass, Open).
+
+``sixth_pass``: the tree and global-routing rows are the flow's (two
+corners, repair aiming 40 ps past zero for setup and 15 ps for hold), the
+global-routing rows with the worst figures in the repair's own report before
+it. The first GDS row is the first routed base, whose DRC column is the
+router's and sign-off's drc check alone (221 windows); the last two rows are
+the second base, from the clock-tree stage again with the mended wide rule
+stage (router's DRC). No ECO round ran and sign-off's timing did not run on
+either base (Sixth pass).

@@ -21,27 +21,43 @@ identical netlists, DEF and SPEF (date lines aside), sign-off figures and
 hand-off views; release 1.1's extra stage was built by make from committed
 files on those databases (release note, Reproduction and times).
 
-Main carries the fifth pass of the top (`runs/fifth_pass.rst`), which
-redesigns the clock trees against the clock targets that release 1.1 misses:
-the status report's SDI side beside the formatters, core and SDI roots at the
-middle of their sinks fed over wide trunks, lane trunks built as columns at
-the tree stage, and the trees' long nets on a double-width rule whose runs
-are moved to M6 and M7 in the guides before detailed routing. Its routed
-base database meets every clock target before any ECO, and after its two
-ECO rounds (database `eco2`), flat at SS on the own checks' extraction,
-`core_clk` reaches its registers at up to 527.9 ps with 97.8 ps of skew
-(87.1 and 80.6 ps at TT and FF), `sdi_clk` at up to 315.7 ps (skew 29.7 ps)
-and the lane clocks at up to 265.1, 279.6, 295.9 and 335.8 ps (skew 23.4
-ps). Flat timing meets setup and hold at every corner in both modes there.
-Sign-off on `eco2` (a record run) fails three checks: drc, since the
-wide rule's double width (64 nm), an even multiple of the minimum, is
-barred on M6 and M7 (M6.W.3, M7.W.3), which means a new clock-tree stage; routing, one M6
-spacing marker beside a net that the routing repair took off that rule; and
-electrical, 11 pins over the 320 ps slew limit at SS, left by a fault in the
-ECO's slew repair that is now mended but has not run (run notes, Fifth
-pass, Open). Nothing of
-the fifth pass is released: the configuration on main names its databases,
-and release 1.1 is built from commit 5a89793.
+Main carries, after release 1.1, two further passes of the top and a set of
+RTL changes. Nothing of them is released, and release 1.1 is built from
+commit 5a89793.
+
+- The fifth pass (`runs/fifth_pass.rst`) redesigned the clock trees against
+  the clock targets that release 1.1 misses: the status report's SDI side
+  beside the formatters, core and SDI roots at the middle of their sinks fed
+  over wide trunks, lane trunks built as columns at the tree stage, and the
+  trees' long nets on a wide rule whose runs are moved to M6 and M7 in the
+  guides before detailed routing. Every tree met its limit there, but
+  sign-off failed drc, since the rule's double width (64 nm) is barred on M6
+  and M7 (M6.W.3, M7.W.3), as well as routing and electrical.
+- The sixth pass (`runs/sixth_pass.rst`) put the rule at three times the
+  minimum width (96 nm) and bounded the partitions' `core_rst_n` pins by
+  their lane clocks only. Its routed base database missed the core tree's
+  targets (registers at 493.5 to 616.0 ps, skew 122.5 ps, at SS), since the
+  tree's first nets had kept the tree builder's own rule in place of the wide
+  one and were routed at the default width. That stage is mended, and a
+  second routed base from the clock-tree stage meets every tree target, flat
+  at SS: `core_clk` at 447.8 to 540.7 ps (skew 92.9 ps, and 75.0 and 72.3 ps
+  at TT and FF), `sdi_clk` up to 319.0 ps (skew 61.6 ps), the lane clocks up
+  to 265.1, 279.6, 300.6 and 341.2 ps (skew 23.4 ps). Sign-off's drc check
+  passed on the first routed base with the 96 nm rule. No ECO round and no
+  whole sign-off has run on either base.
+- The RTL changes (`runs/rtl_changes.rst`) mend seven faults found by
+  simulation at the ports: a missed marker failing lane_merge's check,
+  ancillary packets cut or mixed by a configuration or snapshot arriving
+  within a line, lane buffers overflowing after a core reset released inside
+  the lane skew, the raster path falling behind a source that sends its
+  characters in groups, events counted in the next frame, and SRAM enables
+  left on in scan shift. Each has a bench run that fails on the RTL before
+  it (`make bench-more`, `make scan-enables`). Neither level has been laid
+  out with them, so the layout figures, sign-off results and hand-off package
+  below are release 1.1's, on the RTL before them. On main's RTL the top
+  synthesizes to 43,498 cells, the workload's `line_cycles` is 3,744 core
+  cycles, and the mutant check catches 26 of 30 and 16 of 20 (`make ci` on
+  a clean clone of commit 10682d5).
 
 ![bowral_fsc after routing, M2 to M9](runs/bowral_fsc_final.png)
 
@@ -123,8 +139,10 @@ the top), code coverage with its limit, the four-state reset runs and their
 self-test, the partition flow through detailed placement with its floorplan
 and placement checks, `signoff run --early` at both levels, and the top's
 synthesis, the bank order bench (`make bank-order`) and the bench of the SRAM
-enables in scan shift (`make scan-enables`). It took 18.4 minutes on a clean
-clone of commit 2a9bba9 on this machine (15 cores) with an empty home folder.
+enables in scan shift (`make scan-enables`). It took 28.8 minutes on a clean
+clone of commit 10682d5 on this machine (15 cores) with an empty home folder,
+while layout runs shared the machine (18.4 minutes on an idle machine at
+commit 2a9bba9).
 
 Sign-off takes at most twelve runs of the top-level bench, those of
 `design.json`. Further runs of the same bench (`BENCH_MORE_RUNS` in
