@@ -4,10 +4,13 @@
 # core and SDI trees at least CLOCK_WIDE_MIN_LENGTH um long (half perimeter) takes the trunks' wide rule, and the
 # platform routes it on CLOCK_ROUTING_LAYERS (pre_grt.tcl). From here on the clock wires are estimated at
 # CLOCK_WIRE_RC (kohm and fF per um), the resistance of the wide rule on M6 and M7, so that the matching below
-# balances the trees as they will be routed; the registers' own short leaf nets are estimated the same.
+# balances the trees as they will be routed; the registers' own short leaf nets are estimated the same. The tree
+# builder's own rule on its root nets (double spacing) gives way to the wide rule: global routing takes that rule
+# off again (pre_grt.tcl), which left the tree's top levels, its longest nets, at the default width on M5.
 proc wide_tree_nets {root_name} {
   set block [ord::get_db_block]
   set minimum [ord::microns_to_dbu $::env(CLOCK_WIDE_MIN_LENGTH)]
+  set wide_rule [$block findNonDefaultRule clock_trunk]
   set nets [list [$block findNet $root_name]]
   set wide 0
   while {[llength $nets]} {
@@ -29,8 +32,8 @@ proc wide_tree_nets {root_name} {
       }
     }
     set box [$net getTermBBox]
-    if {!$registers && [$net getNonDefaultRule] eq "NULL" && [$box dx] + [$box dy] >= $minimum} {
-      $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    if {!$registers && [$net getNonDefaultRule] ne $wide_rule && [$box dx] + [$box dy] >= $minimum} {
+      $net setNonDefaultRule $wide_rule
       incr wide
     }
   }
