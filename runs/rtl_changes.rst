@@ -117,8 +117,16 @@ Yosys proof on the synthesized top, with the registers and macros cut out,
 shows every line store ``ce_in`` and ``we_in`` and every link FIFO ``wen_in``
 and ``ren_in`` at 0 whenever ``test_mode`` is 1.
 
-Not checked: layout, timing, crossings and structure on a final netlist,
-since neither level has been laid out again. In the synthesized top
+With all the changes merged (commit 10682d5), the partition was laid out
+from an empty build (``make frl_lane-final frl_lane-views``, 66 min on 7
+threads at low priority beside other runs) and ``make signoff-lane`` passed
+28 checks, among them slack (setup +129.4 ps, hold +16.4 ps over both modes
+and three corners), crossings, structure, equiv, gatesim, drc and lvs, at
+50.81% utilization. It failed ``rebuilt`` alone, since the committed views in
+``handoff/`` are release 1.1's. The mutant check of that run passed as well.
+
+Not checked: the top's layout, timing, crossings and structure with the
+changes, since the top has not been laid out with them. In the synthesized top
 ``test_mode`` drives one buffer, and a small tree of buffers and inverters
 behind it reaches the clock mux logic and the enable gates of the line store
 and the link FIFOs. The test-net distribution in ``flow/bowral_fsc/pre_cts.tcl`` repeats

@@ -143,6 +143,10 @@ the 20 and 10 ps aimed at: ``core_clk``'s skew is 7.1 ps under its limit and
 ``lane_clk_3`` 8.8 ps under its 350 ps (341.2 ps here against 335.8 ps in
 the fifth pass, the partition's tree unchanged).
 
+``runs/bowral_fsc_sixth_base.png`` shows the second base after routing
+(routing layers M2 and up), drawn from its GDS by ``scripts/gds_picture.py``
+as ``make pictures`` draws the final ones.
+
 Open
 ----
 
