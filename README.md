@@ -45,16 +45,18 @@ commit 5a89793.
   to 265.1, 279.6, 300.6 and 341.2 ps (skew 23.4 ps). Sign-off's drc check
   passed on the first routed base with the 96 nm rule. No ECO round and no
   whole sign-off has run on either base.
-- The RTL changes (`runs/rtl_changes.rst`) mend seven faults found by
+- The RTL changes (`runs/rtl_changes.rst`) mend six faults found by
   simulation at the ports: a missed marker failing lane_merge's check,
   ancillary packets cut or mixed by a configuration or snapshot arriving
   within a line, lane buffers overflowing after a core reset released inside
   the lane skew, the raster path falling behind a source that sends its
   characters in groups, events counted in the next frame, and SRAM enables
   left on in scan shift. Each has a bench run that fails on the RTL before
-  it (`make bench-more`, `make scan-enables`). Neither level has been laid
-  out with them, so the layout figures, sign-off results and hand-off package
-  below are release 1.1's, on the RTL before them. On main's RTL the top
+  it (`make bench-more`, `make scan-enables`). The partition laid out with
+  them passed every sign-off check but the comparison with its committed
+  views, which are release 1.1's. The top has not been laid out with them, so
+  the layout figures, sign-off results and hand-off package below are
+  release 1.1's, on the RTL before them. On main's RTL the top
   synthesizes to 43,498 cells, the workload's `line_cycles` is 3,744 core
   cycles, and the mutant check catches 26 of 30 and 16 of 20 (`make ci` on
   a clean clone of commit 10682d5).
