@@ -143,6 +143,27 @@ the 20 and 10 ps aimed at: ``core_clk``'s skew is 7.1 ps under its limit and
 ``lane_clk_3`` 8.8 ps under its 350 ps (341.2 ps here against 335.8 ps in
 the fifth pass, the partition's tree unchanged).
 
+The first ECO round was started on the second base and stopped in its
+detailed routing. Its timing on sign-off's extraction before the edits
+(``6_0_eco_before.log``):
+
+=========  ========  ============  ============  ===============
+mode       corner    setup (ps)    hold (ps)     slew misses
+=========  ========  ============  ============  ===============
+func       SS        -3.4          +35.1         41
+func       TT        +155.9        +7.5          12
+func       FF        +209.0        -9.7          7
+shift      SS        +6,259.7      -42.2         41
+shift      TT        +6,365.0      -38.5         12
+shift      FF        +6,420.6      -38.1         7
+=========  ========  ============  ============  ===============
+
+Its edits, before routing: 54 setup endpoints repaired, 87 nets split and 17
+drivers sized for slew with no net left over the target (the first run of
+the mended pin lookup), and 211 HB4xp67 delay cells for hold (299 cells
+added, 43 resized, 705 nets to route). What these give once routed was not
+measured.
+
 ``runs/bowral_fsc_sixth_base.png`` shows the second base after routing
 (routing layers M2 and up), drawn from its GDS by ``scripts/gds_picture.py``
 as ``make pictures`` draws the final ones.
@@ -150,10 +171,10 @@ as ``make pictures`` draws the final ones.
 Open
 ----
 
-- No ECO round ran on the second base, so there is no final database of
-  this pass, and sign-off, the own checks, the scan shift simulation and the
-  reset runs did not run on one. The first ECO round's slew repair with the
-  mended pin lookup (``eco_find_iterm``) has not run either.
+- No ECO round finished on the second base, so there is no final database
+  of this pass, and sign-off, the own checks, the scan shift simulation and
+  the reset runs did not run on one. Shift hold on sign-off's extraction
+  starts at -38.1 ps at FF, against -11.0 ps in the fifth pass.
 - The RTL changes listed after the fifth pass in ``runs/rtl_changes.rst``
   are not in this pass. The next run of both levels is to take them, with
   the clock changes above, from synthesis.
