@@ -43,8 +43,8 @@ commit 5a89793.
   at SS: `core_clk` at 447.8 to 540.7 ps (skew 92.9 ps, and 75.0 and 72.3 ps
   at TT and FF), `sdi_clk` up to 319.0 ps (skew 61.6 ps), the lane clocks up
   to 265.1, 279.6, 300.6 and 341.2 ps (skew 23.4 ps). Sign-off's drc check
-  passed on the first routed base with the 96 nm rule. No ECO round and no
-  whole sign-off has run on either base.
+  passed on the first routed base with the 96 nm rule. No ECO round has
+  finished and no whole sign-off has run on either base.
 - The RTL changes (`runs/rtl_changes.rst`) mend six faults found by
   simulation at the ports: a missed marker failing lane_merge's check,
   ancillary packets cut or mixed by a configuration or snapshot arriving
