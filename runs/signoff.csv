@@ -13,17 +13,17 @@ bowral_fsc,setup_slack_ns,0.031387
 bowral_fsc,synth_cells,41420
 bowral_fsc,timed_endpoints,34688
 bowral_fsc,wire_length_um,779264
-frl_lane,bench_line_cycles,3688
-frl_lane,cell_area_um2,3622.85
+frl_lane,bench_line_cycles,3744
+frl_lane,cell_area_um2,3623.44
 frl_lane,core_area_um2,7753.06
 frl_lane,die_area_um2,8047.23
 frl_lane,excepted_endpoints,325
 frl_lane,exceptions,31
-frl_lane,hold_slack_ns,0.017513
+frl_lane,hold_slack_ns,0.016378
 frl_lane,max_delays_ns,0.88
 frl_lane,period_ns,0.8888
-frl_lane,power_mw,8.52006
-frl_lane,setup_slack_ns,0.123623
-frl_lane,synth_cells,26139
-frl_lane,timed_endpoints,10182
-frl_lane,wire_length_um,116268
+frl_lane,power_mw,8.51543
+frl_lane,setup_slack_ns,0.129382
+frl_lane,synth_cells,26142
+frl_lane,timed_endpoints,10180
+frl_lane,wire_length_um,117264
