@@ -112,10 +112,16 @@ R20    serious   The tree builder's own rule on the tree's root     The wide rul
                  routing then took that rule off: core_clk 493.5                                                         routed base: every tree
                  to 616.0 ps, skew 122.5 ps (sixth pass, first                                                           met (core skew 92.9 ps)
                  base).
+R21    serious   The formatters' per-line copies of configuration   Move the copies with the status report's SDI side,   not laid out; a trial
+                 and status (RTL change 2) are placed where the     and their byte selection with them, or place them    moving the registers
+                 status report's SDI side stood before the move     east from the start.                                 alone: 498.3 to 652.6 ps
+                 east, and the move does not take them: sdi_clk                                                          at the tree stage,
+                 412.0 to 545.6 ps, skew 133.7 ps (seventh pass,                                                         placement parasitics
+                 routed base).
 =====  ========  =================================================  ===================================================  ==========================
 
 The fixes of R14 to R17 stand in the fifth pass, whose database ``eco2``
 meets the clock figures given but fails sign-off on drc, routing and
-electrical. R19 and R20 stand in the sixth pass, whose routed bases have no
-ECO round or whole sign-off yet (``signoff/pending``). None of them is
-released.
+electrical. R19 and R20 stand in the sixth pass and again in the seventh,
+which has no final database or whole sign-off of the top yet
+(``signoff/pending``). None of them is released.

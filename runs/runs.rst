@@ -41,6 +41,11 @@ sixth_pass         bowral_fsc, glob. rte  -105.9      -1,638.3   -36.7      0   
 sixth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0         0      n/a
 sixth_pass         bowral_fsc, glob. rte  -544.9      -2,046.2   -6.9       0         n/a    n/a
 sixth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0         0      n/a
+seventh_pass       frl_lane, GDS          +129.4      0          +16.4      0         0      3,623
+seventh_pass       bowral_fsc, tree       +39.7       n/a        +15.0      n/a       n/a    n/a
+seventh_pass       bowral_fsc, glob. rte  -99.9       -469.6     -36.8      0         n/a    n/a
+seventh_pass       bowral_fsc, GDS        -36.9       n/a        -23.4      0         0      n/a
+seventh_pass       bowral_fsc, ECO        +17.5       n/a        -3.6       0         0      n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -99,3 +104,13 @@ router's and sign-off's drc check alone (221 windows); the last two rows are
 the second base, from the clock-tree stage again with the mended wide rule
 stage (router's DRC). No ECO round ran and sign-off's timing did not run on
 either base (Sixth pass).
+
+``seventh_pass``: the partition's row is sign-off's record run. The top's
+tree and global-routing rows are the flow's (two corners, repair aiming
+40 ps past zero for setup and 15 ps for hold), the global-routing row with
+the worst figures in the repair's own report before it. The GDS row is the
+routed base database timed by the first ECO round on sign-off's extraction
+(hold: shift at FF), with the router's DRC count; the ECO row is the first
+round's own timing after routing (hold: func at FF).
+The second round's routing had not finished, so the pass has no final
+database yet (Seventh pass).
