@@ -93,8 +93,9 @@ Known faults
 
 Simulation at the ports after the release found faults that the release's
 RTL and netlists carry. Each is mended on main with a bench run that fails
-before the mend (``runs/rtl_changes.rst``), and none of the mends is laid out
-yet:
+before the mend (``runs/rtl_changes.rst``). The partition is laid out with the
+mends and signed off (run notes, Seventh pass), and the top has no final
+database with them yet:
 
 - Two missed markers in a row on one lane take lane_merge into FLUSH, so the
   frame is lost.

@@ -15,15 +15,18 @@ lists what was signed off, what stays open and why. Release 1.1 differs from
 release 1.0 (commit 1b456f6) in the top's second ECO round (`eco2`), which
 closes flat hold and the `lane_clk_2` target. Three of the project's own
 clock targets stay open, so the design is not signed off as a whole (below).
-The hand-off package of the release is in `handoff/`. Release 1.0 was
+The hand-off package of the release is in `handoff/`. Release 1.1's ECO stages, which
+the current flow no longer uses (the third stage rebuilt lane trunks that
+the clock-tree stage now builds), stay unchanged in `flow/release_1_1` and
+run at commit 5a89793. Release 1.0 was
 rebuilt from a clean checkout by `make signoff` and `make handoff` with
 identical netlists, DEF and SPEF (date lines aside), sign-off figures and
 hand-off views; release 1.1's extra stage was built by make from committed
 files on those databases (release note, Reproduction and times).
 
-Main carries, after release 1.1, two further passes of the top and a set of
-RTL changes. Nothing of them is released, and release 1.1 is built from
-commit 5a89793.
+Main carries, after release 1.1, three further passes and a set of RTL
+changes. Nothing of them is released, and release 1.1 is built from commit
+5a89793.
 
 - The fifth pass (`runs/fifth_pass.rst`) redesigned the clock trees against
   the clock targets that release 1.1 misses: the status report's SDI side
@@ -54,12 +57,25 @@ commit 5a89793.
   left on in scan shift. Each has a bench run that fails on the RTL before
   it (`make bench-more`, `make scan-enables`). The partition laid out with
   them passed every sign-off check but the comparison with its committed
-  views, which are release 1.1's. The top has not been laid out with them, so
-  the layout figures, sign-off results and hand-off package below are
-  release 1.1's, on the RTL before them. On main's RTL the top
+  views, which are release 1.1's. The top has no final database with them
+  yet (seventh pass, below), so the layout figures, sign-off results and
+  hand-off package below are release 1.1's, on the RTL before them. On main's RTL the top
   synthesizes to 43,498 cells, the workload's `line_cycles` is 3,744 core
   cycles, and the mutant check catches 26 of 30 and 16 of 20 (`make ci` on
   a clean clone of commit 10682d5).
+- The seventh pass (`runs/seventh_pass.rst`) laid out both levels from
+  synthesis with the RTL changes and the clock changes above. The partition
+  gives SIGNOFF PASS under `--release` (29 checks, with its views committed
+  at commit 3cf8f50; setup +129.4 ps, hold +16.4 ps). The top was routed
+  with no violation and went through its first ECO round (func setup
+  +17.5 ps at SS, hold -3.6 ps at FF, four slew misses at SS on sign-off's
+  extraction); its second round was still routing, after a stop on a pin
+  without an access point, so there is no final top database or top
+  sign-off of this pass. On the routed base `core_clk` meets its limits
+  (477.8 to 571.3 ps, skew 93.5 ps at SS), `lane_clk_3` reaches 350.0 ps
+  and fails its limit by the rounding, and `sdi_clk` misses (412.0 to
+  545.6 ps, skew 133.7 ps), since the formatters' new per-line copies of the
+  status were placed in the middle of the die (design review R21).
 
 ![bowral_fsc after routing, M2 to M9](runs/bowral_fsc_final.png)
 
