@@ -175,7 +175,30 @@ an hour on this database, so ``eco2`` was not finished in this pass.
 drawn by ``scripts/placement_boxes.tcl`` and ``scripts/layout_picture.py``
 as ``make pictures`` draws them.
 
-@@ECOSIGNOFF@@
+Sign-off on the first round's database
+--------------------------------------
+
+To see the rest of the top's checks before the second round, the sign-off
+configuration ran whole on ``eco`` (a copy of ``signoff/bowral_fsc.toml``
+with the database and GDS paths pointed at it, 4 cores, beside the second
+round's routing). Its drc, rtl and mutant checks had not finished when this
+record was written, so they are not judged here. Three checks failed, on
+the items that the second round's edits aim at:
+
+- slack: func hold at FF -3.6 ps at one of 18,743 endpoints
+  (``u_store.g_link[0].u_reader.emit_index[2]`` to ``staged_word[40]``).
+- electrical: four pins over the 320 ps slew limit at SS, by up to 2.7 ps
+  (``test_2_12_115260/A``, ``test_2_24_115320/A``), inputs of repeaters of
+  the test-net distribution (``pre_cts.tcl``) on a net of 29 loads that the
+  first round's slew repair had split. Which test net it is was not traced.
+- clocks: the ``core_clk`` port registers' skew, 53.5 ps against 44.4 ps at
+  SS, at 4 of 25 port registers, the four that the second round moves to
+  nearer leaf nets (``u_store.g_link[3].u_reader.fifo_word[29]`` and
+  others).
+
+Every other check that finished passed (20 of them), among them equiv,
+lvs, routing, crossings, structure, bench (20 runs), gatesim, coverage,
+power, ir and sdc.
 
 Open
 ----

@@ -71,7 +71,10 @@ changes. Nothing of them is released, and release 1.1 is built from commit
   +17.5 ps at SS, hold -3.6 ps at FF, four slew misses at SS on sign-off's
   extraction); its second round was still routing, after a stop on a pin
   without an access point, so there is no final top database or top
-  sign-off of this pass. On the routed base `core_clk` meets its limits
+  sign-off of this pass. Sign-off run on the first round's database passed
+  20 checks (equiv, lvs, routing, crossings and bench among them) and
+  failed slack, electrical and clocks on the hold, slew and port register
+  items that the second round repairs; its drc had not finished. On the routed base `core_clk` meets its limits
   (477.8 to 571.3 ps, skew 93.5 ps at SS), `lane_clk_3` reaches 350.0 ps
   and fails its limit by the rounding, and `sdi_clk` misses (412.0 to
   545.6 ps, skew 133.7 ps), since the formatters' new per-line copies of the
