@@ -19,11 +19,11 @@ checks_top_stage = $(notdir $(basename $(CHECK_TOP_ODB)))
 
 .PHONY: own-checks own-checks-selftest own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share
 .PHONY: own-utilization own-channels own-scan-chains own-m6-bands own-spef
-.PHONY: own-view-agreement own-view-agreement-selftest
+.PHONY: own-view-agreement own-view-agreement-selftest own-reset-bound
 
 # Every check runs, and the target fails if any of them failed.
 own_check_targets = own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share own-utilization \
-  own-channels own-scan-chains own-m6-bands own-view-agreement
+  own-channels own-scan-chains own-m6-bands own-view-agreement own-reset-bound
 
 own-checks:
 	@$(MAKE) --no-print-directory -k $(own_check_targets) && echo "own-checks: all passed"
@@ -151,6 +151,27 @@ own-view-agreement-selftest:
 	$(call checks_bad_judge,agreement_missing,2,); \
 	exit $$failed
 
+# CORE RESET BOUND
+# The top's core_rst_n bound must take only the lane-clock captures at the four partition pins, and leave their
+# core-clock setup and hold timed and met. One run a corner, on the partition's views as sign-off times the top.
+checks_reset_bound = $(checks_dir)/reset_bound/$(checks_top_stage)
+checks_reset_logs = $(checks_corners:%=$(checks_reset_bound)/func.%.log)
+checks_reset_env = MODE=func CORNER=$(1) SDC=$(2) LIB_FILES="$(call checks_cell_libs,$(1)) $(checks_macro_libs)" \
+  VIEW_LIB=$(call checks_view_lib,$(1)) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(checks_top_spef)
+
+$(checks_reset_bound)/func.%.log: $(CHECK_TOP_NETLIST) $(checks_top_spef) sdc/bowral_fsc.func.sdc \
+  scripts/view_design.tcl scripts/reset_bound.tcl $(foreach corner,$(checks_corners),$(call checks_view_lib,$(corner)))
+	@mkdir -p $(@D)
+	@unset SCAN_ENABLE_FREE; $(call checks_reset_env,$*,sdc/bowral_fsc.func.sdc) $(checks_sta) scripts/reset_bound.tcl \
+	  > $@.partial 2>&1; status=$$?; \
+	if [ $$status -le 1 ] && grep -Eq ': [0-9]+ misses$$' $@.partial; then \
+	  echo $$status > $(@:.log=.status); mv $@.partial $@; \
+	else tail -3 $@.partial; exit 1; fi
+
+own-reset-bound: $(checks_top_spef)
+	@-$(MAKE) --no-print-directory -k -j3 $(checks_reset_logs)
+	@$(call checks_judge,$(checks_reset_logs))
+
 # HOLD
 # Hold buffers as a share of standard-cell area per level, then one hold report a corner from the flat runs.
 checks_hold_buffers = \
@@ -237,6 +258,10 @@ own-checks-selftest: $(checks_lane_spef) $(checks_top_spef)
 	$(call checks_bad_judge,utilization_target,1,utilization_pct); \
 	$(call checks_bad_run,spef_unrouted,RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SPEF_FILE=$(checks_bad)/unrouted.spef $(checks_openroad) -db $(checks_bad)/lane_unrouted.odb scripts/extract_spef.tcl); \
 	$(call checks_bad_judge,spef_unrouted,2,); \
+	sed 's|-from \[get_clocks core_clk\] -to \[get_clocks lane_clk_\*\]|-from [get_clocks core_clk] -to [get_pins u_lane*/core_rst_n]|' \
+	  sdc/bowral_fsc.func.sdc > $(checks_bad)/reset_bound_pins.sdc; \
+	$(call checks_bad_run,reset_bound_pins,unset SCAN_ENABLE_FREE; $(call checks_reset_env,TT,$(checks_bad)/reset_bound_pins.sdc) $(checks_sta) scripts/reset_bound.tcl); \
+	$(call checks_bad_judge,reset_bound_pins,1,core_hold_ps); \
 	$(call checks_bad_run,hold_report_missing,FLAT_DIR=$(checks_bad)/no_runs HOLD_DIR=$(checks_bad)/hold CORNERS=SS tclsh scripts/hold_report.tcl); \
 	$(call checks_bad_judge,hold_report_missing,2,); \
 	$(call checks_bad_judge,flat_timing_limit,1,setup_wns_ps); \

@@ -177,7 +177,9 @@ partition's flow on 7 threads and the top's on 8, its detailed routing on
 12, since results repeat only at a fixed count), runs
 `signoff run` whole at each level, and then the project's own measurements
 (`own-checks`: flat timing, clock insertion and skew, hold-buffer area, SLVT
-share, utilization, channels, chains, M6 bands), the scan shift simulation of
+share, utilization, channels, chains, M6 bands, and the `core_rst_n` bound,
+which must take only the lane-clock captures at the partitions' pins and leave
+their core-clock setup and hold timed), the scan shift simulation of
 each level's netlist and the reset runs. Each own check has a self-test that
 must see a broken input fail (`own-checks-selftest`, `scan-shift-selftest`,
 `reset-x-selftest`). `own-view-agreement` compares the top timed on the
