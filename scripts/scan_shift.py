@@ -24,6 +24,11 @@ SCAN_FLOPS = REPO / "tests" / "scan" / "asap7_scan_flops.v"
 FLOP_CHECK = REPO / "tests" / "scan" / "flop_check_tb.v"
 BENCH = REPO / "tests" / "scan" / "scan_shift_tb.sv"
 SRAM_MODELS = sorted((REPO / "rtl" / "models").glob("*.sv"))
+SRAM_ENABLES = {
+    "fakeram7_256x256": ("ce_in", "we_in"),
+    "fakeregfile_128x64": ("wen_in", "ren_in"),
+    "fakeregfile_32x46": ("wen_in", "ren_in"),
+}
 FLAVORS = ("R", "L", "SL")
 
 INSTANCE = re.compile(r"^ (\w+) +(\\\S+ |\w+) *\((.*?)\);", re.M | re.S)
@@ -70,6 +75,58 @@ def count_scan_flops(netlist, chains, label):
     if scan_flops != sum(chains):
         raise CheckError(f"{label}: the netlist has {scan_flops} SDFH and the chain file {sum(chains)}")
     return masters
+
+
+# SRAM MACROS
+# Instances are found by master name. The raw count of lines opening with a master name guards against an
+# instance that the instance pattern does not parse.
+def check_sram_models():
+    modules = {}
+    for model in SRAM_MODELS:
+        text = model.read_text()
+        for name in MODULE.findall(text):
+            modules[name] = text
+    if set(modules) != set(SRAM_ENABLES):
+        raise CheckError(f"SRAM models {', '.join(sorted(modules))} and enable pins of "
+                         f"{', '.join(sorted(SRAM_ENABLES))} differ")
+    for master, pins in SRAM_ENABLES.items():
+        for pin in pins:
+            if not re.search(rf"^\s*input\b[^;,]*\b{pin}\b", modules[master], re.M):
+                raise CheckError(f"model {master} has no input {pin}")
+
+
+def find_srams(netlist, label):
+    check_sram_models()
+    listed = len(re.findall(rf"^\s*(?:{'|'.join(SRAM_ENABLES)})\s", netlist.read_text(), re.M))
+    srams = []
+    for master, name, pins, _ in read_instances(netlist):
+        if master not in SRAM_ENABLES:
+            continue
+        for pin in SRAM_ENABLES[master]:
+            if not pins.get(pin, "").strip():
+                raise CheckError(f"{label}: {pin} of {name} is not connected")
+        srams.append((name, master))
+    if len(srams) != listed:
+        raise CheckError(f"{label}: {listed} lines open an SRAM instance in {netlist.name}, {len(srams)} parsed")
+    if not srams:
+        raise CheckError(f"{label}: no SRAM macro in {netlist.name}")
+    masters = collections.Counter(master for _, master in srams)
+    pins = sum(len(SRAM_ENABLES[master]) for _, master in srams)
+    print(f"{label}: {plural(len(srams), 'SRAM macro')} in {netlist.name} "
+          f"({', '.join(f'{n} {master}' for master, n in sorted(masters.items()))}), {pins} enable pins")
+    return [(name, pin) for name, master in srams for pin in SRAM_ENABLES[master]]
+
+
+def plural(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
+
+
+def reference(name):
+    return f"{name} " if name.startswith("\\") else name
+
+
+def readable(name):
+    return name[1:] if name.startswith("\\") else name
 
 
 # CELL MODELS
@@ -163,15 +220,30 @@ def run(command, log, timeout=900):
 # PARTITION LIBRARY
 # The partition is verilated once into a library and linked wherever frl_lane is instantiated, so the top
 # build does not convert the partition netlist four times. A thin frl_lane module forwards the ports.
-def lane_library(netlist, models, folder):
+# The library hides the partition's hierarchy from the bench, so a shell around the netlist hands the SRAM
+# enable pins out on an extra library port, and the thin frl_lane keeps them on the wire sram_enable.
+def lane_library(netlist, models, folder, enables):
     text = netlist.read_text()
     ports = PORT.findall(text)
     header = re.search(r"^module frl_lane \((.*?)\);", text, re.M | re.S)
     if header is None or len(ports) != len(header.group(1).split(",")):
         raise CheckError(f"{netlist}: frl_lane port list not understood")
+    names = [name for _, _, name in ports]
+    declarations = "".join(f"  {direction} {width}{name};\n" for direction, width, name in ports)
+    connections = ", ".join(f".{name}({name})" for name in names)
+
+    shell_text = (
+        f"module frl_lane_shell ({', '.join(names)}, sram_enable);\n"
+        + declarations
+        + f"  output [{len(enables) - 1}:0] sram_enable;\n"
+        + f"  frl_lane u_lane ({connections});\n"
+        + "".join(f"  assign sram_enable[{k}] = u_lane.{reference(name)}.{pin};\n"
+                  for k, (name, pin) in enumerate(enables))
+        + "endmodule\n")
 
     # Empty physical cells follow from the netlists, so they stay out of the key.
     digest = hashlib.sha256(text.encode())
+    digest.update(shell_text.encode())
     for path in models + SRAM_MODELS:
         if path.name != "physical_cells.v":
             digest.update(path.read_bytes())
@@ -185,23 +257,36 @@ def lane_library(netlist, models, folder):
     else:
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
+        shell = folder / "frl_lane_shell.v"
+        shell.write_text(shell_text)
         objects = folder / "obj"
-        run(["verilator", "--cc", "--build", "--top-module", "frl_lane", "--Mdir", str(objects),
+        run(["verilator", "--cc", "--build", "--top-module", "frl_lane_shell", "--Mdir", str(objects),
              "--lib-create", "frl_lane_shift", "-CFLAGS", "-fPIC"] + VERILATOR_OPTIONS
-            + [str(netlist)] + [str(path) for path in models + SRAM_MODELS], folder / "library.log")
+            + [str(netlist), str(shell)] + [str(path) for path in models + SRAM_MODELS], folder / "library.log")
         shutil.move(objects / "frl_lane_shift.sv", wrapper)
         shutil.move(objects / "libfrl_lane_shift.a", library)
         shutil.rmtree(objects)
         stamp.write_text(key)
 
     adapter = folder / "frl_lane.v"
-    names = [name for _, _, name in ports]
     adapter.write_text(
         f"module frl_lane ({', '.join(names)});\n"
-        + "".join(f"  {direction} {width}{name};\n" for direction, width, name in ports)
-        + f"  frl_lane_shift u_library ({', '.join(f'.{name}({name})' for name in names)});\n"
+        + declarations
+        + f"  wire [{len(enables) - 1}:0] sram_enable;\n"
+        + f"  frl_lane_shift u_library ({connections}, .sram_enable(sram_enable));\n"
         + "endmodule\n")
     return [adapter, wrapper, library]
+
+
+def write_enable_watch(path, watched, macros):
+    path.write_text(
+        f"localparam int SRAMS = {macros};\n"
+        f"localparam int ENABLES = {len(watched)};\n"
+        f"localparam string ENABLE_NAME [ENABLES] = '{{\n"
+        + ",\n".join(f'  "{label}"' for _, label in watched)
+        + "\n};\n"
+        f"wire [ENABLES-1:0] sram_enable;\n"
+        + "".join(f"assign sram_enable[{k}] = {source};\n" for k, (source, _) in enumerate(watched)))
 
 
 def shift(arguments):
@@ -220,26 +305,42 @@ def shift(arguments):
             raise CheckError(f"no partition netlist {lane_netlist}")
         lane_chains = read_chains(Path(arguments.lane_chains))
         count_scan_flops(lane_netlist, lane_chains, "frl_lane")
-        partitions = sum(1 for master, _, _, _ in read_instances(netlist) if master == "frl_lane")
-        if partitions != 4:
-            raise CheckError(f"the top netlist has {partitions} frl_lane instances")
-        lengths += lane_chains * partitions
+        partitions = [name for master, name, _, _ in read_instances(netlist) if master == "frl_lane"]
+        if len(partitions) != 4:
+            raise CheckError(f"the top netlist has {len(partitions)} frl_lane instances")
+        lengths += lane_chains * len(partitions)
         if len(lengths) != 84:
             raise CheckError(f"{len(lengths)} chains at the top, the ports carry 84")
         netlists = [netlist, lane_netlist]
     else:
         lane_netlist = netlist
+        partitions = []
         if len(lengths) != 12:
             raise CheckError(f"{len(lengths)} chains in the partition, the ports carry 12")
         netlists = [netlist]
 
+    # Enable pins watched
+    lane_enables = find_srams(lane_netlist, "frl_lane" if arguments.level == "top" else arguments.level)
+    lane_macros = len({name for name, _ in lane_enables})
+    if arguments.level == "top":
+        top_enables = find_srams(netlist, "top")
+        watched = [(f"dut.{reference(name)}.{pin}", f"{readable(name)} {pin}") for name, pin in top_enables]
+        for lane in partitions:
+            watched += [(f"dut.{reference(lane)}.sram_enable[{k}]", f"{readable(lane)}.{readable(name)} {pin}")
+                        for k, (name, pin) in enumerate(lane_enables)]
+        macros = len({name for name, _ in top_enables}) + lane_macros * len(partitions)
+    else:
+        watched = [(f"dut.sram_enable[{k}]", f"{readable(name)} {pin}") for k, (name, pin) in enumerate(lane_enables)]
+        macros = lane_macros
+
     check_flop_models(folder / "flops")
     models = write_cell_models(folder / "cells", pin_usage(netlists))
-    library = lane_library(lane_netlist, models, Path(arguments.library_root) / lane_netlist.stem)
+    library = lane_library(lane_netlist, models, Path(arguments.library_root) / lane_netlist.stem, lane_enables)
 
     (folder / "scan_lengths.svh").write_text(
         f"localparam int CHAINS = {len(lengths)};\n"
         f"localparam int EXPECTED_LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
+    write_enable_watch(folder / "sram_enables.svh", watched, macros)
 
     objects = folder / "obj"
     shutil.rmtree(objects, ignore_errors=True)
@@ -263,8 +364,10 @@ def shift(arguments):
     summary = [line for line in output.splitlines() if line.startswith("SCAN SHIFT")]
     if result.returncode != 0:
         raise CheckError(f"shift run failed: {summary[0] if summary else 'no summary'}, see {folder / 'scan_shift.log'}")
-    if summary != [f"SCAN SHIFT PASS: {len(lengths)} chains, {sum(lengths)} flops, "
-                   f"{max(lengths) + 64 + 256 + 1} cycles shifted"]:
+    cycles = max(lengths) + 64 + 256 + 1
+    if summary != [f"SCAN SHIFT PASS: {len(lengths)} chains, {sum(lengths)} flops, {cycles} cycles shifted, "
+                   f"{plural(len(watched), 'enable pin')} of {plural(macros, 'SRAM macro')} "
+                   f"at 0 on all {2 * cycles - 1} scan_clk edges"]:
         raise CheckError(f"shift run did not pass, see {folder / 'scan_shift.log'}")
     print(summary[0])
 
@@ -319,6 +422,28 @@ def break_netlist(netlist, broken):
     broken.write_text(text)
 
 
+# In a second copy, with its chains whole, the first enable pin of the first SRAM macro is tied high.
+def tie_enable_high(netlist, broken):
+    text = netlist.read_text()
+    for master, name, pins, match in read_instances(netlist):
+        if master not in SRAM_ENABLES:
+            continue
+        pin = SRAM_ENABLES[master][0]
+        instance = match.group(0)
+        changed = instance.replace(f".{pin}({pins[pin]})", f".{pin}(1'b1)")
+        if changed == instance:
+            raise CheckError(f"{pin} connection of {name} not rewritten")
+        broken.write_text(text[:match.start()] + changed + text[match.end():])
+        print(f"{name}: {pin} moved from {pins[pin].strip()} to 1'b1")
+        return f"{readable(name)} {pin}"
+    raise CheckError(f"no SRAM macro in {netlist.name}")
+
+
+def shift_failures(folder):
+    log = folder / "scan_shift.log"
+    return [line for line in log.read_text().splitlines() if line.startswith("FAIL")] if log.is_file() else []
+
+
 def selftest(arguments):
     folder = Path(arguments.build)
     folder.mkdir(parents=True, exist_ok=True)
@@ -333,8 +458,9 @@ def selftest(arguments):
         print(f"caught: SDFH model with SE inverted ({error})")
         caught.append("flops")
 
+    netlist = Path(arguments.netlist)
     broken = folder / "frl_lane_broken.v"
-    break_netlist(Path(arguments.netlist), broken)
+    break_netlist(netlist, broken)
     arguments.netlist = str(broken)
     arguments.build = str(folder / "shift")
     arguments.level = "lane"
@@ -343,17 +469,34 @@ def selftest(arguments):
         print("NOT CAUGHT: broken chains passed")
     except CheckError as error:
         print(f"shift run: {error}")
-        log = (folder / "shift" / "scan_shift.log")
-        failures = [line for line in log.read_text().splitlines() if line.startswith("FAIL")] if log.is_file() else []
+        failures = shift_failures(folder / "shift")
         short = [line for line in failures if re.search(r"measured (\d+) flops, scan_chains.txt gives", line)]
         open_chain = [line for line in failures if "never returns its pattern" in line]
         if len(failures) == 2 and len(short) == 1 and len(open_chain) == 1:
             measured, listed = map(int, re.findall(r"(\d+) flops", short[0]) + re.findall(r"gives (\d+)", short[0]))
             if measured == listed - 1:
                 caught.append("chains")
-    if caught != ["flops", "chains"]:
+
+    # The tied pin must fail alone, at every edge from the first.
+    enable_high = folder / "frl_lane_enable_high.v"
+    tied = tie_enable_high(netlist, enable_high)
+    arguments.netlist = str(enable_high)
+    arguments.build = str(folder / "enable")
+    try:
+        shift(arguments)
+        print("NOT CAUGHT: SRAM enable tied high passed")
+    except CheckError as error:
+        print(f"shift run: {error}")
+        failures = shift_failures(folder / "enable")
+        pattern = (rf"FAIL SRAM enable {re.escape(tied)}: not 0 at (\d+) of (\d+) scan_clk edges, "
+                   r"first at the rising edge of cycle 0$")
+        found = re.match(pattern, failures[0]) if len(failures) == 1 else None
+        if found and found.group(1) == found.group(2):
+            caught.append("enable")
+
+    if caught != ["flops", "chains", "enable"]:
         raise CheckError(f"self-test: caught only {caught or 'nothing'}")
-    print("SCAN SHIFT SELFTEST PASS: wrong flop model, bypassed flop and cut chain all caught")
+    print("SCAN SHIFT SELFTEST PASS: wrong flop model, bypassed flop, cut chain and SRAM enable tied high all caught")
 
 
 def main():

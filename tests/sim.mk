@@ -22,7 +22,7 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
 	  --lane-netlist $(SCAN_LANE_NETLIST) --lane-chains $(SCAN_LANE_CHAINS) \
 	  --build build/scan_sim/bowral_fsc $(scan_library)
 
-# Passes only when a wrong flop model, a bypassed flop and a cut chain are all caught.
+# Passes only when a wrong flop model, a bypassed flop, a cut chain and an SRAM enable tied high are all caught.
 scan-shift-selftest: $(SCAN_LANE_NETLIST)
 	$(scan_shift) selftest --netlist $(SCAN_LANE_NETLIST) --chains $(SCAN_LANE_CHAINS) \
 	  --build build/scan_sim/selftest $(scan_library)

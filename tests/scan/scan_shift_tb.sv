@@ -91,6 +91,33 @@ module scan_shift_tb;
   );
 `endif
 
+  // SRAM ENABLES
+  // sram_enables.svh is written from the netlists and gives SRAMS, ENABLES, ENABLE_NAME and the wire
+  // sram_enable, one bit per enable pin of every SRAM macro. A partition's pins come out of its library on a
+  // port of the same name. Verilator has two states, so no enable can read X. The run starts every flop at a
+  // random value in its place, and the enables are watched from the first edge with no cycle excused, since
+  // test_mode alone must hold them at 0 whatever the flops hold.
+  `include "sram_enables.svh"
+
+  int    edges = 0;
+  int    enabled_edges [ENABLES] = '{default: 0};
+  int    first_cycle [ENABLES];
+  string first_edge [ENABLES];
+
+  // Each pin is read just before the edge, where it has settled for the macro's clock.
+  task automatic watch_enables(int cycle, string clock_edge);
+    for (int e = 0; e < ENABLES; e++) begin
+      if (sram_enable[e] !== 1'b0) begin
+        if (enabled_edges[e] == 0) begin
+          first_cycle[e] = cycle;
+          first_edge[e]  = clock_edge;
+        end
+        enabled_edges[e]++;
+      end
+    end
+    edges++;
+  endtask
+
   // PATTERNS
   // One Galois LFSR per chain, x^32 + x^22 + x^2 + x + 1, each from its own seed.
   logic [31:0] lfsr [CHAINS];
@@ -110,6 +137,7 @@ module scan_shift_tb;
     end
 
     for (int s = 0; s < CYCLES; s++) begin
+      if (s > 0) watch_enables(s, "falling");
       scan_clk = 1'b0;
       for (int k = 0; k < CHAINS; k++) begin
         scan_in[k] = lfsr[k][0];
@@ -121,18 +149,25 @@ module scan_shift_tb;
         seen[k][s] = scan_out[k];
       end
       #(HALF_PERIOD / 2);
+      watch_enables(s, "rising");
       scan_clk = 1'b1;
       #(HALF_PERIOD);
     end
 
-    check_chains();
+    check_shift();
     $finish;
   end
 
   // CHECK
-  task automatic check_chains();
+  function automatic string plural(int count, string noun);
+    if (count == 1) return $sformatf("1 %s", noun);
+    return $sformatf("%0d %ss", count, noun);
+  endfunction
+
+  task automatic check_shift();
     int failures = 0;
     int flops = 0;
+    int enable_failures = 0;
 
     for (int k = 0; k < CHAINS; k++) begin
       int length = -1;
@@ -174,11 +209,21 @@ module scan_shift_tb;
       flops += length > 0 ? length : 0;
     end
 
-    if (failures > 0) begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+    for (int e = 0; e < ENABLES; e++) begin
+      if (enabled_edges[e] > 0) begin
+        $display("FAIL SRAM enable %s: not 0 at %0d of %0d scan_clk edges, first at the %s edge of cycle %0d",
+                 ENABLE_NAME[e], enabled_edges[e], edges, first_edge[e], first_cycle[e]);
+        enable_failures++;
+      end
+    end
+
+    if (failures > 0 || enable_failures > 0) begin
+      $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d of %0d SRAM enable pins", failures, CHAINS,
+               enable_failures, ENABLES);
       $fatal(1);
     end
-    $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d cycles shifted", CHAINS, flops, CYCLES);
+    $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d cycles shifted, %s of %s at 0 on all %0d scan_clk edges",
+             CHAINS, flops, CYCLES, plural(ENABLES, "enable pin"), plural(SRAMS, "SRAM macro"), edges);
   endtask
 
 endmodule

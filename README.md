@@ -180,7 +180,8 @@ partition's flow on 7 threads and the top's on 8, its detailed routing on
 share, utilization, channels, chains, M6 bands, and the `core_rst_n` bound,
 which must take only the lane-clock captures at the partitions' pins and leave
 their core-clock setup and hold timed), the scan shift simulation of
-each level's netlist and the reset runs. Each own check has a self-test that
+each level's netlist (every chain's length and contents, and every SRAM
+enable pin at 0 on every scan_clk edge) and the reset runs. Each own check has a self-test that
 must see a broken input fail (`own-checks-selftest`, `scan-shift-selftest`,
 `reset-x-selftest`). `own-view-agreement` compares the top timed on the
 partition's views with flat timing on the paths across the partition's pins
