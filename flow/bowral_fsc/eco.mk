@@ -59,10 +59,10 @@ $(BOWRAL_FSC_ECO_RESULTS)/6_1_routed.odb: $(BOWRAL_FSC_ECO_RESULTS)/6_0_eco.odb 
 	rm -f $(@D)/6_0_eco_retry.odb $(@D)/6_1_fill.odb
 	$(BOWRAL_FSC_ECO_FLOW) $(bowral_fsc_eco_route_args) run \
 	  RUN_SCRIPT=flow/bowral_fsc/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route || { \
-	for attempt in 2 3; do \
+	for attempt in 2 3 4; do \
 	  test -f $(@D)/6_0_eco_retry.odb || exit 1; \
 	  mv $(@D)/6_0_eco_retry.odb $(@D)/6_0_eco_retry_$$attempt.odb; \
-	  $(BOWRAL_FSC_ECO_FLOW) $(bowral_fsc_eco_route_args) \
+	  $(BOWRAL_FSC_ECO_FLOW) $(bowral_fsc_eco_route_args) ECO_ROUTE_ATTEMPT=$$attempt \
 	    ECO_ROUTE_DB=$(@D)/6_0_eco_retry_$$attempt.odb run RUN_SCRIPT=flow/bowral_fsc/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_route_$$attempt && exit 0; \
 	done; exit 1; }

@@ -34,21 +34,64 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router can stop on a pin without an access point on a net that was not touched (DRT-1231). In the fifth
-# pass that happened in each of three incremental runs, ten to 25 minutes in, each time at a scan pin of a flop that
-# the ECO had not touched, also after the named nets had lost their wires. Every signal net then loses its wires,
-# the database is written as 6_0_eco_retry.odb and the run stops; the stage routes that database from its guides
-# in a new openroad run. Routing again in the same run started from 555 violations at the partitions' pins and
-# never got below them.
+# The router can stop on a pin without an access point on a net that was not touched (DRT-1231), ten to 25 minutes
+# in, at a scan pin of a flop beside the edits. In the fifth pass it stopped so again after the named pins' own nets
+# had lost their wires, and the wires that block such a pin can be a neighbour's. So every net of the cells within
+# 3 um of each named cell then loses its wires, the database is written as 6_0_eco_retry.odb and the run stops; the
+# stage routes that database in a new openroad run. At a third stop every signal net loses its wires: routing them
+# all again from their guides took over an hour in the seventh pass. Routing again in the same run (fifth pass)
+# started from 555 violations at the partitions' pins and never got below them.
 if {[catch {detailed_route {*}$route_args}]} {
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set text [read $log]
   close $log
-  if {![regexp {DRT-1231} $text]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
     error "detailed routing stopped, and not on a pin without an access point"
   }
+  set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+  set nets {}
+  if {$attempt >= 3} {
+    set nets [$block getNets]
+  } else {
+    set reach [ord::microns_to_dbu 3.0]
+    set areas {}
+    foreach {match pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose cell is not in the database"
+      }
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set found [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+              dict set found [$net getName] $net
+            }
+          }
+          break
+        }
+      }
+    }
+    set nets [dict values $found]
+  }
   set destroyed 0
-  foreach net [$block getNets] {
+  foreach net $nets {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
@@ -58,8 +101,8 @@ if {[catch {detailed_route {*}$route_args}]} {
     }
   }
   write_db $::env(RESULTS_DIR)/6_0_eco_retry.odb
-  error "ECO routing stopped at a pin without an access point (DRT-1231); $destroyed nets lost their wires in\
-    6_0_eco_retry.odb, to be routed from their guides in a new run"
+  error "ECO routing stopped at a pin without an access point (DRT-1231, [expr {[llength $pins] / 2}] pins); $destroyed\
+    nets lost their wires in 6_0_eco_retry.odb, to be routed in a new run"
 }
 set violations [detailed_route_num_drvs]
 utl::report "ECO detailed routing violations: $violations"
