@@ -1,14 +1,17 @@
-# SDI SIDE OF THE STATUS REPORT
+# SDI SIDE OF THE STATUS REPORT AND THE FORMATTERS' PACKET COPIES
 # The status report's SDI side (368 registers) captures the core side's snapshot under a bounded crossing and feeds
-# all four formatters, but global placement draws it west towards the core side, over x 135 to 354 um: the SDI tree
+# all four formatters, but global placement draws it west towards the core side, over x 135 to 354 um, and with it
+# the formatters' per-line copies of its configuration and status (350 registers in link 0's formatter, loaded at
+# word 0 of each line), their byte selects and link 0's raster registers that select and load them: the SDI tree
 # then spreads over 240 um and its root and branches are pulled after it. A fence over the east strip (a region at
 # global placement) made placement diverge (GPL-0307) and, with a smaller step, pushed the formatters west, since
-# the strip's other cells had to leave the region. Here the group's registers move after global placement into the
-# strip east of the link FIFOs, which is 16% filled: x is mapped linearly onto the strip and y kept, so the group
-# keeps its order and lies beside the formatters over their height. Their gates stay where global placement put
-# them, near the core side's snapshot: moved with the registers, they stretched the snapshot's and the enables'
-# nets, 193,000 um of wire by half perimeter against 127,000 um for the registers alone. Detailed placement
-# legalizes the registers; scan stitching below then orders the chains by the new places.
+# the strip's other cells had to leave the region. Here the registers of both groups move after global placement
+# into the strip east of the link FIFOs, which is 16% filled: x is mapped linearly onto the strip and y kept, so
+# they keep their order and lie beside the formatters over their height. Moved alone, they left the copies' byte
+# selects and 34 of link 0's raster registers where global placement had put them, up to x 201 um, and an
+# incremental global placement does nothing while every cell is placed. So global placement runs a second time
+# with the moved registers held (FIRM), and every other cell follows them. They are free again for detailed
+# placement, which legalizes them; scan stitching below then orders the chains by the new places.
 proc sdi_side_move {} {
   set block [ord::get_db_block]
   set pattern $::env(SDI_SIDE_CELLS)
@@ -28,8 +31,12 @@ proc sdi_side_move {} {
 
   set members {}
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      lappend members $inst
+    set name [$inst getName]
+    foreach one $pattern {
+      if {[string match $one $name]} {
+        lappend members $inst
+        break
+      }
     }
   }
   if {[llength $members] == 0} {
@@ -45,10 +52,22 @@ proc sdi_side_move {} {
     set new_x [expr {round($x0 + double($x - $low) / $span * ($x1 - $x0))}]
     $inst setLocation $new_x $y
   }
-  utl::report [format "SDI side: %d registers moved from x %.1f to %.1f um into x %.1f to %.1f um" \
+  utl::report [format "SDI side: %d cells moved from x %.1f to %.1f um into x %.1f to %.1f um" \
     [llength $members] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+  return $moved
 }
-sdi_side_move
+
+proc sdi_side_follow {moved} {
+  foreach inst $moved {
+    $inst setPlacementStatus FIRM
+  }
+  do_placement $::global_placement_args
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+sdi_side_follow [sdi_side_move]
 
 source flow/common/scan_stitch.tcl

@@ -160,8 +160,10 @@ proc trunk_rule {net} {
 # CORE AND SDI TRUNKS
 # The flow's mux buffer drove the long wire from the pin on the south edge to the tree's root: 130 um to the SDI
 # root (108 ps from pin to root, the root's own wire 80 ps) and 140 um to the core root (208 ps from pin to root).
-# Each tree's root is now a BUFx24 at the middle of its sinks (CLOCK_ROOTS: net, x, y in um), fed by the mux
-# buffer, itself a BUFx24, over one wide trunk. The tree builder starts below the root.
+# Each tree's root is now a BUFx12f at the middle of its sinks (CLOCK_ROOTS: net, x, y in um), fed by the mux
+# buffer, itself a BUFx12f, over one wide trunk. The tree builder starts below the root. On the seventh pass's
+# routed trees, BUFx24 at both places took the registers 12.6 ps (SDI) and 14.2 ps (core) later at SS, since the
+# mux's AO21x2 and the mux buffer then drive the larger input.
 foreach {name root_x root_y} $::env(CLOCK_ROOTS) {
   # insert_buffer leaves the net's name on the loads' side, so the named net is the mux buffer's output.
   set tree_net [$block findNet $name]
@@ -174,9 +176,9 @@ foreach {name root_x root_y} $::env(CLOCK_ROOTS) {
   if {$mux_buffer eq "" || ![string match mux_buffer_* [$mux_buffer getName]]} {
     utl::error FLW 914 "$name is not driven by a mux buffer"
   }
-  $mux_buffer swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  $mux_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set spot [free_spot [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]]
-  set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [$tree_net getName]] \
+  set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$tree_net getName]] \
     -location [lmap value $spot {ord::dbu_to_microns $value}] -buffer_name clock_root_[string map {. _} $name]]
   # The named net stays on the loads' side again; the new net between the two buffers is the trunk.
   set trunk_net [[$mux_buffer findITerm Y] getNet]
@@ -192,9 +194,11 @@ foreach {name root_x root_y} $::env(CLOCK_ROOTS) {
 # partitions stand in one column above the lane pins. The flow's earlier trunks put a repeater in each channel at the
 # mux's x, and the router took each wire between two repeaters round a partition on M4 and M5 (60 ps a stage).
 # Each trunk is now a straight column above the pin, LANE_TRUNK_COLUMN um apart for each lane, over the partitions
-# on M7, where their abstract leaves room: a BUFx24 beside the mux, a repeater for each further LANE_TRUNK_SPAN um
-# in the channel between partitions nearest its share of the way, and a BUFx12f 3 um before the pin, which keeps the
-# pin's slew low (294 ps on lane 3 without it, at global route). A span of 80 um came out 4 ps later than 160.
+# on M7, where their abstract leaves room: a buffer beside the mux, a repeater for each further LANE_TRUNK_SPAN um
+# in the channel between partitions nearest its share of the way, and a buffer 3 um before the pin, which keeps the
+# pin's slew low (294 ps on lane 3 without it, at global route). A span of 80 um came out 4 ps later than 160. All
+# three are BUFx12f: on the seventh pass's routed trunks, a BUFx24 at the mux and BUFx16f repeaters took lane 3's pin
+# 8.8 ps later at SS (164.6 against 155.8 ps), since each stage then drives a larger input.
 set trunk_span [ord::microns_to_dbu $::env(LANE_TRUNK_SPAN)]
 set partition_boxes {}
 foreach inst [$block getInsts] {
@@ -221,7 +225,7 @@ foreach name $::env(CLOCK_MUX_NETS) {
   lassign [iterm_xy $load] pin_x pin_y
   set x [expr {round($pin_x + $column * [ord::microns_to_dbu $::env(LANE_TRUNK_COLUMN)])}]
   lassign [net_source_xy $net] mux_x mux_y
-  set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [$net getName]] \
+  set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
     -location [lmap value [free_spot $mux_x $mux_y] {ord::dbu_to_microns $value}] \
     -buffer_name lane_trunk_${partition}_root]
   set root_inst [$block findInst [get_full_name $root]]
@@ -244,8 +248,7 @@ foreach name $::env(CLOCK_MUX_NETS) {
   }
   set index 0
   foreach spot $spots {
-    set master [expr {$index == 0 ? "BUFx12f_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}]
-    set buffer [insert_buffer -buffer_cell $master -net [get_nets [get_full_name [get_nets -of_objects $target]]] \
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [get_full_name [get_nets -of_objects $target]]] \
       -load_pins $target -location [lmap value $spot {ord::dbu_to_microns $value}] \
       -buffer_name lane_trunk_${partition}_[expr {$index == 0 ? "pin" : $stages - $index}]]
     set target [get_pins [get_full_name $buffer]/A]
