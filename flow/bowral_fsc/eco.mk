@@ -94,7 +94,7 @@ $(BOWRAL_FSC_ECO_RESULTS)/6_final.gds: $(BOWRAL_FSC_ECO_RESULTS)/6_final.odb $(B
 # side came out at up to 365 ps once routed. Its hold repair gives the paths that the first round left within its
 # margin their delay cells. Port registers more than 10 ps inside sign-off's limit from their clock's mean arrival
 # move to a leaf net nearer it (eco.tcl, port register clocks). It keeps the wires of the nets that it does not change, so that the first round's
-# timing holds elsewhere, and routes every net from its guides only if that stops on DRT-1231 (eco_route.tcl).
+# timing holds elsewhere, and routes the nets round a pin that stops it on DRT-1231 again (eco_route.tcl).
 .PHONY: bowral_fsc-eco2
 bowral_fsc-eco2: bowral_fsc-eco
 	$(MAKE) --no-print-directory bowral_fsc-eco BOWRAL_FSC_ECO_VARIANT=eco2 \
