@@ -112,16 +112,20 @@ R20    serious   The tree builder's own rule on the tree's root     The wide rul
                  routing then took that rule off: core_clk 493.5                                                         routed base: every tree
                  to 616.0 ps, skew 122.5 ps (sixth pass, first                                                           met (core skew 92.9 ps)
                  base).
-R21    serious   The formatters' per-line copies of configuration   Move the copies with the status report's SDI side,   not laid out; a trial
-                 and status (RTL change 2) are placed where the     and their byte selection with them, or place them    moving the registers
-                 status report's SDI side stood before the move     east from the start.                                 alone: 498.3 to 652.6 ps
-                 east, and the move does not take them: sdi_clk                                                          at the tree stage,
-                 412.0 to 545.6 ps, skew 133.7 ps (seventh pass,                                                         placement parasitics
+R21    serious   The formatters' per-line copies of configuration   The copies move east with the status report's SDI    own-clock-tree on the
+                 and status (RTL change 2) are placed where the     side, and global placement runs again with both      eighth pass's routed
+                 status report's SDI side stood before the move     groups held there, so that the copies' byte          base: sdi_clk 276.8 to
+                 east, and the move does not take them: sdi_clk     selection and link 0's raster registers follow.      316.6 ps, skew 39.8 ps
+                 412.0 to 545.6 ps, skew 133.7 ps (seventh pass,                                                         at SS
                  routed base).
+R22    minor     lane_clk_3 reached 350.0 ps against 350 (seventh   BUFx12f at the mux buffers, the core and SDI roots   own-clock-tree on the
+                 pass): the BUFx24 mux buffers and roots and the    and every lane trunk stage.                          eighth pass's routed
+                 BUFx16f trunk repeaters load the AO21x2 clock                                                           base: lane_clk_3
+                 muxes and each stage before them.                                                                       333.7 ps at SS
 =====  ========  =================================================  ===================================================  ==========================
 
 The fixes of R14 to R17 stand in the fifth pass, whose database ``eco2``
 meets the clock figures given but fails sign-off on drc, routing and
-electrical. R19 and R20 stand in the sixth pass and again in the seventh,
-which has no final database or whole sign-off of the top yet
-(``signoff/pending``). None of them is released.
+electrical. R19 to R22 stand in the eighth pass, whose routed base meets
+every clock target; it has no final database or whole sign-off of the top
+yet (``signoff/pending``). None of them is released.

@@ -46,6 +46,9 @@ seventh_pass       bowral_fsc, tree       +39.7       n/a        +15.0      n/a 
 seventh_pass       bowral_fsc, glob. rte  -99.9       -469.6     -36.8      0         n/a    n/a
 seventh_pass       bowral_fsc, GDS        -36.9       n/a        -23.4      0         0      n/a
 seventh_pass       bowral_fsc, ECO        +17.5       n/a        -3.6       0         0      n/a
+eighth_pass        bowral_fsc, tree       +40.6       n/a        +14.8      n/a       n/a    n/a
+eighth_pass        bowral_fsc, glob. rte  -58.1       -157.2     -11.0      0         n/a    n/a
+eighth_pass        bowral_fsc, GDS        -3.8        n/a        -25.2      0         4      n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -114,3 +117,9 @@ routed base database timed by the first ECO round on sign-off's extraction
 round's own timing after routing (hold: func at FF).
 The second round's routing had not finished, so the pass has no final
 database yet (Seventh pass).
+
+``eighth_pass``: the top laid out again from placement on the seventh
+pass's netlist and partition. The tree and global-routing rows are the
+flow's, as in the seventh pass; the GDS row is the routed base timed by the
+first ECO round on sign-off's extraction (hold: shift at FF), with the
+router's DRC count after its twelve passes (Eighth pass).
