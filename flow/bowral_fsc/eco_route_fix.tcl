@@ -14,17 +14,29 @@ close $report
 set nets {}
 set rect_only {}
 set type ""
+# A marker between a signal net and a supply net is repaired by routing the signal net again; the supply's special
+# wiring stays (eighth pass: a short and two spacing markers on M6 against VDD and VSS over link FIFO 3).
 foreach line [split $text \n] {
   if {[regexp {violation type: (.*)$} $line -> type]} {
     continue
   }
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+  set signals 0
+  set sources [regexp -all -inline {net:(\S+)} $line]
+  foreach {match name} $sources {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isSpecial]} {
+      continue
+    }
+    incr signals
     if {[lsearch -exact $nets $name] < 0} {
       lappend nets $name
     }
     if {$type eq "Rect Only" && [lsearch -exact $rect_only $name] < 0} {
       lappend rect_only $name
     }
+  }
+  if {[llength $sources] && !$signals} {
+    error "a $type marker of the ECO routing report lies between supply nets only: $line"
   }
 }
 if {[regexp -all {violation type} $text] && ![llength $nets]} {
