@@ -143,18 +143,44 @@ for slew with no net left over the target before routing, 170 hold delay
 cells (HB4xp67) and 4 hold buffers; 207 cells added, 29 resized, 496 nets
 routed again.
 
+Detailed routing of every net from its guides (about 40 min on 12 threads)
+left 7 violations, all on M6 over link FIFO 3 (x 355 to 359 um, y 243 to
+248 um): five shorts and two spacing markers, three of them against the
+supply's M6 wiring. The stage's repair then stopped, since it refused to
+route a supply net again; it now routes the signal nets of such a marker and
+leaves the supply's wiring (``eco_route_fix.tcl``). Routed again, the eleven
+signal nets went from 27 violations after the first pass to 4 after the
+twelfth (29 min), still at the same place. After the round, on a new
+extraction:
+
+=========  ========  ============  ============  ============
+mode       corner    setup         hold          slew misses
+=========  ========  ============  ============  ============
+func       SS        -2.6 ps       +31.0 ps      5
+func       TT        +204.5 ps     +18.0 ps      0
+func       FF        +249.4 ps     +2.8 ps       0
+shift      SS        +6,231.7 ps   +31.0 ps      5
+shift      TT        +6,341.3 ps   +18.0 ps      0
+shift      FF        +6,400.7 ps   +2.8 ps       0
+=========  ========  ============  ============  ============
+
+The violations are a crowding of M6 over the FIFO. The nets in them join
+``u_sdi0``'s ``packet_status`` copies (x 361 um) with their load gates and
+byte selects, which the second global placement put 10 to 18 um west, on the
+other side of the FIFO column (x 343 to 351 um, in the gap between the line
+store and the FIFOs). Over a FIFO a net that crosses the column has only M6,
+so the copies at the height of FIFO 3 (y 239 to 256 um) and their logic
+west of it leave the router more crossings than tracks. Sign-off's drc check
+alone on the routed base found one marker at the same place (M6.AUX.3,
+M6 may not bend, at 358.96, 246.59 um, 221 of 1,102 windows). The second
+round was stopped before its routing: its routing keeps the wires of
+unchanged nets, so it would not have cleared them.
+
+The mend is in the placement: the copies and the status report's SDI side
+move into the gap west of the FIFO column instead of the strip east of it,
+so that their logic lies on the same side and only the byte selects'
+results cross to the formatters. That is the ninth pass.
+
 ``runs/bowral_fsc_eighth_place.png`` shows the placed base, one colour per
 unit, drawn by ``scripts/placement_boxes.tcl`` and
 ``scripts/layout_picture.py`` as ``make pictures`` draws them.
-
-Open
-----
-
-- The ECO rounds were running when this record was written, so the top has
-  no final database of this pass yet, and its sign-off, the own checks
-  (``own-reset-bound`` among them), the top's scan shift simulation with
-  its SRAM enable watch, the hand-off package and release 1.2 wait for it.
-- The partition's views in ``handoff/`` are release 1.1's, so the
-  partition's ``rebuilt`` check fails on main until the release commits the
-  seventh pass's views again.
-- Sign-off's drc check alone on the routed base had not finished.

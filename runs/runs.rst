@@ -49,6 +49,7 @@ seventh_pass       bowral_fsc, ECO        +17.5       n/a        -3.6       0   
 eighth_pass        bowral_fsc, tree       +40.6       n/a        +14.8      n/a       n/a    n/a
 eighth_pass        bowral_fsc, glob. rte  -58.1       -157.2     -11.0      0         n/a    n/a
 eighth_pass        bowral_fsc, GDS        -3.8        n/a        -25.2      0         4      n/a
+eighth_pass        bowral_fsc, ECO        -2.6        n/a        +2.8       0         4      n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -122,4 +123,6 @@ database yet (Seventh pass).
 pass's netlist and partition. The tree and global-routing rows are the
 flow's, as in the seventh pass; the GDS row is the routed base timed by the
 first ECO round on sign-off's extraction (hold: shift at FF), with the
-router's DRC count after its twelve passes (Eighth pass).
+router's DRC count after its twelve passes; the ECO row is the first round's
+own timing after routing (hold: func at FF), with the violations that its
+routing repair left (Eighth pass).

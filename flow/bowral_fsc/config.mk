@@ -72,9 +72,9 @@ export SCAN_CHAINS           = 36
 export SCAN_TREE_CHAINS      = clk 25 sdi_clk_muxed 11
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_gpl.tcl
 export SCAN_ENABLE_FREE      = 1
-# The status report's SDI side joins the formatters in the east strip after global placement, before the chains
-# are stitched (post_gpl.tcl), and so do the formatters' per-line copies of its configuration and status, which
-# global placement puts beside it while it still lies west.
+# The status report's SDI side and the formatters' per-line copies of its configuration and status move beside the
+# formatters, into the gap west of the link FIFOs, after global placement and before the chains are stitched
+# (post_gpl.tcl).
 export SDI_SIDE_CELLS        = u_status.u_sdi.* u_sdi?.packet_cfg* u_sdi?.packet_status*
 
 # PLACEMENT

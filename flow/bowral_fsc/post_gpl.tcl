@@ -1,33 +1,39 @@
 # SDI SIDE OF THE STATUS REPORT AND THE FORMATTERS' PACKET COPIES
 # The status report's SDI side (368 registers) captures the core side's snapshot under a bounded crossing and feeds
-# all four formatters, but global placement draws it west towards the core side, over x 135 to 354 um, and with it
-# the formatters' per-line copies of its configuration and status (350 registers in link 0's formatter, loaded at
-# word 0 of each line), their byte selects and link 0's raster registers that select and load them: the SDI tree
+# the formatters' per-line copies of its configuration and status (350 registers in link 0's formatter, a few in
+# each other, loaded at word 0 of each line). Global placement draws both groups west towards the core side's
+# snapshot, over x 135 to 354 um, and with them the copies' byte selects and link 0's raster registers: the SDI tree
 # then spreads over 240 um and its root and branches are pulled after it. A fence over the east strip (a region at
-# global placement) made placement diverge (GPL-0307) and, with a smaller step, pushed the formatters west, since
-# the strip's other cells had to leave the region. Here the registers of both groups move after global placement
-# into the strip east of the link FIFOs, which is 16% filled: x is mapped linearly onto the strip and y kept, so
-# they keep their order and lie beside the formatters over their height. Moved alone, they left the copies' byte
-# selects and 34 of link 0's raster registers where global placement had put them, up to x 201 um, and an
-# incremental global placement does nothing while every cell is placed. So global placement runs a second time
-# with the moved registers held (FIRM), and every other cell follows them. They are free again for detailed
-# placement, which legalizes them; scan stitching below then orders the chains by the new places.
+# global placement) made placement diverge (GPL-0307). Here the registers of both groups move after global placement
+# into the gap between the line store and the link FIFOs: x is mapped linearly onto the gap and y kept, so they keep
+# their order and lie beside the formatters over their height. Moved alone, they left their logic where global
+# placement had put it, and an incremental global placement does nothing while every cell is placed, so global
+# placement runs a second time with them held (FIRM), and every other cell follows. In the strip east of the FIFOs
+# instead, the copies' logic stayed in the gap and their nets crossed FIFO 3 on M6, where detailed routing left
+# four violations (eighth pass). They are free again for detailed placement, which legalizes them; scan stitching
+# below then orders the chains by the new places.
 proc sdi_side_move {} {
   set block [ord::get_db_block]
   set pattern $::env(SDI_SIDE_CELLS)
   set core [$block getCoreArea]
-  set fifo_east 0
+  set fifo_west [$core xMax]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
-      set fifo_east [expr {max($fifo_east, [[$inst getBBox] xMax])}]
+      set fifo_west [expr {min($fifo_west, [[$inst getBBox] xMin])}]
     }
   }
-  if {$fifo_east == 0} {
-    utl::error FLW 920 "no link FIFO macro found for the SDI side's strip"
+  set store_east 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [$box xMax] < $fifo_west} {
+      set store_east [expr {max($store_east, [$box xMax])}]
+    }
   }
-  set site [[lindex [$block getRows] 0] getSite]
-  set x0 [expr {$fifo_east + [ord::microns_to_dbu 1.5]}]
-  set x1 [expr {[$core xMax] - [ord::microns_to_dbu 1.0] - [$site getWidth] * 20}]
+  if {$fifo_west == [$core xMax] || $store_east == 0} {
+    utl::error FLW 920 "no link FIFO or line store macro found for the SDI side's column"
+  }
+  set x0 [expr {$store_east + [ord::microns_to_dbu 1.5]}]
+  set x1 [expr {$fifo_west - [ord::microns_to_dbu 1.5]}]
 
   set members {}
   foreach inst [$block getInsts] {
