@@ -172,8 +172,12 @@ store and the FIFOs). Over a FIFO a net that crosses the column has only M6,
 so the copies at the height of FIFO 3 (y 239 to 256 um) and their logic
 west of it leave the router more crossings than tracks. Sign-off's drc check
 alone on the routed base found one marker at the same place (M6.AUX.3,
-M6 may not bend, at 358.96, 246.59 um, 221 of 1,102 windows). The second
-round was stopped before its routing: its routing keeps the wires of
+M6 may not bend, at 358.96, 246.59 um, 221 of 1,102 windows). On the first
+round's database (a copy of the sign-off configuration pointed at ``eco``,
+``--only drc,routing``, 4 cores), routing failed on the four router
+violations and drc on two M6.AUX.3 markers at the same place (359.57,
+245.50 and 357.17, 245.52 um), with no other marker in its 221 windows. The
+second round was stopped before its routing: its routing keeps the wires of
 unchanged nets, so it would not have cleared them.
 
 The mend is in the placement: the copies and the status report's SDI side
