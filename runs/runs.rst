@@ -50,6 +50,9 @@ eighth_pass        bowral_fsc, tree       +40.6       n/a        +14.8      n/a 
 eighth_pass        bowral_fsc, glob. rte  -58.1       -157.2     -11.0      0         n/a    n/a
 eighth_pass        bowral_fsc, GDS        -3.8        n/a        -25.2      0         4      n/a
 eighth_pass        bowral_fsc, ECO        -2.6        n/a        +2.8       0         4      n/a
+ninth_pass         bowral_fsc, tree       +41.9       n/a        +14.2      n/a       n/a    n/a
+ninth_pass         bowral_fsc, glob. rte  -40.9       -108.9     -13.5      0         n/a    n/a
+ninth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0         0      n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -126,3 +129,8 @@ first ECO round on sign-off's extraction (hold: shift at FF), with the
 router's DRC count after its twelve passes; the ECO row is the first round's
 own timing after routing (hold: func at FF), with the violations that its
 routing repair left (Eighth pass).
+
+``ninth_pass``: the top from placement with the SDI side in the gap west of
+the link FIFOs. The tree and global-routing rows are the flow's; the GDS row
+is the routed base with the router's DRC count, not yet timed on sign-off's
+extraction (Ninth pass).

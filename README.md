@@ -24,7 +24,7 @@ identical netlists, DEF and SPEF (date lines aside), sign-off figures and
 hand-off views; release 1.1's extra stage was built by make from committed
 files on those databases (release note, Reproduction and times).
 
-Main carries, after release 1.1, four further passes and a set of RTL
+Main carries, after release 1.1, five further passes and a set of RTL
 changes. Nothing of them is released, and release 1.1 is built from commit
 5a89793.
 
@@ -81,13 +81,22 @@ changes. Nothing of them is released, and release 1.1 is built from commit
   status were placed in the middle of the die (design review R21).
 - The eighth pass (`runs/eighth_pass.rst`) laid the top out again from
   placement on the seventh pass's netlist and partition, with the
-  formatters' per-line copies placed east beside the status report's SDI
+  formatters' per-line copies moved east beside the status report's SDI
   side (design review R21) and BUFx12f at the clock muxes' buffers, roots
   and lane trunks (R22). On its routed base every clock tree meets its
   limits at SS, TT and FF: at SS `core_clk` reaches its registers at 404.4
   to 484.6 ps (skew 80.1 ps), `sdi_clk` at 276.8 to 316.6 ps (skew 39.8 ps)
-  and `lane_clk_3` at up to 333.7 ps. Its ECO rounds, the top's sign-off
-  and the release are to follow.
+  and `lane_clk_3` at up to 333.7 ps. The copies' logic stayed west of the
+  link FIFOs, and their nets crowded M6 over FIFO 3: the first ECO round's
+  routing left four violations there (func setup -2.6 ps at SS after it),
+  and sign-off's routing and drc checks fail on them.
+- The ninth pass (`runs/ninth_pass.rst`) places the copies and the status
+  report's SDI side in the gap west of the FIFOs instead. Its base routed
+  with no violation, `sdi_clk` at 271.6 to 298.7 ps (skew 27.1 ps), but
+  `core_clk`'s skew is 122.6 ps at SS (112.0 and 109.8 ps at TT and FF),
+  since the link readers' registers moved off and came on a late branch.
+  Neither pass has a final database; the top's sign-off and the release
+  are to follow.
 
 ![bowral_fsc after routing, M2 to M9](runs/bowral_fsc_final.png)
 
