@@ -112,12 +112,12 @@ R20    serious   The tree builder's own rule on the tree's root     The wide rul
                  routing then took that rule off: core_clk 493.5                                                         routed base: every tree
                  to 616.0 ps, skew 122.5 ps (sixth pass, first                                                           met (core skew 92.9 ps)
                  base).
-R21    serious   The formatters' per-line copies of configuration   The copies move east with the status report's SDI    own-clock-tree on the
-                 and status (RTL change 2) are placed where the     side, and global placement runs again with both      eighth pass's routed
-                 status report's SDI side stood before the move     groups held there, so that the copies' byte          base: sdi_clk 276.8 to
-                 east, and the move does not take them: sdi_clk     selection and link 0's raster registers follow.      316.6 ps, skew 39.8 ps
-                 412.0 to 545.6 ps, skew 133.7 ps (seventh pass,                                                         at SS
-                 routed base).
+R21    serious   The formatters' per-line copies of configuration   The copies and the status report's SDI side move     own-clock-tree on the
+                 and status (RTL change 2) are placed where the     into the gap between the line store and the link     ninth pass's routed
+                 status report's SDI side stood before the move     FIFOs, and global placement runs again with them     base: sdi_clk 271.6 to
+                 east, and the move does not take them: sdi_clk     held there. Moved east of the FIFOs (eighth pass),   298.7 ps, skew 27.1 ps
+                 412.0 to 545.6 ps, skew 133.7 ps (seventh pass,    their logic stayed in the gap and their nets         at SS; core_clk skew
+                 routed base).                                      crowded M6 over FIFO 3.                              122.6 ps, open
 R22    minor     lane_clk_3 reached 350.0 ps against 350 (seventh   BUFx12f at the mux buffers, the core and SDI roots   own-clock-tree on the
                  pass): the BUFx24 mux buffers and roots and the    and every lane trunk stage.                          eighth pass's routed
                  BUFx16f trunk repeaters load the AO21x2 clock                                                           base: lane_clk_3
@@ -126,6 +126,7 @@ R22    minor     lane_clk_3 reached 350.0 ps against 350 (seventh   BUFx12f at t
 
 The fixes of R14 to R17 stand in the fifth pass, whose database ``eco2``
 meets the clock figures given but fails sign-off on drc, routing and
-electrical. R19 to R22 stand in the eighth pass, whose routed base meets
-every clock target; it has no final database or whole sign-off of the top
-yet (``signoff/pending``). None of them is released.
+electrical. R19, R20 and R22 stand in the eighth and ninth passes, R21 as
+given in the ninth, whose routed base misses the core clock's skew; neither
+has a final database or whole sign-off of the top yet
+(``signoff/pending``). None of them is released.
