@@ -81,7 +81,21 @@ link reader's (``u_store.g_link[1].u_reader.group_final``), and the link
 readers' registers are the late branch seen at the clock-tree stage. With
 the gap taken by the SDI side, core logic that stood there in the eighth
 pass now stands further off, and the tree builder reached it over longer
-leaf wires. The routed base is therefore not a base for the release; the
+leaf wires. The stage table of the latest register (``make clock-paths``
+on the base database, flat at SS) ends:
+
+==============================  ============  =========  =====  =======  ======
+cell                            wire in (um)  fF         delay  arrival  fanout
+==============================  ============  =========  =====  =======  ======
+``clkbuf_3_6_0_clk_regs``       27.6          42.1       32.3   349.2    11
+``clkbuf_6_55_0_clk_regs``      194.0         41.1       86.4   435.7    17
+``clkbuf_leaf_238_clk_regs``    179.0         8.1        110.8  546.5    13
+==============================  ============  =========  =====  =======  ======
+
+A leaf net of 179 um for 13 registers means that the tree builder put
+registers far apart on one leaf. The earliest register,
+``u_front.u_merge.slot[1][205]``, is reached at 424.6 ps through a trim
+buffer. The routed base is therefore not a base for the release; the
 eighth pass's core tree (80.1 ps) shows what the gap held before.
 
 ``runs/bowral_fsc_ninth_place.png`` shows the placed base, one colour per
