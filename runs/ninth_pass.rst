@@ -102,6 +102,14 @@ eighth pass's core tree (80.1 ps) shows what the gap held before.
 unit, drawn by ``scripts/placement_boxes.tcl`` and
 ``scripts/layout_picture.py``.
 
+A trial from placement (not kept, flow unchanged) split the groups: the
+copies (467 registers) in the gap, the status report's SDI side (368) in the
+strip east of the FIFOs. At the clock-tree stage on placement parasitics at
+SS, core registers were reached at 522.0 to 755.0 ps and SDI registers at
+383.2 to 448.0 ps, the core tree better than in both passes; but 780 nets
+crossed the FIFO column, 159 of them within FIFO 3's height (eighth pass
+155), so the crowding over FIFO 3 would likely return. It was not routed.
+
 Open
 ----
 
