@@ -116,7 +116,9 @@ Open
 - ``core_clk`` skew on this base (122.6 ps at SS). Either the core tree is
   mended on this placement (the late leaf nets of the link readers), or the
   SDI side takes only part of the gap.
-- No ECO round has run on this base; sign-off's drc and routing checks on it
-  had not finished when this record was written.
+- No ECO round has run on this base. Sign-off's drc and routing checks
+  alone on it (a copy of the configuration pointed at the base, ``--only
+  drc,routing``, 4 cores, 31 min for drc) passed, drc on 221 of 1,102
+  windows.
 - The top's sign-off, own checks, scan shift simulation, hand-off package
   and release 1.2 wait for a final database that meets every target.
