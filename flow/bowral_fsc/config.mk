@@ -73,9 +73,11 @@ export SCAN_TREE_CHAINS      = clk 25 sdi_clk_muxed 11
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_gpl.tcl
 export SCAN_ENABLE_FREE      = 1
 # The status report's SDI side and the formatters' per-line copies of its configuration and status move beside the
-# formatters, into the gap west of the link FIFOs, after global placement and before the chains are stitched
-# (post_gpl.tcl).
+# formatters after global placement, and global placement runs again with them held, before the chains are stitched
+# (post_gpl.tcl). SDI_SIDE_COLUMN is east (the strip east of the link FIFOs, with the formatters) or gap (between
+# the line store and the link FIFOs).
 export SDI_SIDE_CELLS        = u_status.u_sdi.* u_sdi?.packet_cfg* u_sdi?.packet_status*
+export SDI_SIDE_COLUMN       = east
 
 # PLACEMENT
 # Port buffers are plain buffers; the flow would otherwise take a delay cell, which the hold repair may use.
@@ -121,6 +123,8 @@ export CLOCK_TRIM_NETS                 = clk sdi_clk_muxed
 export CLOCK_TRIM_PARTITION_NET        = clk
 export CLOCK_TRIM_PARTITION_PIN        = core_clk
 export CLOCK_TRIM_PARTITION_INSERTION ?= 130
+# An SRAM clock pin's own buffer hangs on a tree net whose driver lies within this reach of the pin (post_cts.tcl).
+export SRAM_CLOCK_REACH_UM             = 80
 # Macros leave the registers in channels, and the tree's unbuffered branch nets ran 200 to 360 um once routed
 # round them (120 to 185 ps a stage): a buffer at least every 60 um.
 export CTS_BUF_DISTANCE       = 60

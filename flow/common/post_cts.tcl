@@ -74,7 +74,10 @@ foreach {iterm root} $::sram_clock_pins {
     utl::error FLW 902 "$pin_name: no leaf buffer on [$root getName]"
   }
 
-  # Walk up from the leaf to the net whose arrival fits best
+  # Walk up from the leaf to the net whose arrival fits best. With SRAM_CLOCK_REACH_UM set, a net whose driver lies
+  # further than that from the pin is passed over (the leaf's own input net stays the fallback): the buffer's wire
+  # to the pin hangs on the chosen net, and on a tree net driven from 200 um away it made every branch behind that
+  # net the tree's latest, by 60 ps and more at SS (tenth pass).
   set target [expr {[tree_arrival $nearest] - $sram_lead - $sram_buffer_delay}]
   set source_net [[$nearest findITerm A] getNet]
   set source_driver ""
@@ -89,6 +92,13 @@ foreach {iterm root} $::sram_clock_pins {
     }
     if {$driver eq "" || ![tree_repeater $driver]} {
       break
+    }
+    if {[info exists ::env(SRAM_CLOCK_REACH_UM)] && $net ne [[$nearest findITerm A] getNet]} {
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH_UM)]} {
+        set net [[$driver findITerm A] getNet]
+        continue
+      }
     }
     set error [expr {abs([tree_arrival $driver] - $target)}]
     if {$error < $best_error} {
@@ -110,6 +120,13 @@ foreach {iterm root} $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   utl::report "$pin_name on [$source_net getName] through clkbuf_sram_$sram_index, leaf [$nearest getName]"
   incr sram_index
+}
+# Latency matching moves registers off tree nets behind its delay chains, and the SRAM buffers hang on tree nets,
+# so a net that drove registers when the wide rule was decided may drive none now: the rule is decided again.
+if {[llength [info procs wide_tree_nets]]} {
+  foreach root_name $::env(CLOCK_TRIM_NETS) {
+    utl::report "Wide rule on [wide_tree_nets $root_name] more nets of the tree below $root_name"
+  }
 }
 detailed_placement
 estimate_parasitics -placement
