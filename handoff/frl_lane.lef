@@ -14,7 +14,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 4.704 127.008 4.728 ;
+        RECT  126.924 3.744 127.008 3.768 ;
     END
   END core_clk
   PIN core_rst_n
@@ -22,7 +22,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.48 127.008 60.504 ;
+        RECT  126.924 48.288 127.008 48.312 ;
     END
   END core_rst_n
   PIN frl_data[0]
@@ -38,7 +38,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 36.576 0.084 36.6 ;
+        RECT  0 36.672 0.084 36.696 ;
     END
   END frl_data[10]
   PIN frl_data[11]
@@ -46,7 +46,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 36.768 0.084 36.792 ;
+        RECT  0 37.056 0.084 37.08 ;
     END
   END frl_data[11]
   PIN frl_data[12]
@@ -54,7 +54,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.016 0.084 38.04 ;
+        RECT  0 37.344 0.084 37.368 ;
     END
   END frl_data[12]
   PIN frl_data[13]
@@ -62,7 +62,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 36.672 0.084 36.696 ;
+        RECT  0 37.44 0.084 37.464 ;
     END
   END frl_data[13]
   PIN frl_data[14]
@@ -70,7 +70,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.632 0.084 37.656 ;
+        RECT  0 38.4 0.084 38.424 ;
     END
   END frl_data[14]
   PIN frl_data[15]
@@ -78,7 +78,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.592 0.084 38.616 ;
+        RECT  0 39.072 0.084 39.096 ;
     END
   END frl_data[15]
   PIN frl_data[16]
@@ -86,7 +86,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.552 0.084 39.576 ;
+        RECT  0 38.592 0.084 38.616 ;
     END
   END frl_data[16]
   PIN frl_data[17]
@@ -94,7 +94,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.208 0.084 38.232 ;
+        RECT  0 38.016 0.084 38.04 ;
     END
   END frl_data[17]
   PIN frl_data[18]
@@ -102,7 +102,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.92 0.084 37.944 ;
+        RECT  0 37.632 0.084 37.656 ;
     END
   END frl_data[18]
   PIN frl_data[19]
@@ -110,7 +110,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.976 0.084 39 ;
+        RECT  0 41.76 0.084 41.784 ;
     END
   END frl_data[19]
   PIN frl_data[1]
@@ -118,7 +118,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.08 0.084 46.104 ;
+        RECT  0 47.52 0.084 47.544 ;
     END
   END frl_data[1]
   PIN frl_data[20]
@@ -134,7 +134,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.176 0.084 46.2 ;
+        RECT  0 47.04 0.084 47.064 ;
     END
   END frl_data[21]
   PIN frl_data[22]
@@ -142,7 +142,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.568 0.084 41.592 ;
+        RECT  0 39.456 0.084 39.48 ;
     END
   END frl_data[22]
   PIN frl_data[23]
@@ -150,7 +150,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.688 0.084 38.712 ;
+        RECT  0 39.552 0.084 39.576 ;
     END
   END frl_data[23]
   PIN frl_data[24]
@@ -158,7 +158,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.728 0.084 37.752 ;
+        RECT  0 37.152 0.084 37.176 ;
     END
   END frl_data[24]
   PIN frl_data[25]
@@ -166,7 +166,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.424 0.084 47.448 ;
+        RECT  0 48.192 0.084 48.216 ;
     END
   END frl_data[25]
   PIN frl_data[26]
@@ -174,7 +174,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.448 0.084 44.472 ;
+        RECT  0 44.064 0.084 44.088 ;
     END
   END frl_data[26]
   PIN frl_data[27]
@@ -182,7 +182,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.24 0.084 42.264 ;
+        RECT  0 42.048 0.084 42.072 ;
     END
   END frl_data[27]
   PIN frl_data[28]
@@ -190,7 +190,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.648 0.084 39.672 ;
+        RECT  0 40.608 0.084 40.632 ;
     END
   END frl_data[28]
   PIN frl_data[29]
@@ -198,7 +198,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.8 0.084 40.824 ;
+        RECT  0 41.568 0.084 41.592 ;
     END
   END frl_data[29]
   PIN frl_data[2]
@@ -206,7 +206,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.824 0.084 49.848 ;
+        RECT  0 48.768 0.084 48.792 ;
     END
   END frl_data[2]
   PIN frl_data[30]
@@ -214,7 +214,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.896 0.084 40.92 ;
+        RECT  0 41.184 0.084 41.208 ;
     END
   END frl_data[30]
   PIN frl_data[31]
@@ -222,7 +222,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.544 0.084 44.568 ;
+        RECT  0 44.448 0.084 44.472 ;
     END
   END frl_data[31]
   PIN frl_data[32]
@@ -238,7 +238,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.936 0.084 39.96 ;
+        RECT  0 40.224 0.084 40.248 ;
     END
   END frl_data[33]
   PIN frl_data[34]
@@ -254,7 +254,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.36 0.084 39.384 ;
+        RECT  0 39.264 0.084 39.288 ;
     END
   END frl_data[35]
   PIN frl_data[36]
@@ -262,7 +262,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.336 0.084 42.36 ;
+        RECT  0 44.256 0.084 44.28 ;
     END
   END frl_data[36]
   PIN frl_data[37]
@@ -270,7 +270,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.072 0.084 39.096 ;
+        RECT  0 38.208 0.084 38.232 ;
     END
   END frl_data[37]
   PIN frl_data[38]
@@ -278,7 +278,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.472 0.084 41.496 ;
+        RECT  0 40.416 0.084 40.44 ;
     END
   END frl_data[38]
   PIN frl_data[39]
@@ -286,7 +286,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.512 0.084 40.536 ;
+        RECT  0 40.32 0.084 40.344 ;
     END
   END frl_data[39]
   PIN frl_data[3]
@@ -294,7 +294,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.4 0.084 50.424 ;
+        RECT  0 50.592 0.084 50.616 ;
     END
   END frl_data[3]
   PIN frl_data[40]
@@ -302,7 +302,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.536 0.084 37.56 ;
+        RECT  0 38.688 0.084 38.712 ;
     END
   END frl_data[40]
   PIN frl_data[41]
@@ -310,7 +310,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.456 0.084 39.48 ;
+        RECT  0 37.92 0.084 37.944 ;
     END
   END frl_data[41]
   PIN frl_data[42]
@@ -318,7 +318,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.44 0.084 37.464 ;
+        RECT  0 36.864 0.084 36.888 ;
     END
   END frl_data[42]
   PIN frl_data[43]
@@ -326,7 +326,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.88 0.084 38.904 ;
+        RECT  0 37.824 0.084 37.848 ;
     END
   END frl_data[43]
   PIN frl_data[44]
@@ -334,7 +334,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.056 0.084 37.08 ;
+        RECT  0 38.112 0.084 38.136 ;
     END
   END frl_data[44]
   PIN frl_data[45]
@@ -342,7 +342,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.304 0.084 38.328 ;
+        RECT  0 38.88 0.084 38.904 ;
     END
   END frl_data[45]
   PIN frl_data[46]
@@ -350,7 +350,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.216 0.084 45.24 ;
+        RECT  0 41.088 0.084 41.112 ;
     END
   END frl_data[46]
   PIN frl_data[47]
@@ -358,7 +358,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.28 0.084 41.304 ;
+        RECT  0 42.144 0.084 42.168 ;
     END
   END frl_data[47]
   PIN frl_data[48]
@@ -366,7 +366,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.296 0.084 43.32 ;
+        RECT  0 43.2 0.084 43.224 ;
     END
   END frl_data[48]
   PIN frl_data[49]
@@ -374,7 +374,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.776 0.084 43.8 ;
+        RECT  0 48 0.084 48.024 ;
     END
   END frl_data[49]
   PIN frl_data[4]
@@ -382,7 +382,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.648 0.084 51.672 ;
+        RECT  0 46.656 0.084 46.68 ;
     END
   END frl_data[4]
   PIN frl_data[50]
@@ -390,7 +390,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.032 0.084 40.056 ;
+        RECT  0 40.704 0.084 40.728 ;
     END
   END frl_data[50]
   PIN frl_data[51]
@@ -398,7 +398,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.784 0.084 38.808 ;
+        RECT  0 38.976 0.084 39 ;
     END
   END frl_data[51]
   PIN frl_data[52]
@@ -406,7 +406,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.112 0.084 38.136 ;
+        RECT  0 38.496 0.084 38.52 ;
     END
   END frl_data[52]
   PIN frl_data[53]
@@ -414,7 +414,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.584 0.084 43.608 ;
+        RECT  0 44.16 0.084 44.184 ;
     END
   END frl_data[53]
   PIN frl_data[54]
@@ -422,7 +422,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.824 0.084 37.848 ;
+        RECT  0 40.992 0.084 41.016 ;
     END
   END frl_data[54]
   PIN frl_data[55]
@@ -430,7 +430,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.264 0.084 39.288 ;
+        RECT  0 39.84 0.084 39.864 ;
     END
   END frl_data[55]
   PIN frl_data[56]
@@ -438,7 +438,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.224 0.084 40.248 ;
+        RECT  0 40.128 0.084 40.152 ;
     END
   END frl_data[56]
   PIN frl_data[57]
@@ -446,7 +446,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 36.864 0.084 36.888 ;
+        RECT  0 38.784 0.084 38.808 ;
     END
   END frl_data[57]
   PIN frl_data[58]
@@ -454,7 +454,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.152 0.084 37.176 ;
+        RECT  0 37.536 0.084 37.56 ;
     END
   END frl_data[58]
   PIN frl_data[59]
@@ -462,7 +462,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.496 0.084 38.52 ;
+        RECT  0 39.648 0.084 39.672 ;
     END
   END frl_data[59]
   PIN frl_data[5]
@@ -470,7 +470,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.312 0.084 45.336 ;
+        RECT  0 45.888 0.084 45.912 ;
     END
   END frl_data[5]
   PIN frl_data[60]
@@ -478,7 +478,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.4 0.084 38.424 ;
+        RECT  0 38.304 0.084 38.328 ;
     END
   END frl_data[60]
   PIN frl_data[61]
@@ -486,7 +486,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.608 0.084 40.632 ;
+        RECT  0 36.768 0.084 36.792 ;
     END
   END frl_data[61]
   PIN frl_data[62]
@@ -494,7 +494,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.32 0.084 40.344 ;
+        RECT  0 39.36 0.084 39.384 ;
     END
   END frl_data[62]
   PIN frl_data[63]
@@ -502,7 +502,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.84 0.084 39.864 ;
+        RECT  0 39.744 0.084 39.768 ;
     END
   END frl_data[63]
   PIN frl_data[64]
@@ -510,7 +510,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.416 0.084 40.44 ;
+        RECT  0 41.376 0.084 41.4 ;
     END
   END frl_data[64]
   PIN frl_data[65]
@@ -518,7 +518,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.376 0.084 41.4 ;
+        RECT  0 41.28 0.084 41.304 ;
     END
   END frl_data[65]
   PIN frl_data[66]
@@ -526,7 +526,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.184 0.084 41.208 ;
+        RECT  0 40.8 0.084 40.824 ;
     END
   END frl_data[66]
   PIN frl_data[67]
@@ -534,7 +534,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.088 0.084 41.112 ;
+        RECT  0 40.896 0.084 40.92 ;
     END
   END frl_data[67]
   PIN frl_data[68]
@@ -542,7 +542,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 39.744 0.084 39.768 ;
+        RECT  0 40.512 0.084 40.536 ;
     END
   END frl_data[68]
   PIN frl_data[69]
@@ -550,7 +550,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.128 0.084 40.152 ;
+        RECT  0 39.936 0.084 39.96 ;
     END
   END frl_data[69]
   PIN frl_data[6]
@@ -558,7 +558,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.352 0.084 44.376 ;
+        RECT  0 45.312 0.084 45.336 ;
     END
   END frl_data[6]
   PIN frl_data[70]
@@ -566,7 +566,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.704 0.084 40.728 ;
+        RECT  0 40.032 0.084 40.056 ;
     END
   END frl_data[70]
   PIN frl_data[71]
@@ -574,7 +574,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 40.992 0.084 41.016 ;
+        RECT  0 41.472 0.084 41.496 ;
     END
   END frl_data[71]
   PIN frl_data[7]
@@ -582,7 +582,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.816 0.084 42.84 ;
+        RECT  0 42.624 0.084 42.648 ;
     END
   END frl_data[7]
   PIN frl_data[8]
@@ -590,7 +590,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.248 0.084 37.272 ;
+        RECT  0 37.728 0.084 37.752 ;
     END
   END frl_data[8]
   PIN frl_data[9]
@@ -598,7 +598,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 37.344 0.084 37.368 ;
+        RECT  0 37.248 0.084 37.272 ;
     END
   END frl_data[9]
   PIN lane_clk
@@ -606,7 +606,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  2.016 0 2.04 0.084 ;
+        RECT  1.344 0 1.368 0.084 ;
     END
   END lane_clk
   PIN lane_id[0]
@@ -614,7 +614,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 38.592 127.008 38.616 ;
+        RECT  126.924 39.072 127.008 39.096 ;
     END
   END lane_id[0]
   PIN lane_id[1]
@@ -622,7 +622,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 39.36 127.008 39.384 ;
+        RECT  126.924 39.168 127.008 39.192 ;
     END
   END lane_id[1]
   PIN lane_rst_n
@@ -630,7 +630,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.656 0 46.68 0.084 ;
+        RECT  45.6 0 45.624 0.084 ;
     END
   END lane_rst_n
   PIN lane_up
@@ -638,7 +638,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.096 127.008 60.12 ;
+        RECT  126.924 59.232 127.008 59.256 ;
     END
   END lane_up
   PIN rd_ctrl[0]
@@ -646,7 +646,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.496 127.008 2.52 ;
+        RECT  126.924 5.568 127.008 5.592 ;
     END
   END rd_ctrl[0]
   PIN rd_ctrl[1]
@@ -654,7 +654,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 11.712 127.008 11.736 ;
+        RECT  126.924 7.584 127.008 7.608 ;
     END
   END rd_ctrl[1]
   PIN rd_ctrl[2]
@@ -662,7 +662,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 20.064 127.008 20.088 ;
+        RECT  126.924 19.488 127.008 19.512 ;
     END
   END rd_ctrl[2]
   PIN rd_ctrl[3]
@@ -670,7 +670,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 29.376 127.008 29.4 ;
+        RECT  126.924 28.224 127.008 28.248 ;
     END
   END rd_ctrl[3]
   PIN rd_data[0]
@@ -678,7 +678,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.824 127.008 1.848 ;
+        RECT  126.924 2.4 127.008 2.424 ;
     END
   END rd_data[0]
   PIN rd_data[10]
@@ -686,7 +686,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 5.28 127.008 5.304 ;
+        RECT  126.924 4.992 127.008 5.016 ;
     END
   END rd_data[10]
   PIN rd_data[11]
@@ -694,7 +694,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 4.224 127.008 4.248 ;
+        RECT  126.924 3.648 127.008 3.672 ;
     END
   END rd_data[11]
   PIN rd_data[12]
@@ -702,7 +702,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.304 127.008 2.328 ;
+        RECT  126.924 3.072 127.008 3.096 ;
     END
   END rd_data[12]
   PIN rd_data[13]
@@ -710,7 +710,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.536 127.008 1.56 ;
+        RECT  126.924 1.248 127.008 1.272 ;
     END
   END rd_data[13]
   PIN rd_data[14]
@@ -726,7 +726,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.648 127.008 3.672 ;
+        RECT  126.924 4.032 127.008 4.056 ;
     END
   END rd_data[15]
   PIN rd_data[16]
@@ -734,7 +734,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 5.856 127.008 5.88 ;
+        RECT  126.924 5.952 127.008 5.976 ;
     END
   END rd_data[16]
   PIN rd_data[17]
@@ -742,7 +742,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 6.048 127.008 6.072 ;
+        RECT  126.924 6.144 127.008 6.168 ;
     END
   END rd_data[17]
   PIN rd_data[18]
@@ -750,7 +750,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 7.008 127.008 7.032 ;
+        RECT  126.924 8.544 127.008 8.568 ;
     END
   END rd_data[18]
   PIN rd_data[19]
@@ -758,7 +758,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 8.928 127.008 8.952 ;
+        RECT  126.924 12.384 127.008 12.408 ;
     END
   END rd_data[19]
   PIN rd_data[1]
@@ -766,7 +766,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.248 127.008 1.272 ;
+        RECT  126.924 1.152 127.008 1.176 ;
     END
   END rd_data[1]
   PIN rd_data[20]
@@ -774,7 +774,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 7.776 127.008 7.8 ;
+        RECT  126.924 7.104 127.008 7.128 ;
     END
   END rd_data[20]
   PIN rd_data[21]
@@ -782,7 +782,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 6.336 127.008 6.36 ;
+        RECT  126.924 8.928 127.008 8.952 ;
     END
   END rd_data[21]
   PIN rd_data[22]
@@ -790,7 +790,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 6.816 127.008 6.84 ;
+        RECT  126.924 8.16 127.008 8.184 ;
     END
   END rd_data[22]
   PIN rd_data[23]
@@ -798,7 +798,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 9.024 127.008 9.048 ;
+        RECT  126.924 6.912 127.008 6.936 ;
     END
   END rd_data[23]
   PIN rd_data[24]
@@ -806,7 +806,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 10.848 127.008 10.872 ;
+        RECT  126.924 11.712 127.008 11.736 ;
     END
   END rd_data[24]
   PIN rd_data[25]
@@ -814,7 +814,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 7.872 127.008 7.896 ;
+        RECT  126.924 6.432 127.008 6.456 ;
     END
   END rd_data[25]
   PIN rd_data[26]
@@ -822,7 +822,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 10.752 127.008 10.776 ;
+        RECT  126.924 9.408 127.008 9.432 ;
     END
   END rd_data[26]
   PIN rd_data[27]
@@ -830,7 +830,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 10.08 127.008 10.104 ;
+        RECT  126.924 11.04 127.008 11.064 ;
     END
   END rd_data[27]
   PIN rd_data[28]
@@ -838,7 +838,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 9.504 127.008 9.528 ;
+        RECT  126.924 11.136 127.008 11.16 ;
     END
   END rd_data[28]
   PIN rd_data[29]
@@ -846,7 +846,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 8.832 127.008 8.856 ;
+        RECT  126.924 7.68 127.008 7.704 ;
     END
   END rd_data[29]
   PIN rd_data[2]
@@ -854,7 +854,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.208 127.008 2.232 ;
+        RECT  126.924 1.536 127.008 1.56 ;
     END
   END rd_data[2]
   PIN rd_data[30]
@@ -862,7 +862,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 11.424 127.008 11.448 ;
+        RECT  126.924 8.256 127.008 8.28 ;
     END
   END rd_data[30]
   PIN rd_data[31]
@@ -870,7 +870,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 11.52 127.008 11.544 ;
+        RECT  126.924 9.312 127.008 9.336 ;
     END
   END rd_data[31]
   PIN rd_data[32]
@@ -878,7 +878,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 17.472 127.008 17.496 ;
+        RECT  126.924 13.632 127.008 13.656 ;
     END
   END rd_data[32]
   PIN rd_data[33]
@@ -886,7 +886,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 16.416 127.008 16.44 ;
+        RECT  126.924 15.264 127.008 15.288 ;
     END
   END rd_data[33]
   PIN rd_data[34]
@@ -894,7 +894,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 17.184 127.008 17.208 ;
+        RECT  126.924 17.28 127.008 17.304 ;
     END
   END rd_data[34]
   PIN rd_data[35]
@@ -902,7 +902,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 18.336 127.008 18.36 ;
+        RECT  126.924 18.528 127.008 18.552 ;
     END
   END rd_data[35]
   PIN rd_data[36]
@@ -910,7 +910,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 18.624 127.008 18.648 ;
+        RECT  126.924 17.184 127.008 17.208 ;
     END
   END rd_data[36]
   PIN rd_data[37]
@@ -918,7 +918,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 18.048 127.008 18.072 ;
+        RECT  126.924 18.816 127.008 18.84 ;
     END
   END rd_data[37]
   PIN rd_data[38]
@@ -926,7 +926,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 15.648 127.008 15.672 ;
+        RECT  126.924 17.568 127.008 17.592 ;
     END
   END rd_data[38]
   PIN rd_data[39]
@@ -934,7 +934,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 18.144 127.008 18.168 ;
+        RECT  126.924 19.776 127.008 19.8 ;
     END
   END rd_data[39]
   PIN rd_data[3]
@@ -942,7 +942,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.592 127.008 2.616 ;
+        RECT  126.924 2.016 127.008 2.04 ;
     END
   END rd_data[3]
   PIN rd_data[40]
@@ -950,7 +950,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 18.432 127.008 18.456 ;
+        RECT  126.924 17.856 127.008 17.88 ;
     END
   END rd_data[40]
   PIN rd_data[41]
@@ -958,7 +958,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 17.952 127.008 17.976 ;
+        RECT  126.924 16.224 127.008 16.248 ;
     END
   END rd_data[41]
   PIN rd_data[42]
@@ -966,7 +966,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 19.008 127.008 19.032 ;
+        RECT  126.924 20.352 127.008 20.376 ;
     END
   END rd_data[42]
   PIN rd_data[43]
@@ -974,7 +974,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 19.488 127.008 19.512 ;
+        RECT  126.924 18.912 127.008 18.936 ;
     END
   END rd_data[43]
   PIN rd_data[44]
@@ -982,7 +982,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 20.832 127.008 20.856 ;
+        RECT  126.924 18.432 127.008 18.456 ;
     END
   END rd_data[44]
   PIN rd_data[45]
@@ -990,7 +990,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 19.296 127.008 19.32 ;
+        RECT  126.924 17.664 127.008 17.688 ;
     END
   END rd_data[45]
   PIN rd_data[46]
@@ -998,7 +998,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 20.16 127.008 20.184 ;
+        RECT  126.924 21.024 127.008 21.048 ;
     END
   END rd_data[46]
   PIN rd_data[47]
@@ -1006,7 +1006,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 20.352 127.008 20.376 ;
+        RECT  126.924 19.68 127.008 19.704 ;
     END
   END rd_data[47]
   PIN rd_data[48]
@@ -1014,7 +1014,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 21.12 127.008 21.144 ;
+        RECT  126.924 21.792 127.008 21.816 ;
     END
   END rd_data[48]
   PIN rd_data[49]
@@ -1022,7 +1022,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 23.232 127.008 23.256 ;
+        RECT  126.924 23.424 127.008 23.448 ;
     END
   END rd_data[49]
   PIN rd_data[4]
@@ -1030,7 +1030,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 0.768 127.008 0.792 ;
+        RECT  126.924 1.344 127.008 1.368 ;
     END
   END rd_data[4]
   PIN rd_data[50]
@@ -1038,7 +1038,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 22.176 127.008 22.2 ;
+        RECT  126.924 22.848 127.008 22.872 ;
     END
   END rd_data[50]
   PIN rd_data[51]
@@ -1046,7 +1046,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 24.192 127.008 24.216 ;
+        RECT  126.924 24.288 127.008 24.312 ;
     END
   END rd_data[51]
   PIN rd_data[52]
@@ -1054,7 +1054,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 23.904 127.008 23.928 ;
+        RECT  126.924 25.056 127.008 25.08 ;
     END
   END rd_data[52]
   PIN rd_data[53]
@@ -1062,7 +1062,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 25.248 127.008 25.272 ;
+        RECT  126.924 25.152 127.008 25.176 ;
     END
   END rd_data[53]
   PIN rd_data[54]
@@ -1070,7 +1070,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 24.672 127.008 24.696 ;
+        RECT  126.924 24.576 127.008 24.6 ;
     END
   END rd_data[54]
   PIN rd_data[55]
@@ -1078,7 +1078,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 28.224 127.008 28.248 ;
+        RECT  126.924 29.664 127.008 29.688 ;
     END
   END rd_data[55]
   PIN rd_data[56]
@@ -1086,7 +1086,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 28.992 127.008 29.016 ;
+        RECT  126.924 29.568 127.008 29.592 ;
     END
   END rd_data[56]
   PIN rd_data[57]
@@ -1094,7 +1094,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 24.576 127.008 24.6 ;
+        RECT  126.924 25.344 127.008 25.368 ;
     END
   END rd_data[57]
   PIN rd_data[58]
@@ -1102,7 +1102,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 26.592 127.008 26.616 ;
+        RECT  126.924 27.84 127.008 27.864 ;
     END
   END rd_data[58]
   PIN rd_data[59]
@@ -1110,7 +1110,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 28.32 127.008 28.344 ;
+        RECT  126.924 25.824 127.008 25.848 ;
     END
   END rd_data[59]
   PIN rd_data[5]
@@ -1118,7 +1118,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 0.96 127.008 0.984 ;
+        RECT  126.924 1.92 127.008 1.944 ;
     END
   END rd_data[5]
   PIN rd_data[60]
@@ -1126,7 +1126,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 27.36 127.008 27.384 ;
+        RECT  126.924 28.704 127.008 28.728 ;
     END
   END rd_data[60]
   PIN rd_data[61]
@@ -1134,7 +1134,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 25.152 127.008 25.176 ;
+        RECT  126.924 26.016 127.008 26.04 ;
     END
   END rd_data[61]
   PIN rd_data[62]
@@ -1142,7 +1142,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 27.264 127.008 27.288 ;
+        RECT  126.924 27.552 127.008 27.576 ;
     END
   END rd_data[62]
   PIN rd_data[63]
@@ -1150,7 +1150,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 25.056 127.008 25.08 ;
+        RECT  126.924 25.248 127.008 25.272 ;
     END
   END rd_data[63]
   PIN rd_data[6]
@@ -1158,7 +1158,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 0.864 127.008 0.888 ;
+        RECT  126.924 0.768 127.008 0.792 ;
     END
   END rd_data[6]
   PIN rd_data[7]
@@ -1166,7 +1166,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.112 127.008 2.136 ;
+        RECT  126.924 2.496 127.008 2.52 ;
     END
   END rd_data[7]
   PIN rd_data[8]
@@ -1174,7 +1174,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.36 127.008 3.384 ;
+        RECT  126.924 2.688 127.008 2.712 ;
     END
   END rd_data[8]
   PIN rd_data[9]
@@ -1182,7 +1182,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.344 127.008 1.368 ;
+        RECT  126.924 1.824 127.008 1.848 ;
     END
   END rd_data[9]
   PIN rd_mark[0]
@@ -1190,7 +1190,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 12.288 127.008 12.312 ;
+        RECT  126.924 7.776 127.008 7.8 ;
     END
   END rd_mark[0]
   PIN rd_mark[1]
@@ -1198,7 +1198,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 8.64 127.008 8.664 ;
+        RECT  126.924 10.368 127.008 10.392 ;
     END
   END rd_mark[1]
   PIN rd_mark[2]
@@ -1206,7 +1206,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 19.104 127.008 19.128 ;
+        RECT  126.924 20.736 127.008 20.76 ;
     END
   END rd_mark[2]
   PIN rd_mark[3]
@@ -1214,7 +1214,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 25.92 127.008 25.944 ;
+        RECT  126.924 26.112 127.008 26.136 ;
     END
   END rd_mark[3]
   PIN rd_marker
@@ -1222,7 +1222,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 28.128 127.008 28.152 ;
+        RECT  126.924 28.608 127.008 28.632 ;
     END
   END rd_marker
   PIN rd_ready
@@ -1230,7 +1230,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 30.912 127.008 30.936 ;
+        RECT  126.924 31.008 127.008 31.032 ;
     END
   END rd_ready
   PIN rd_req
@@ -1238,7 +1238,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 31.008 127.008 31.032 ;
+        RECT  126.924 31.392 127.008 31.416 ;
     END
   END rd_req
   PIN rd_valid
@@ -1246,7 +1246,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 36.768 127.008 36.792 ;
+        RECT  126.924 38.208 127.008 38.232 ;
     END
   END rd_valid
   PIN scan_en
@@ -1254,7 +1254,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.168 127.008 3.192 ;
+        RECT  126.924 2.976 127.008 3 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1262,7 +1262,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.84 127.008 3.864 ;
+        RECT  126.924 4.128 127.008 4.152 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1270,7 +1270,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.744 127.008 3.768 ;
+        RECT  126.924 4.224 127.008 4.248 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1278,7 +1278,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.072 127.008 3.096 ;
+        RECT  126.924 3.264 127.008 3.288 ;
     END
   END scan_in[11]
   PIN scan_in[1]
@@ -1286,7 +1286,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 4.128 127.008 4.152 ;
+        RECT  126.924 2.592 127.008 2.616 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1294,7 +1294,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.688 127.008 2.712 ;
+        RECT  126.924 4.32 127.008 4.344 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1310,7 +1310,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 4.512 127.008 4.536 ;
+        RECT  126.924 3.84 127.008 3.864 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1318,7 +1318,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.552 127.008 3.576 ;
+        RECT  126.924 3.456 127.008 3.48 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1326,7 +1326,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.976 127.008 3 ;
+        RECT  126.924 3.552 127.008 3.576 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1334,7 +1334,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 4.32 127.008 4.344 ;
+        RECT  126.924 3.168 127.008 3.192 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1342,7 +1342,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.456 127.008 3.48 ;
+        RECT  126.924 2.784 127.008 2.808 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1350,7 +1350,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 4.032 127.008 4.056 ;
+        RECT  126.924 3.36 127.008 3.384 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1358,7 +1358,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.632 127.008 1.656 ;
+        RECT  126.924 2.112 127.008 2.136 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1366,7 +1366,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.056 127.008 1.08 ;
+        RECT  126.924 1.632 127.008 1.656 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1374,7 +1374,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.728 127.008 1.752 ;
+        RECT  126.924 0.96 127.008 0.984 ;
     END
   END scan_out[11]
   PIN scan_out[1]
@@ -1382,7 +1382,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.016 127.008 2.04 ;
+        RECT  126.924 2.208 127.008 2.232 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1390,7 +1390,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 7.2 127.008 7.224 ;
+        RECT  126.924 8.064 127.008 8.088 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1398,7 +1398,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.92 127.008 1.944 ;
+        RECT  126.924 0.864 127.008 0.888 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1406,7 +1406,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 4.416 127.008 4.44 ;
+        RECT  126.924 8.64 127.008 8.664 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1414,7 +1414,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 3.264 127.008 3.288 ;
+        RECT  126.924 1.056 127.008 1.08 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1422,7 +1422,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.4 127.008 2.424 ;
+        RECT  126.924 1.44 127.008 1.464 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1430,7 +1430,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.784 127.008 2.808 ;
+        RECT  126.924 2.88 127.008 2.904 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1438,7 +1438,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.44 127.008 1.464 ;
+        RECT  126.924 2.304 127.008 2.328 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1446,7 +1446,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 1.152 127.008 1.176 ;
+        RECT  126.924 1.728 127.008 1.752 ;
     END
   END scan_out[9]
   PIN st_clear
@@ -1454,7 +1454,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.96 127.008 60.984 ;
+        RECT  126.924 59.616 127.008 59.64 ;
     END
   END st_clear
   PIN st_code_err[0]
@@ -1462,7 +1462,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.136 127.008 59.16 ;
+        RECT  126.924 58.944 127.008 58.968 ;
     END
   END st_code_err[0]
   PIN st_code_err[10]
@@ -1478,7 +1478,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.768 127.008 60.792 ;
+        RECT  126.924 60.864 127.008 60.888 ;
     END
   END st_code_err[11]
   PIN st_code_err[12]
@@ -1486,7 +1486,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.152 127.008 61.176 ;
+        RECT  126.924 62.208 127.008 62.232 ;
     END
   END st_code_err[12]
   PIN st_code_err[13]
@@ -1494,7 +1494,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.728 127.008 61.752 ;
+        RECT  126.924 61.92 127.008 61.944 ;
     END
   END st_code_err[13]
   PIN st_code_err[14]
@@ -1502,7 +1502,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.92 127.008 61.944 ;
+        RECT  126.924 61.824 127.008 61.848 ;
     END
   END st_code_err[14]
   PIN st_code_err[15]
@@ -1518,7 +1518,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.424 127.008 59.448 ;
+        RECT  126.924 58.656 127.008 58.68 ;
     END
   END st_code_err[1]
   PIN st_code_err[2]
@@ -1526,7 +1526,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.192 127.008 60.216 ;
+        RECT  126.924 58.464 127.008 58.488 ;
     END
   END st_code_err[2]
   PIN st_code_err[3]
@@ -1534,7 +1534,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.904 127.008 59.928 ;
+        RECT  126.924 60.96 127.008 60.984 ;
     END
   END st_code_err[3]
   PIN st_code_err[4]
@@ -1542,7 +1542,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.808 127.008 59.832 ;
+        RECT  126.924 60.768 127.008 60.792 ;
     END
   END st_code_err[4]
   PIN st_code_err[5]
@@ -1550,7 +1550,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.848 127.008 58.872 ;
+        RECT  126.924 61.152 127.008 61.176 ;
     END
   END st_code_err[5]
   PIN st_code_err[6]
@@ -1558,7 +1558,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.56 127.008 58.584 ;
+        RECT  126.924 61.536 127.008 61.56 ;
     END
   END st_code_err[6]
   PIN st_code_err[7]
@@ -1566,7 +1566,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.464 127.008 58.488 ;
+        RECT  126.924 62.304 127.008 62.328 ;
     END
   END st_code_err[7]
   PIN st_code_err[8]
@@ -1574,7 +1574,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.328 127.008 59.352 ;
+        RECT  126.924 61.44 127.008 61.464 ;
     END
   END st_code_err[8]
   PIN st_code_err[9]
@@ -1582,7 +1582,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.712 127.008 59.736 ;
+        RECT  126.924 62.496 127.008 62.52 ;
     END
   END st_code_err[9]
   PIN st_corrected[0]
@@ -1590,7 +1590,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.616 127.008 59.64 ;
+        RECT  126.924 59.712 127.008 59.736 ;
     END
   END st_corrected[0]
   PIN st_corrected[1]
@@ -1598,7 +1598,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.04 127.008 59.064 ;
+        RECT  126.924 60.576 127.008 60.6 ;
     END
   END st_corrected[1]
   PIN st_corrected[2]
@@ -1606,7 +1606,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.232 127.008 59.256 ;
+        RECT  126.924 60.192 127.008 60.216 ;
     END
   END st_corrected[2]
   PIN st_corrected[3]
@@ -1614,7 +1614,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60 127.008 60.024 ;
+        RECT  126.924 60.672 127.008 60.696 ;
     END
   END st_corrected[3]
   PIN st_corrected[4]
@@ -1622,7 +1622,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.864 127.008 60.888 ;
+        RECT  126.924 61.728 127.008 61.752 ;
     END
   END st_corrected[4]
   PIN st_corrected[5]
@@ -1630,7 +1630,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 62.304 127.008 62.328 ;
+        RECT  126.924 62.112 127.008 62.136 ;
     END
   END st_corrected[5]
   PIN st_corrected[6]
@@ -1638,7 +1638,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.536 127.008 61.56 ;
+        RECT  126.924 62.4 127.008 62.424 ;
     END
   END st_corrected[6]
   PIN st_corrected[7]
@@ -1646,7 +1646,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 62.208 127.008 62.232 ;
+        RECT  126.924 61.632 127.008 61.656 ;
     END
   END st_corrected[7]
   PIN st_overflow[0]
@@ -1654,7 +1654,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.288 127.008 60.312 ;
+        RECT  126.924 60.096 127.008 60.12 ;
     END
   END st_overflow[0]
   PIN st_overflow[1]
@@ -1662,7 +1662,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.384 127.008 60.408 ;
+        RECT  126.924 60 127.008 60.024 ;
     END
   END st_overflow[1]
   PIN st_overflow[2]
@@ -1670,7 +1670,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.672 127.008 60.696 ;
+        RECT  126.924 59.04 127.008 59.064 ;
     END
   END st_overflow[2]
   PIN st_overflow[3]
@@ -1678,7 +1678,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.44 127.008 61.464 ;
+        RECT  126.924 60.384 127.008 60.408 ;
     END
   END st_overflow[3]
   PIN st_overflow[4]
@@ -1686,7 +1686,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 62.496 127.008 62.52 ;
+        RECT  126.924 60.48 127.008 60.504 ;
     END
   END st_overflow[4]
   PIN st_overflow[5]
@@ -1694,7 +1694,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.632 127.008 61.656 ;
+        RECT  126.924 61.056 127.008 61.08 ;
     END
   END st_overflow[5]
   PIN st_peak[0]
@@ -1702,7 +1702,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.368 127.008 58.392 ;
+        RECT  126.924 58.848 127.008 58.872 ;
     END
   END st_peak[0]
   PIN st_peak[1]
@@ -1718,7 +1718,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.656 127.008 58.68 ;
+        RECT  126.924 58.368 127.008 58.392 ;
     END
   END st_peak[2]
   PIN st_peak[3]
@@ -1726,7 +1726,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.944 127.008 58.968 ;
+        RECT  126.924 59.424 127.008 59.448 ;
     END
   END st_peak[3]
   PIN st_peak[4]
@@ -1734,7 +1734,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 60.576 127.008 60.6 ;
+        RECT  126.924 59.328 127.008 59.352 ;
     END
   END st_peak[4]
   PIN st_peak[5]
@@ -1742,7 +1742,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.248 127.008 61.272 ;
+        RECT  126.924 59.52 127.008 59.544 ;
     END
   END st_peak[5]
   PIN st_peak[6]
@@ -1750,7 +1750,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.056 127.008 61.08 ;
+        RECT  126.924 59.136 127.008 59.16 ;
     END
   END st_peak[6]
   PIN st_peak[7]
@@ -1758,7 +1758,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 59.52 127.008 59.544 ;
+        RECT  126.924 58.56 127.008 58.584 ;
     END
   END st_peak[7]
   PIN st_uncorr[0]
@@ -1766,7 +1766,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 62.112 127.008 62.136 ;
+        RECT  126.924 59.904 127.008 59.928 ;
     END
   END st_uncorr[0]
   PIN st_uncorr[1]
@@ -1774,7 +1774,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 62.4 127.008 62.424 ;
+        RECT  126.924 59.808 127.008 59.832 ;
     END
   END st_uncorr[1]
   PIN st_uncorr[2]
@@ -1782,7 +1782,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 61.824 127.008 61.848 ;
+        RECT  126.924 60.288 127.008 60.312 ;
     END
   END st_uncorr[2]
   PIN st_uncorr[3]
@@ -1790,7 +1790,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 57.888 127.008 57.912 ;
+        RECT  126.924 61.248 127.008 61.272 ;
     END
   END st_uncorr[3]
   PIN st_uncorr[4]
@@ -1798,7 +1798,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.272 127.008 58.296 ;
+        RECT  126.924 57.984 127.008 58.008 ;
     END
   END st_uncorr[4]
   PIN st_uncorr[5]
@@ -1806,7 +1806,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.176 127.008 58.2 ;
+        RECT  126.924 58.272 127.008 58.296 ;
     END
   END st_uncorr[5]
   PIN st_uncorr[6]
@@ -1814,7 +1814,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 58.08 127.008 58.104 ;
+        RECT  126.924 58.176 127.008 58.2 ;
     END
   END st_uncorr[6]
   PIN st_uncorr[7]
@@ -1822,7 +1822,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 57.984 127.008 58.008 ;
+        RECT  126.924 58.08 127.008 58.104 ;
     END
   END st_uncorr[7]
   PIN test_mode
@@ -1830,7 +1830,7 @@ MACRO frl_lane
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  126.924 2.88 127.008 2.904 ;
+        RECT  126.924 47.904 127.008 47.928 ;
     END
   END test_mode
   PIN VSS
