@@ -1,0 +1,111 @@
+Tenth pass
+==========
+
+The top laid out again from placement on the seventh pass's netlist and
+partition, with the status report's SDI side and the formatters' per-line
+copies east of the link FIFOs again (as in the eighth pass), but kept out of
+the FIFOs' rows; then once more from the clock-tree stage with two mends to
+that stage. Times are on the top's fixed thread count (8, detailed routing
+12).
+
+Placement
+---------
+
+The eighth pass moved the 835 registers of the SDI side and the copies into
+the strip east of the FIFOs (x 361.2 to 373.8 um) with their y kept, and ran
+global placement again with them held. The snapshot's nets then cross the
+FIFO column, and 155 of them had both ends within FIFO 3's rows, so that they
+could only cross over the macro, on M6 and above, where detailed routing left
+its violations. Each FIFO is 6.1 um wide and 16.8 um tall, with 53 um of rows
+between FIFOs. ``post_gpl.tcl`` now moves a register that would land within
+a FIFO's rows (with 2 um to spare) to the nearer row above or below them:
+298 of the 835.
+
+Counted on the placed databases (``scripts`` of the run notes, not kept):
+
+==================================  ===========  ===========  ===========
+figure                              eighth pass  ninth pass   tenth pass
+==================================  ===========  ===========  ===========
+column of the SDI side              east         gap          east
+nets across the FIFO column         862          520          779
+of them within FIFO 3's rows        155          48           56
+==================================  ===========  ===========  ===========
+
+Two other placements were tried and left: the core side's snapshot
+registers held where the first global placement put them (x 134.7 to
+203.2 um: 912 crossing nets, 99 within FIFO 3's rows, and crossing nets
+170 um long), and those of them east of the FIFOs' west edge moved back
+west after the second global placement (807 and 57; at the tree stage the
+moved registers came on the core tree's latest branch). Neither was routed.
+
+First base
+----------
+
+From placement: the tree stage gave setup +39.7 ps and hold +14.9 ps, global
+routing repaired from setup -42.4 ps (264 endpoints, total -52.5 ps) with
+574 hold buffers in 21 min, and detailed routing ended with no violation
+(38 min). On its extraction (``make own-clock-tree`` on the base database),
+flat at SS:
+
+=============  ====================  =========
+clock          registers (ps)        skew
+=============  ====================  =========
+core_clk       419.4 to 558.7        139.3
+sdi_clk        up to 308.9           26.1
+lane_clk_3     up to 333.7           25.4
+=============  ====================  =========
+
+``core_clk`` misses at every corner (121.2 ps at FF). The 161 registers
+after 520 ps hang on 17 leaf nets in the north-east corner (x 342 to
+374 um, y 213 to 270 um), behind two level-6 nets of the tree, each driven
+from x 180 to 186 um:
+
+- Each of them carried an SRAM clock buffer (line store bank 9, link FIFO 3's
+  write clock) placed at its pin, about 200 um from the net's driver. The
+  SRAM hook-up walks up from the leaf nearest the pin to the tree net whose
+  arrival puts the pin about 60 ps ahead, and the buffer's wire to the pin
+  then hangs on that net.
+- Both nets were at the default width. The wide rule goes to tree nets that
+  drive no register, and is decided before latency matching, when these
+  nets still drove registers; matching then moved those registers behind its
+  delay chains.
+
+Stage by stage at SS, ``clkbuf_6_57_0_clk_regs`` reached its output at
+363 ps and the repeater at the far end of its net, ``wire23752``, at 477 ps
+(114 ps for one stage), and its leaves at 538 to 552 ps.
+
+``post_cts.tcl`` now passes over tree nets whose driver lies further than
+``SRAM_CLOCK_REACH_UM`` (80 um) from the SRAM pin, and decides the wide rule
+again once latency matching and the SRAM buffers are in place (17 more nets
+of the core tree). The SRAM lead, which is reported and not a limit, may
+come out smaller.
+
+Second base
+-----------
+
+From the clock-tree stage again with those mends (``make bowral_fsc-final``;
+the SRAM buffers of bank 9 and of FIFO 3's write clock now hang on the nets
+after the two repeaters, ``net23751`` and ``net23757``). The tree stage gave
+setup +39.7 ps and hold +14.9 ps as before, global routing repaired from
+setup -25.4 ps (224 endpoints, total -72.6 ps) with 599 hold buffers in
+22 min, and detailed routing ended with no violation (37 min).
+
+Clock trees on its extraction (``make own-clock-tree`` on the base
+database), flat:
+
+=============  ====================  ==========  ==========  ==========
+clock          registers, SS (ps)    skew SS     skew TT     skew FF
+=============  ====================  ==========  ==========  ==========
+core_clk       415.3 to 513.7        98.4        91.2        92.0
+sdi_clk        283.4 to 309.9        26.5        24.2        23.7
+lane_clk_0     up to 265.8           26.9        25.2        25.4
+lane_clk_1     up to 281.8           26.9        25.2        25.4
+lane_clk_2     up to 311.2           26.9        25.2        25.4
+lane_clk_3     up to 347.8           26.9        25.2        25.4
+=============  ====================  ==========  ==========  ==========
+
+Every tree meets its limits at every corner, and every figure is within
+release 1.1's. The latest core register is ``u_front.u_gap.queue[0][11]``;
+the SRAM pins lead their registers by -27.0 to 69.2 ps (core) and 38.6 to
+93.7 ps (SDI) at SS. ``lane_clk_3`` is 14.1 ps later than in the first base
+(333.7 ps), 2.2 ps inside its limit.
