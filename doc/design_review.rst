@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading added the
 cases R1 to R6, the review of the second full pass R7 to R13, and the review
-of release 1.1 R14 to R18. Each row
+of release 1.1 R14 to R18, and the passes after it R19 to R23. Each row
 gives the failing case, its severity, the fix that the specification now
 holds, and the test or run that covers it. A run named here is a run of the
 top-level testbench (``+test=NAME``) or a stage of the flow.
@@ -113,20 +113,24 @@ R20    serious   The tree builder's own rule on the tree's root     The wide rul
                  to 616.0 ps, skew 122.5 ps (sixth pass, first                                                           met (core skew 92.9 ps)
                  base).
 R21    serious   The formatters' per-line copies of configuration   The copies and the status report's SDI side move     own-clock-tree on the
-                 and status (RTL change 2) are placed where the     into the gap between the line store and the link     ninth pass's routed
-                 status report's SDI side stood before the move     FIFOs, and global placement runs again with them     base: sdi_clk 271.6 to
-                 east, and the move does not take them: sdi_clk     held there. Moved east of the FIFOs (eighth pass),   298.7 ps, skew 27.1 ps
-                 412.0 to 545.6 ps, skew 133.7 ps (seventh pass,    their logic stayed in the gap and their nets         at SS; core_clk skew
-                 routed base).                                      crowded M6 over FIFO 3.                              122.6 ps, open
+                 and status (RTL change 2) are placed where the     east of the link FIFOs, and global placement runs    tenth pass's second
+                 status report's SDI side stood before the move     again with them held there; none of them lands in    base: sdi_clk 283.4 to
+                 east, and the move does not take them: sdi_clk     a FIFO's rows, so that the snapshot's nets pass      309.9 ps, skew 26.5 ps
+                 412.0 to 545.6 ps, skew 133.7 ps (seventh pass,    the FIFOs through the gaps between them (56 nets     at SS; router with no
+                 routed base).                                      held within FIFO 3's rows, against 155).             violation
 R22    minor     lane_clk_3 reached 350.0 ps against 350 (seventh   BUFx12f at the mux buffers, the core and SDI roots   own-clock-tree on the
-                 pass): the BUFx24 mux buffers and roots and the    and every lane trunk stage.                          eighth pass's routed
-                 BUFx16f trunk repeaters load the AO21x2 clock                                                           base: lane_clk_3
-                 muxes and each stage before them.                                                                       333.7 ps at SS
+                 pass): the BUFx24 mux buffers and roots and the    and every lane trunk stage.                          eighth and tenth
+                 BUFx16f trunk repeaters load the AO21x2 clock                                                           passes' routed bases:
+                 muxes and each stage before them.                                                                       lane_clk_3 333.7 and
+                                                                                                                         347.8 ps at SS
+R23    serious   core_clk skew 139.3 ps at SS (tenth pass, first    An SRAM buffer hangs only on a tree net whose        own-clock-tree on the
+                 base): two level-6 nets of the core tree carried   driver lies within 80 um of its pin, and the wide    tenth pass's second
+                 SRAM clock buffers 200 um from their drivers and   rule is decided again after latency matching and     base: core_clk 415.3
+                 stayed at the default width, since latency         the SRAM buffers.                                    to 513.7 ps, skew
+                 matching moved their registers off them after                                                           98.4 ps at SS (91.2,
+                 the wide rule was decided.                                                                              92.0 at TT, FF)
 =====  ========  =================================================  ===================================================  ==========================
 
 The fixes of R14 to R17 stand in the fifth pass, whose database ``eco2``
 meets the clock figures given but fails sign-off on drc, routing and
-electrical. R19, R20 and R22 stand in the eighth and ninth passes, R21 as
-given in the ninth, whose routed base misses the core clock's skew; neither
-has a final database or whole sign-off of the top yet
-(``signoff/pending``). None of them is released.
+electrical. R19 to R23 stand in the tenth pass.

@@ -53,6 +53,12 @@ eighth_pass        bowral_fsc, ECO        -2.6        n/a        +2.8       0   
 ninth_pass         bowral_fsc, tree       +41.9       n/a        +14.2      n/a       n/a    n/a
 ninth_pass         bowral_fsc, glob. rte  -40.9       -108.9     -13.5      0         n/a    n/a
 ninth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0         0      n/a
+tenth_pass         bowral_fsc, tree       +39.7       n/a        +14.9      n/a       n/a    n/a
+tenth_pass         bowral_fsc, glob. rte  -42.4       -52.5      n/a        0         n/a    n/a
+tenth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0         0      n/a
+tenth_pass         bowral_fsc, tree       +39.7       n/a        +14.9      n/a       n/a    n/a
+tenth_pass         bowral_fsc, glob. rte  -25.4       -72.6      n/a        0         n/a    n/a
+tenth_pass         bowral_fsc, GDS        +14.8       n/a        -15.2      0         0      n/a
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -134,3 +140,13 @@ routing repair left (Eighth pass).
 the link FIFOs. The tree and global-routing rows are the flow's; the GDS row
 is the routed base with the router's DRC count, not yet timed on sign-off's
 extraction (Ninth pass).
+
+``tenth_pass``: the top from placement with the SDI side east of the link
+FIFOs and out of their rows; the first three rows are its first base, the
+next three its second base from the tree stage with the SRAM buffers' reach
+and the wide rule decided again (Tenth pass). The tree and global-routing
+rows are the flow's, the global-routing rows with the worst setup in the
+repair's own report before it. The first GDS row is not timed on sign-off's
+extraction; the second is the second base timed by the first ECO round on
+sign-off's extraction (setup: func at SS; hold: shift at FF), with the
+router's DRC count.
