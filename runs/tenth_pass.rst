@@ -109,3 +109,61 @@ release 1.1's. The latest core register is ``u_front.u_gap.queue[0][11]``;
 the SRAM pins lead their registers by -27.0 to 69.2 ps (core) and 38.6 to
 93.7 ps (SDI) at SS. ``lane_clk_3`` is 14.1 ps later than in the first base
 (333.7 ps), 2.2 ps inside its limit.
+
+ECO rounds
+----------
+
+``make bowral_fsc-eco2`` on the second base, each round timed on sign-off's
+extraction at SS, TT and FF:
+
+======================  ===========  ===========  ===========
+figure                  base         ``eco``      ``eco2``
+======================  ===========  ===========  ===========
+func setup, SS          +14.8 ps     +29.2 ps     +30.8 ps
+hold, FF (func, shift)  -9.8, -15.2  +4.1, +4.1   +5.1, +5.1
+slew misses, SS         23           3            0
+router violations       0            0            0
+======================  ===========  ===========  ===========
+
+The first round (49 min) added 176 hold delay cells and 37 slew buffers,
+sized up 27 cells and routed every net again from its guides. The second
+(36 min) moved the clock pins of eight port registers to nearer leaf nets
+(five core snapshot registers 35.9 to 36.1 ps from their clock's mean, and
+three of link FIFO 3's read-side registers 40.3 to 50.8 ps from it, against
+sign-off's 44.4 ps), split one net, sized up eight drivers and added seven
+delay cells. Sign-off's ``clocks`` check on the first round's database had
+failed on those port registers (46.4 ps at SS, 50.8 ps at FF).
+
+Checks on ``eco2``
+------------------
+
+The own checks (``make own-checks``) on ``eco2`` and the partition of
+``seventh_pass``:
+
+- Flat timing met in both modes at SS, TT and FF: func setup +30.8 ps (SS),
+  hold +31.5, +19.3 and +5.1 ps (SS, TT, FF), shift hold +5.1 ps (FF).
+- Clock trees at SS: ``core_clk`` registers 415.2 to 516.1 ps, skew 100.8 ps
+  against 100 (92.9 and 93.6 ps at TT and FF). One register,
+  ``u_front.u_gap.queue[0][11]``, stands 5.2 ps after the next latest
+  (510.9 ps); it was the latest on the base too, at 513.7 ps, and the ECO
+  rounds' edits near its leaf added 2.4 ps. ``sdi_clk`` 283.7 to 309.8 ps
+  (skew 26.0 ps) and the lane clocks up to 265.8, 281.8, 311.2 and 347.8 ps
+  (skew 26.9 ps) meet their limits at every corner.
+- The ``core_rst_n`` bound matches exactly the four lane-clock captures at
+  the partitions' pins, and their core-clock setup and hold are timed and
+  met (at SS setup +376.9 to +396.8 ps, hold +138.4 to +154.4 ps).
+- View against flat slack on the boundary paths: within 1.9 ps on every
+  path into the partitions, but up to 9.0 ps at FF (8.3 ps at TT, 5.2 ps at
+  SS) against 5 ps on paths out of them, from the status outputs of
+  ``u_lane2`` and ``u_lane3`` to snapshot registers 210 um east of them (for
+  example ``u_status.snap_status[106]`` at x = 346.7 um), which have 134 ps
+  of hold slack and 330 ps of setup slack or more.
+- Hold buffers 6.66% (partition) and 6.48% (top) of standard-cell area,
+  SLVT 0.32% and 6.62% of cells, widest channel 9.504 um, 84 chains of at
+  most 250 flops each in one tree, M6 bands clear.
+
+The scan shift simulation of the final netlists passes (``make
+scan-shift-top``: 84 chains, 17,567 flops, and the 36 enable pins of the 18
+SRAMs at 0 on all 1,125 ``scan_clk`` edges; ``make scan-shift-lane``: 12
+chains, 2,429 flops, the skew RAM's two enable pins at 0 on all 1,075
+edges), and so do the reset runs (``make reset-x``).
