@@ -9,26 +9,29 @@ FIFOs and the SDI formatters. The FRL lanes enter on the west edge, the SDI
 links leave on the east edge, and clocks, resets and test are on the south
 edge.
 
-Every figure here names the run that made it. The partition's current run is
-``third_pass`` and the top's is ``fourth_pass``, whose records are in the run
-notes (Third pass, Fourth pass). In ``fourth_pass`` the top was rebuilt from
-synthesis on the partition of ``third_pass`` and then went through three
-scripted ECO stages. The first gives the database ``eco``. The second gives
-``eco_flat`` and moves six cells of the core reset tree to a faster threshold
-without new wires. The third, a second ECO round, gives ``eco2``, the final
-one: it rebuilds the lane clock trunks of ``u_lane2`` and ``u_lane3`` and
-adds 15 hold buffers. The top's sign-off (release 1.1), the own checks and
-the flat run read ``eco2`` with the partition of ``third_pass``. The hand-off package is built by ``make handoff`` (below).
+Every figure here names the run that made it. Release 1.2 is the partition
+of run ``seventh_pass`` and the top of run ``tenth_pass``, whose records are
+in the run notes (Seventh pass, Tenth pass). In ``tenth_pass`` the top was
+laid out again from placement on the netlist and partition of
+``seventh_pass``, with the clock trees redesigned since release 1.1 (Design
+review, R14 to R23), and then went through two scripted ECO rounds. The
+first gives the database ``eco``. It splits 37 nets and sizes up 10 drivers
+for slew and adds 176 hold buffers. The second gives ``eco2``, the final
+one. It moves eight port registers of the core tree to leaf nets nearer the
+tree's mean arrival, splits one net and sizes up eight drivers for slew, and
+adds seven hold buffers. The top's sign-off, the own checks and the flat
+run read ``eco2`` with the partition of ``seventh_pass``. The hand-off
+package is built by ``make handoff`` (below).
 
 Outlines
 --------
 
-In ``third_pass`` the partition is 127.008 x 63.36 um, which is 2,352 sites
+In ``seventh_pass`` the partition is 127.008 x 63.36 um, which is 2,352 sites
 wide and 11 triples of M6 bands of 30 tracks (1.92 um) high.
 
 The top's floorplan is computed from the partition's size, so the die, the
 partition origins and every macro east of them move with it. In
-``fourth_pass`` the top is 378.0 x 285.12 um, and the partitions stand at
+``tenth_pass`` the top is 378.0 x 285.12 um, and the partitions stand at
 x = 6.48 um and y = 6.48, 75.6, 144.72 and 213.84 um, orientation R0,
 69.12 um apart. The channels between the partitions are 5.76 um wide, and
 the logic column between the partitions and the line store is 9.504 um
@@ -41,10 +44,10 @@ Partition
 ~~~~~~~~~
 
 ========  ======  ===========================================================  ==============================
-edge      layer   pins                                                         third_pass position (um)
+edge      layer   pins                                                         seventh_pass position (um)
 ========  ======  ===========================================================  ==============================
-west      M4      ``frl_data[71:0]``                                            y 36.588 to 60.684
-south     M5      ``lane_clk``, ``lane_rst_n``, in the west half                x 2.028 and 46.668
+west      M4      ``frl_data[71:0]``                                            y 36.684 to 60.684
+south     M5      ``lane_clk``, ``lane_rst_n``, in the west half                x 1.356 and 45.612
 east      M4      ``core_clk``, ``core_rst_n``, ``rd_*``, ``lane_up``,           y 0.780 to 62.508
                   ``st_*``, ``lane_id``, ``test_mode``, ``scan_en``,
                   ``scan_in[11:0]``, ``scan_out[11:0]``
@@ -59,9 +62,9 @@ Top
 ~~~
 
 =====  =====  ===========================================  ==================================
-edge   layer  pins                                         fourth_pass position (um)
+edge   layer  pins                                         tenth_pass position (um)
 =====  =====  ===========================================  ==================================
-west   M4     ``frl_data_N``, level with the partition     lane 0 y 43.068 to 67.164, each
+west   M4     ``frl_data_N``, level with the partition     lane 0 y 43.164 to 67.164, each
               pin that takes each bit                      next lane 69.12 higher
 east   M4     ``sdi_data_N``, over the middle 80% of       link 0 y 9.9 to 64.62, link 3
               link N's quarter of the core height          y 220.476 to 275.244
@@ -95,31 +98,30 @@ Both PHY interfaces are timed at the block's pins, not at its registers.
   absorb phase only.
 
 The insertion below runs from our clock pin to each register or macro clock
-pin, through a partition for its sinks, from the flat run of ``fourth_pass``
+pin, through a partition for its sinks, from the flat run of ``tenth_pass``
 at SS. The insertion of each lane clock is its latest register, which lies in
 its partition, and the four lanes span the range given.
 
 ==============  =========  ======  ============================  ==============
-pin             period     limit   insertion, fourth_pass (SS)   skew (limit)
+pin             period     limit   insertion, tenth_pass (SS)    skew (limit)
 ==============  =========  ======  ============================  ==============
-``lane_clk_N``  6.0 ns     350 ps  at most 265.8 to 361.5 ps     23.4 ps (80)
-``core_clk``    0.8888 ns  595 ps  registers 497.8 to 599.6 ps,  101.8 ps (100)
-                                   SRAM pins 467.8 to 579.5 ps
-``sdi_clk``     3.367 ns   350 ps  registers 445.6 to 512.2 ps,  66.6 ps (80)
-                                   SRAM pins 435.3 to 470.1 ps
-``scan_clk``    10 ns      none    registers 428.8 to 700.2 ps   271.3 ps
+``lane_clk_N``  6.0 ns     350 ps  at most 265.8 to 347.8 ps     26.9 ps (80)
+``core_clk``    0.8888 ns  595 ps  registers 415.2 to 516.1 ps,  100.8 ps (100)
+                                   SRAM pins 392.9 to 504.4 ps
+``sdi_clk``     3.367 ns   350 ps  registers 283.7 to 309.8 ps,  26.0 ps (80)
+                                   SRAM pins 200.6 to 257.0 ps
+``scan_clk``    10 ns      none    registers 425.2 to 614.2 ps   188.9 ps
 ==============  =========  ======  ============================  ==============
 
 No port of the block is synchronous to ``core_clk``, so the chip keeps no
 arrival at that pin. The tester's timing counts from the mean ``scan_clk``
-arrival at our registers, which the top's sign-off of ``fourth_pass`` gives as
-611.7 ps after the pin at SS, 468.2 ps at TT and 387.0 ps at FF. The registers
-at the ports lie within 55.5 ps of that mean at SS (limit 500 ps). The flat
-run of ``fourth_pass`` puts the mean over all 16,998 ``scan_clk`` sinks, the
-26 memory clock pins among them, at 572.0 ps after the pin at SS. The lane
+arrival at our registers, which the top's sign-off of ``tenth_pass`` gives as
+480.4 ps after the pin at SS, 362.7 ps at TT and 297.1 ps at FF. The registers
+at the ports lie within 84.8 ps of that mean at SS (limit 500 ps). The flat
+run of ``tenth_pass`` puts the mean over all 17,760 ``scan_clk`` sinks, the
+26 memory clock pins among them, at 504.5 ps after the pin at SS. The lane
 clocks and ``sdi_clk`` must arrive with their PHYs' data as above. In
-``fourth_pass`` the ``core_clk`` insertion and skew, the ``sdi_clk`` insertion
-and the insertion of ``lane_clk_3`` are open (Open items).
+``tenth_pass`` the ``core_clk`` skew at SS is open (Open items).
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -132,30 +134,32 @@ and corner.
 - ``core_clk``, func: the partition's core-side budgets count from the mean
   arrival of its own core registers, and the top's from the mean of its own.
   The top therefore brings ``core_clk`` to the pin at its registers' mean less
-  the partition's own mean insertion. In ``third_pass`` the partition's core
-  tree reaches its registers 129 ps after its pin on average at SS. The mean
-  of the top's own registers was not measured in ``fourth_pass``, so the
-  target is not stated here. The flat run of ``fourth_pass`` measures
-  ``core_clk`` at the four copies' pins 372.3 to 383.3 ps after the top's pin
-  at SS, 274.0 to 285.0 ps at TT and 220.1 to 231.1 ps at FF.
+  the partition's own mean insertion. At SS the partition's sign-off of
+  ``seventh_pass`` puts its mean core insertion at 135.3 ps after its pin,
+  and the top's sign-off of ``tenth_pass`` puts the mean of the top's own
+  core registers at 426.8 ps after the top's pin. The hand-off's clock
+  arrival file gives the target from the two. The flat run of ``tenth_pass`` measures
+  ``core_clk`` at the four copies' pins 299.9 to 311.0 ps after the top's pin
+  at SS, 230.0 to 241.1 ps at TT and 190.5 to 201.5 ps at FF.
 - ``lane_clk``, func: the partition's ``frl_data`` hold allows the lane clock
   at its pin up to 230 ps after the lane clock at the top's port, with the
   lane word brought from the top's pins by wire and buffers only. In
-  ``fourth_pass`` a trunk carries each lane clock from its mux to the
-  partition's pin: a buffer beside the mux and repeaters in the channels, and
-  for ``u_lane2`` and ``u_lane3`` a column on M6 and M7 from the second ECO
-  round. The flat run of ``fourth_pass`` measures the lane clock at the pins
-  of ``u_lane0`` to ``u_lane3`` 96.2, 126.5, 157.3 and 191.8 ps after the
-  port at SS, 68.8 to 150.6 ps at TT and 54.2 to 127.6 ps at FF, every copy
-  and corner within the allowance.
+  ``tenth_pass`` each lane clock reaches its partition's pin over a trunk
+  built in the clock-tree stage, a column above the pin on the wide rule on
+  M6 and M7. It starts at a BUFx12f beside the mux and ends at another 3 um
+  before the pin, and the trunk of ``u_lane3`` has one more in a channel.
+  The flat run of ``tenth_pass`` measures the lane clock at the pins of
+  ``u_lane0`` to ``u_lane3`` 86.4, 102.1, 130.5 and 167.6 ps after the port
+  at SS, 62.9 to 131.8 ps at TT and 49.8 to 111.5 ps at FF, every copy and
+  corner within the allowance.
 - Both pins, shift: the partition's shift constraints state ``scan_clk`` at
   445 ps at ``core_clk`` and 450 ps at ``lane_clk`` as source latency, the
   means over the four copies in the top's tree at SS with placement
-  parasitics. The routed top of ``fourth_pass`` reaches 472.8 to 483.8 ps at
-  ``core_clk`` and 282.6 to 376.3 ps at ``lane_clk`` at SS. The partition's
+  parasitics. The routed top of ``tenth_pass`` reaches 398.0 to 409.1 ps at
+  ``core_clk`` and 290.3 to 374.4 ps at ``lane_clk`` at SS. The partition's
   hold between its two trees is closed for the stated difference, and the
   flat run, which times the copies as built, meets shift hold at every corner
-  (+6.3 ps at FF).
+  (+5.1 ps at FF).
 
 Resets
 ------
@@ -196,13 +200,11 @@ Test
 ``test_mode`` and ``scan_en`` are 0 in functional operation, where the tester
 is detached and ``scan_clk`` and every ``scan_in`` are held low. With
 ``test_mode`` at 1, a clock mux at the top passes ``scan_clk`` to all six
-clock trees and to both pins of every two-clock macro, and the RTL on main
-holds every SRAM enable off. The release 1.1 netlists do not: their SRAM
-enables come from scan flops, so in shift the SRAMs are written and read at
-the addresses that the chains set. ``scan_en`` at 1 makes every scan flop
-take its scan input.
-While the chains shift the functional clocks are stopped, the resets are
-released and ``frl_data`` is held low.
+clock trees and to both pins of every two-clock macro. Each memory's wrapper
+gates its enables with ``test_mode``, so the release 1.2 netlists hold every
+SRAM enable at 0 while ``test_mode`` is 1. ``scan_en`` at 1 makes every
+scan flop take its scan input. While the chains shift the functional clocks
+are stopped, the resets are released and ``frl_data`` is held low.
 
 The block has 84 chains, each on its own ``scan_in`` and ``scan_out`` pair,
 and each chain stays inside one clock tree. Scan outputs invert, since the
@@ -212,21 +214,22 @@ placement, and their order is in the hand-off's chain maps.
 ==========  ===============================  ==========  ===========
 chains      tree                             flops each  level
 ==========  ===============================  ==========  ===========
-0 to 24     ``core_clk``                     196 or 197  top
-25 to 35    ``sdi_clk``                      198 or 199  top
+0 to 24     ``core_clk``                     207 or 208  top
+25 to 35    ``sdi_clk``                      241 or 242  top
 36 + 12N    the first three on ``core_clk``  160 or 161  ``u_laneN``
 to 47 +     of copy N, the other nine on     and 216 or
 12N         its ``lane_clk_N``               217
 ==========  ===============================  ==========  ===========
 
-In ``fourth_pass`` the chains hold 16,805 flops, the longest chain 217. The
+In ``tenth_pass`` the chains hold 17,567 flops, the longest chain 242. The
 synchronizer first stages stay off the chains (67 at the top, 25 in each
-partition). The scan shift simulation of the ``fourth_pass`` netlists passes,
-with 538 cycles shifted through the 84 chains. The tester times the chains
-against the mean ``scan_clk`` arrival at our registers: ``scan_in`` may change
-from 0.5 to 3.0 ns after the edge, and ``scan_out`` and ``sdi_data`` are
-strobed with 3.0 ns of output delay. Only the shift is constrained; a capture
-cycle is not timed as a mode of its own.
+partition). The scan shift simulation of the netlists of ``tenth_pass`` and
+``seventh_pass`` passes, with 563 cycles shifted through the 84 chains, and
+holds the 36 enable pins of the 18 SRAMs at 0 on all 1,125 ``scan_clk``
+edges. The tester times the chains against the mean ``scan_clk`` arrival at
+our registers: ``scan_in`` may change from 0.5 to 3.0 ns after the edge, and
+``scan_out`` and ``sdi_data`` are strobed with 3.0 ns of output delay. Only
+the shift is constrained; a capture cycle is not timed as a mode of its own.
 
 Routing over the block
 ----------------------
@@ -240,7 +243,7 @@ sideband and test spine. The partition's height is cut into bands of 30 M6
 tracks (1.92 um), and of every three bands the third is reserved. The
 partition routes no signal there, and neither the top nor the supply straps
 use them. In the partition's coordinates, with M6 tracks at y = 0.016 um +
-0.064 um x k, the 11 reserved bands of the new outline are:
+0.064 um x k, the 11 reserved bands are:
 
 =====  ===================  ============
 band   y (um)               tracks k
@@ -259,9 +262,9 @@ band   y (um)               tracks k
 =====  ===================  ============
 
 The partition's LEF abstract draws its M6 obstruction band by band, so a
-reserved band shows as an obstruction of its own. In ``third_pass`` the
-partition has 1,525 signal and 550 supply shapes on M6, none in a reserved
-band. In ``fourth_pass`` the top has no signal shape over a partition on any
+reserved band shows as an obstruction of its own. In ``seventh_pass`` the
+partition has 1,531 signal and 550 supply shapes on M6, none in a reserved
+band. In ``tenth_pass`` the top has no signal shape over a partition on any
 layer but M7, apart from its 912 landings on the partitions' pins.
 
 Supplies and IR drop
@@ -276,13 +279,13 @@ bump every 50 um, the two rails offset by half a pitch.
 The static drop limit of 3% is split as below. Sign-off adds each memory's
 power from the level's limits, in the second table.
 
-================================================  ======  ===============================================
+================================================  ======  =================================================
 part                                              budget  static drop at sign-off
-================================================  ======  ===============================================
-inside a partition, from its M6 pins              0.8%    0.48% (3.35 mV at the skew RAM), ``third_pass``
-top, from the bumps to any cell or partition pin  2.2%    1.20% on ``VSS`` (8.37 mV) and 1.03% on
-                                                          ``VDD`` (7.21 mV), ``fourth_pass`` on ``eco``
-================================================  ======  ===============================================
+================================================  ======  =================================================
+inside a partition, from its M6 pins              0.8%    0.48% (3.35 mV at the skew RAM), ``seventh_pass``
+top, from the bumps to any cell or partition pin  2.2%    1.41% on ``VSS`` (9.87 mV) and 1.37% on
+                                                          ``VDD`` (9.60 mV), ``tenth_pass`` on ``eco2``
+================================================  ======  =================================================
 
 ======================  ======  ==============
 macro                   copies  power for IR
@@ -293,11 +296,11 @@ macro                   copies  power for IR
 ======================  ======  ==============
 
 Both levels take the drop statically, with ideal supplies at their pins.
-The power of the ``third_pass`` workload at TT is 8.52 mW in each partition,
-from the partition's sign-off. The top's sign-off of ``fourth_pass`` puts the
-whole block at 166.9 mW on the same workload at TT. Of that, 145.5 mW is in
-the macros, which are the four partitions at 8.52 mW each and the memories,
-whose power is an estimate.
+The power of the workload at TT is 8.52 mW in each partition, from the
+partition's sign-off of ``seventh_pass``. The top's sign-off of ``tenth_pass``
+puts the whole block at 167.7 mW on the same workload at TT. Of that,
+145.5 mW is in the macros, which are the four partitions at 8.52 mW each and
+the memories, whose power is an estimate.
 
 Memories
 --------
@@ -314,19 +317,20 @@ Crossings
 ---------
 
 Every clock is asynchronous to every other. The partition's crossing check
-passed in ``third_pass`` over 1,427 crossings, and the top's in
-``fourth_pass`` over 422, with none lacking an entry at either level. Each
+passed in ``seventh_pass`` over 1,427 crossings, and the top's in
+``tenth_pass`` over 422, with none lacking an entry at either level. Each
 synchronizer input is bounded to one core period (880 ps) and has no hold
-relation. At the partitions' ``core_rst_n`` pins the top's constraints on
-main bound only the capture by the lane clocks, since the same pins reset
-core-clock registers inside the partitions, and those paths are timed for
-setup and hold like any other. The constraints of the release 1.1 package
-still bound both capture clocks at those pins, so they leave the pins'
-core-clock setup and hold untimed; this changes with the next package.
+relation. At the partitions' ``core_rst_n`` pins the top's constraints bound
+only the capture by the lane clocks, since the same pins reset core-clock
+registers inside the partitions, and those paths are timed for setup and
+hold like any other. On ``eco2`` of ``tenth_pass`` the bound ends only at
+the four ``core_rst_n`` pins, and their core-clock setup and hold are met at
+every corner (at least 376.9 ps of setup at SS and 70.2 ps of hold at FF,
+``make own-reset-bound``).
 
-==========  ============  ======================================================================
+==========  ============  =======================================================================
 level       scheme        crossing
-==========  ============  ======================================================================
+==========  ============  =======================================================================
 partition   synchronizer  Gray read, write and queue pointers, the overflow toggle and the
                           lane-ready level, each through two flops
 partition   reset         raw ``lane_rst_n`` from the pin, synchronized into each clock
@@ -350,7 +354,7 @@ top         other         the partitions synchronize the core reset into their l
 top         qualified     status and configuration snapshots, held from the request until the
                           acknowledge and sampled behind the synchronized request
 top         qualified     frame-start flag, held until the synchronized frame toggle samples it
-==========  ============  ======================================================================
+==========  ============  =======================================================================
 
 The hand-off package
 --------------------
@@ -361,9 +365,9 @@ and the flat run of the own checks. The text views go to
 ``build/handoff/handoff``, which is committed as ``handoff/``, and the
 layouts, netlists, parasitics and databases to ``build/handoff/layout``. The
 manifest names every file with what it is, the run that made it and its
-SHA-256 checksum. The package of the current databases is built with
-``HANDOFF_RUN=fourth_pass``, and its partition files are those of
-``third_pass``.
+SHA-256 checksum. The package of release 1.2 is built with
+``HANDOFF_RUN=tenth_pass`` and ``HANDOFF_LANE_RUN=seventh_pass``, which
+name the runs of its top and partition files.
 
 =========================================  =====================================================
 file                                       content
@@ -390,59 +394,61 @@ registers that sign-off took for its port budgets at each corner, selected by
 ``handoff_corner`` (SS unless set).
 
 Hold buffers stay within their budget at both levels. The partition has
-2,354 in ``third_pass`` (240.2 um2, 6.63% of standard-cell area, limit 8%) and
-the top 4,499 in ``fourth_pass`` (459.1 um2, 6.69%, limit 10%).
+2,365 in ``seventh_pass`` (241.4 um2, 6.66% of standard-cell area, limit 8%)
+and the top 4,681 in ``tenth_pass`` (477.7 um2, 6.48%, limit 10%).
 
 Open items
 ----------
 
-Both levels pass sign-off. The partition gives SIGNOFF PASS in ``third_pass``,
-with 28 checks in its recorded run and 30 in a release run. The top gives
-SIGNOFF PASS in ``fourth_pass`` on ``eco2`` with 30 checks in its release run
-(release 1.1). Its timing there is setup +31.4 ps (SS), hold +3.6 ps (FF) and
-output hold +9.3 ps (FF, shift), with no pin over the slew or capacitance
-limit and no router violation. Release 1.0 had the top on ``eco_flat``.
+Both levels pass sign-off. The partition gives SIGNOFF PASS in
+``seventh_pass`` with 30 checks in its release run. The top gives SIGNOFF
+PASS in ``tenth_pass`` on ``eco2`` with 29 checks in its record run and
+30 in its release run. Its timing there is setup +30.8 ps (SS), hold +5.1 ps
+(FF) and output hold +17.7 ps (FF, shift), with no pin over the slew or
+capacitance limit and no router violation.
 
 The design is not signed off as a whole, since the project's own checks on the
-final databases still miss the items below. Every figure is from the flat run
-of ``fourth_pass`` on ``eco2``.
+final databases still miss the items below. Every figure is from the own
+checks of ``tenth_pass`` on ``eco2``.
 
 ===================  ==========================================================================
 item                 figure
 ===================  ==========================================================================
-``core_clk`` tree    registers 497.8 to 599.6 ps and skew 101.8 ps at SS, against 595 and
-                     100 ps. The skew is 110.9 ps at TT and 117.3 ps at FF.
-``sdi_clk`` tree     registers 445.6 to 512.2 ps at SS and up to 404.4 ps at TT, against
-                     350 ps. The skew of 66.6 ps meets its limit.
-lane clock trees     ``lane_clk_3`` reaches 361.5 ps at SS against 350 ps (``lane_clk_0`` to
-                     ``lane_clk_2`` 265.8, 296.2 and 327.9 ps, skew 23.4 ps). The trunks
-                     bring each lane clock to its partition's pin at 96.2 to 191.8 ps, and
-                     the partition's tree takes about 170 ps more.
+``core_clk`` tree    registers 415.2 to 516.1 ps and skew 100.8 ps at SS, against 595 and
+                     100 ps. The latest register is ``u_front.u_gap.queue[0][11]``. The skew
+                     is 92.9 ps at TT and 93.6 ps at FF, within the limit.
+view agreement       on the paths out of the partitions, flat and view slack differ by up to
+                     5.2 ps at SS (hold), 8.3 ps at TT and 9.0 ps at FF (setup), against
+                     5 ps. The widest is from ``u_lane2``'s ``st_code_err[2]`` to
+                     ``u_status.snap_status[106]``, a path with at least 148.1 ps of slack.
 ===================  ==========================================================================
 
-The flat run of ``fourth_pass`` times both netlists, each with its own
-extraction, on ``eco2`` and the partition of ``third_pass``, and meets
+The ``sdi_clk`` and lane clock trees, which release 1.1 missed, meet their
+limits at every corner in ``tenth_pass`` (``sdi_clk`` registers up to
+309.8 ps and ``lane_clk_3`` up to 347.8 ps at SS, against 350 ps).
+
+The flat run of ``tenth_pass`` times both netlists, each with its own
+extraction, on ``eco2`` and the partition of ``seventh_pass``, and meets
 setup and hold in both modes at every corner:
 
 ============  ===========  ===========  ===========
 mode          SS           TT           FF
 ============  ===========  ===========  ===========
-func setup    +31.4 ps     +153.9 ps    +217.8 ps
-func hold     +8.3 ps      +10.4 ps     +3.0 ps
-shift setup   +6,152.0 ps  +6,279.9 ps  +6,345.9 ps
-shift hold    +8.3 ps      +10.4 ps     +6.3 ps
+func setup    +30.8 ps     +157.8 ps    +205.7 ps
+func hold     +31.5 ps     +19.3 ps     +5.1 ps
+shift setup   +6,152.5 ps  +6,289.7 ps  +6,357.9 ps
+shift hold    +31.5 ps     +19.3 ps     +5.1 ps
 ============  ===========  ===========  ===========
 
-The core reset into the partitions missed setup by 16.1 ps at SS in the flat
-run on ``eco``, and the threshold swaps of ``eco_flat`` close it. View and
-flat slack on the boundary paths were compared in run ``view_agreement``
-(within 4.2 ps) and again on ``eco2`` (within 3.1 ps, ``make
-own-view-agreement``).
+View and flat slack on the boundary paths agreed within 4.2 ps in run
+``view_agreement``. On ``eco2`` of ``tenth_pass`` the paths into the
+partitions agree within 1.9 ps, and the paths out of them miss the check's
+5 ps (above).
 
 The SRAM clock lead is reported and has no limit. At SS the line store's
-clock pins lead the registers that drive them by 15.8 to 66.8 ps, the link
-FIFOs' write pins by -7.3 to 67.8 ps and their read pins by -6.5 to 40.1 ps.
-In the partitions the skew RAM's write clock leads by 71.8 ps and its read
-clock by 33.6 ps. Every SRAM input meets hold at every corner without the
-planned 60 ps lead, by 7.3 ps or more (flat at FF on ``eco2``, line store
-bank 9's write enable).
+clock pins lead the registers that drive them by -26.7 to 68.3 ps, the link
+FIFOs' write pins by -23.3 to 43.7 ps and their read pins by 38.8 to
+93.4 ps. In the partitions the skew RAM's write clock leads by 75.0 ps and
+its read clock by 31.3 ps. Every SRAM input meets hold at every corner
+without the planned 60 ps lead, by 5.1 ps or more (flat at FF on ``eco2`` of
+``tenth_pass``, bit 33 of link FIFO 2's write data).

@@ -1,6 +1,118 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Bowral-FSC is the lane partition ``frl_lane`` of run
+``seventh_pass`` and the top ``bowral_fsc`` of run ``tenth_pass`` after its
+two ECO rounds (database ``eco2``). It goes to chip integration with the
+hand-off package in ``handoff/`` and the integration notes. The design is not
+signed off as a whole: both levels pass sign-off and flat timing across the
+hierarchy is met, but two of the project's own checks miss (Open, below).
+
+Changes from release 1.1:
+
+- The RTL changes after the freeze (run notes, RTL changes) mend the faults
+  that release 1.1 carries (Known faults, below). Each has a bench run that
+  fails on the release 1.1 RTL and passes now.
+- The constraints bound the partitions' ``core_rst_n`` pins only where a lane
+  clock captures them, so their core-clock setup and hold are timed; the
+  hand-off constraints carry the same bound.
+- Both levels are laid out again, the partition in ``seventh_pass`` and the
+  top in ``tenth_pass``, with the clock trees redesigned (design review R14
+  to R23). Two of the three clock targets that release 1.1 misses are
+  met: ``sdi_clk`` reaches its registers at up to 309.8 ps (512.2 ps in
+  release 1.1) and ``lane_clk_3`` at 347.8 ps (361.5 ps). ``core_clk``
+  reaches them at up to 516.1 ps (599.6 ps), within its limit now, but its
+  skew, 100.8 ps at SS, still misses by 0.8 ps (101.8 ps in release 1.1).
+
+Sign-off
+~~~~~~~~
+
+The top's release run is at commit 300e756, whose configuration names the
+released databases, and its record run read the same files before its rows
+were committed there. The partition's release run is at commit b27de4f,
+whose partition inputs are the same.
+
+==========  ==============  ======  =============================================
+level       run             cores   verdict
+==========  ==============  ======  =============================================
+frl_lane    ``--release``   4       SIGNOFF PASS, 30 checks (frozen, antenna,
+                                    levels and faults not applicable)
+bowral_fsc  ``--record``    8       SIGNOFF PASS, 29 checks (frozen, antenna,
+                                    rebuilt, faults and record not
+                                    applicable); the top's rows of
+                                    ``runs/signoff.csv``
+bowral_fsc  ``--release``   10      SIGNOFF PASS, 30 checks (frozen, antenna,
+                                    rebuilt and faults not applicable); its
+                                    16 recorded figures as recorded
+==========  ==============  ======  =============================================
+
+Each run is ``signoff run signoff/LEVEL.toml`` with the options given. Main
+figures of the release runs:
+
+=======================  ================  ================
+figure                   frl_lane          bowral_fsc
+=======================  ================  ================
+die area                 8,047.2 um2       107,775 um2
+standard-cell area       3,623.4 um2       7,370.9 um2
+setup slack (SS TT FF)   +129.4 ps         +30.8 ps
+hold slack (SS TT FF)    +16.4 ps          +5.1 ps
+power                    8.52 mW           167.73 mW
+wire length              117,264 um        832,140 um
+static IR drop           passes            1.37% VDD, 1.41% VSS
+=======================  ================  ================
+
+Figures that depend on the SRAMs are estimates, since the macros have only a
+typical view.
+
+Own checks on the released databases (``make own-checks``,
+``scan-shift-top``, ``scan-shift-lane``, ``reset-x``): flat timing met in
+both modes at SS, TT and FF (func setup +30.8 ps at SS, func hold +5.1 ps at
+FF, shift hold +5.1 ps at FF); every clock tree within its limits at every
+corner but ``core_clk``'s skew at SS; the ``core_rst_n`` bound matching
+exactly the four lane-clock captures at the partitions' pins, with their
+core-clock setup and hold timed and met; hold buffers 6.66% (partition) and
+6.48% (top) of standard-cell area; SLVT 0.32% and 6.62% of cells; channels
+at most 9.504 um; 84 chains of at most 250 flops, each in one tree; the scan
+shift simulation of the final netlists returns every chain's pattern (84
+chains and 17,567 flops at the top) and holds all 36 SRAM enable pins at 0
+on every ``scan_clk`` edge; the reset runs pass at both levels.
+
+Open
+~~~~
+
+- ``core_clk`` skew is 100.8 ps at SS against 100 ps (92.9 and 93.6 ps at TT
+  and FF). One register, ``u_front.u_gap.queue[0][11]``, is reached at
+  516.1 ps, 5.2 ps after the next latest; the routed base before the ECO
+  rounds had it at 513.7 ps (skew 98.4 ps).
+- View and flat slack differ by up to 9.0 ps at FF against 5 ps on the paths
+  from the status outputs of ``u_lane2`` and ``u_lane3`` to the snapshot
+  registers 210 um east of them, at 134 ps of hold slack and 330 ps of setup
+  slack or more. On every other boundary path they agree within 5 ps, and
+  within 1.9 ps on every path into the partitions.
+- The SRAM clock pins lead their registers by -26.7 to 68.3 ps (core) and
+  38.8 to 93.4 ps (SDI) at SS, not by the planned 60 ps; sign-off's hold is
+  met at every corner.
+
+Each stands in ``signoff/pending``. The clock targets are the
+specification's budgets for the chip's clock planning, which must take the
+insertion as measured (integration notes, Clocks and PHY timing).
+
+Reproduction and times
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built in ``tenth_pass`` from the placement stage on the seventh
+pass's synthesized netlist and floorplan, which synthesis of the same RTL
+gives byte for byte, and the partition is the seventh pass's, built from an
+empty build at commit 10682d5. A complete ``make signoff`` and ``make
+handoff`` of release 1.2 from a clean checkout was not run. Stage times of
+this build, on the fixed thread counts and beside other runs: top placement
+8.1 min, tree stage 9.1 min, global routing 25 min, detailed routing 38 min,
+first ECO round 49 min, second 36 min; the top's record run took 29 min on 8
+cores and the partition's release run 22 min on 4.
+
 Release 1.1
 -----------
 

@@ -8,16 +8,16 @@ if {![info exists handoff_corner]} {
 }
 set reference_registers {
   SS {
-    core_clk {u_store.g_link[2].u_reader.luma[0][28]$_DFFE_PP_/CLK}
-    sdi_clk {u_status.u_sdi.status[192]$_SDFFE_PP0P_/CLK}
+    core_clk {u_store.u_line_store.written_line[3]$_DFFE_PP_/CLK}
+    sdi_clk {u_status.u_sdi.status[87]$_SDFFE_PP0P_/CLK}
   }
   TT {
-    core_clk {u_status.snap_status[262]$_SDFFE_PN0P_/CLK}
-    sdi_clk {u_store.g_link[1].u_fifo.read_gray[4]$_SDFF_PP0_/CLK}
+    core_clk {u_store.g_link[3].u_reader.luma[1][73]$_DFFE_PP_/CLK}
+    sdi_clk {u_sdi2.crc_group[2][7]$_DFF_P_/CLK}
   }
   FF {
-    core_clk {u_store.g_link[3].u_reader.group[10]$_SDFFE_PP0P_/CLK}
-    sdi_clk {u_sdi2.anc_sum[1]$_SDFFE_PN0P_/CLK}
+    core_clk {u_store.g_link[1].u_reader.group[9]$_SDFFE_PP0P_/CLK}
+    sdi_clk {u_sdi1.crc_group[3][23]$_DFF_P_/CLK}
   }
 }
 proc at_mean_arrival {clock} {
@@ -124,13 +124,14 @@ set_max_delay 880 -ignore_clock_latency -to [get_pins u_lane*/lane_rst_n]
 # An asynchronous assertion has no hold relation to the capturing clock.
 set_false_path -hold -to [get_pins u_lane*/lane_rst_n]
 
-# The synchronized core reset also enters each partition's lane-side reset synchronizer. The partition's view times
-# its core_rst_n pin against the lane clock; the partition's own constraints bound the crossing by one core period
-# from the core clock, and this bound takes the top's part of it. The bound also takes the pin's core-clock check,
-# since a -through at the pin matches no path; the flat run, which sees the partitions' registers, times those.
-set_max_delay 880 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_lane*/core_rst_n]
+# The synchronized core reset also enters each partition's lane-side reset synchronizer, which the partition's view
+# times at its core_rst_n pin against the lane clock. The partition's own constraints bound that crossing by one core
+# period, and this bound takes the top's part of it. It names the lane clocks as the capture, since the same pin
+# also resets core-clock registers inside the partition, whose setup and hold are timed as usual. No other path at
+# the top runs from the core clock to a lane clock.
+set_max_delay 880 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk_*]
 # Reset crossing into the lane clock, no hold relation between the clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_lane*/core_rst_n]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk_*]
 
 # CROSSINGS INTO THE SDI DOMAIN
 # Each crossing ends on the first flop of a sync_cell, and its held data is sampled only after

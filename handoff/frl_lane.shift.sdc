@@ -8,16 +8,16 @@ if {![info exists handoff_corner]} {
 }
 set reference_registers {
   SS {
-    scan_clk {u_read/buffer_mask[6]$_DFF_P_/CLK}
-    scan_clk_lane {u_flags/flags[2][2]$_DFFE_PP_/CLK}
+    scan_clk {u_flags/word_select[30]$_SDFF_PN0_/CLK}
+    scan_clk_lane {u_flags/flags[16][7]$_DFFE_PP_/CLK}
   }
   TT {
-    scan_clk {u_flags/word_select[4]$_SDFF_PP0_/CLK}
-    scan_clk_lane {u_write_control/released_pointer[1]$_SDFF_PN0_/CLK}
+    scan_clk {u_read/fetch_fix_lane[0][0]$_DFF_P_/CLK}
+    scan_clk_lane {u_flags/flags[69][2]$_DFFE_PP_/CLK}
   }
   FF {
-    scan_clk {u_status/st_peak[4]$_SDFFE_PN0P_/CLK}
-    scan_clk_lane {u_flags/flags[107][1]$_DFFE_PP_/CLK}
+    scan_clk {u_read/fixed_word[20]$_DFF_P_/CLK}
+    scan_clk_lane {u_flags/flags[9][7]$_DFFE_PP_/CLK}
   }
 }
 proc at_mean_arrival {clock} {

@@ -125,11 +125,12 @@ and three corners), crossings, structure, equiv, gatesim, drc and lvs, at
 50.81% utilization. It failed ``rebuilt`` alone, since the committed views in
 ``handoff/`` are release 1.1's. The mutant check of that run passed as well.
 
-Not checked: the top's layout, timing, crossings and structure with the
-changes, since the top has not been laid out with them. In the synthesized top
-``test_mode`` drives one buffer, and a small tree of buffers and inverters
-behind it reaches the clock mux logic and the enable gates of the line store
-and the link FIFOs. The test-net distribution in ``flow/bowral_fsc/pre_cts.tcl`` repeats
-only the port's own net and the nets at the clock muxes' inputs, and the
-repair leaves nets under case analysis alone, so whether the nets to the
-enable gates need repeaters of their own is to be seen at the next placement.
+The top was laid out with the changes in the tenth pass (run notes, Tenth
+pass). Sign-off's record run on its final database passed 29 checks, among
+them slack (setup +30.8 ps, hold +5.1 ps), crossings, structure, equiv,
+gatesim, drc and lvs. The scan shift simulation of its netlist holds all 36
+enable pins of the 18 SRAMs at 0 on every ``scan_clk`` edge, and the
+``core_rst_n`` bound matches only the four lane-clock captures at the
+partitions' pins, whose core-clock setup and hold are timed and met.
+Sign-off's electrical check, whose slew limits cover the test-mode nets to
+the enable gates, passed as well.

@@ -59,6 +59,8 @@ tenth_pass         bowral_fsc, GDS        n/a         n/a        n/a        0   
 tenth_pass         bowral_fsc, tree       +39.7       n/a        +14.9      n/a       n/a    n/a
 tenth_pass         bowral_fsc, glob. rte  -25.4       -72.6      n/a        0         n/a    n/a
 tenth_pass         bowral_fsc, GDS        +14.8       n/a        -15.2      0         0      n/a
+tenth_pass         bowral_fsc, ECO        +29.2       n/a        +4.1       0         0      n/a
+tenth_pass         bowral_fsc, ECO 2      +30.8       0          +5.1       0         0      7,371
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -149,4 +151,6 @@ rows are the flow's, the global-routing rows with the worst setup in the
 repair's own report before it. The first GDS row is not timed on sign-off's
 extraction; the second is the second base timed by the first ECO round on
 sign-off's extraction (setup: func at SS; hold: shift at FF), with the
-router's DRC count.
+router's DRC count. The ECO row is the first round's own timing after
+routing (hold at FF), the ECO 2 row sign-off's record and release runs on
+``eco2`` (release 1.2).

@@ -167,3 +167,41 @@ scan-shift-top``: 84 chains, 17,567 flops, and the 36 enable pins of the 18
 SRAMs at 0 on all 1,125 ``scan_clk`` edges; ``make scan-shift-lane``: 12
 chains, 2,429 flops, the skew RAM's two enable pins at 0 on all 1,075
 edges), and so do the reset runs (``make reset-x``).
+
+Sign-off
+--------
+
+``signoff run signoff/bowral_fsc.toml`` on ``eco2`` with the partition of
+``seventh_pass``:
+
+==============  ======  ==================================================
+run             cores   result
+==============  ======  ==================================================
+``--record``    8       SIGNOFF PASS, 29 checks, 29 min
+``--release``   10      SIGNOFF PASS, 30 checks, its 16 recorded figures
+                        as recorded
+==============  ======  ==================================================
+
+Figures: setup +30.8 ps, hold +5.1 ps, 167.73 mW, 832,140 um of wire,
+7,370.9 um2 of standard cells, 43,480 cells at synthesis, static IR drop
+1.37% (VDD) and 1.41% (VSS), mutants 26 of 30 and 16 of 20 caught, coverage
+99.1% of lines and 96.4% of branches. A first record run was stopped after
+seven minutes, since ``signoff/pending`` still listed the top's electrical,
+drc and routing rows, and sign-off fails a row under which nothing fails.
+The partition's release run (4 cores) gave SIGNOFF PASS with 30 checks on
+the seventh pass's databases and its views, now in ``handoff/``. The hand-off
+package was built from these runs (``make handoff HANDOFF_RUN=tenth_pass
+HANDOFF_LANE_RUN=seventh_pass``).
+
+Open
+----
+
+- ``core_clk`` skew 100.8 ps at SS, from one register. If its clock pin
+  moved to an earlier leaf net nearby, as the second round does for port
+  registers, the next latest register (510.9 ps) would set the skew at
+  95.7 ps; that needs another ECO round, which was not run.
+- View agreement on the partitions' status outputs (9.0 ps at FF). The
+  snapshot registers on those paths stand at x = 345 to 349 um, beside the
+  link FIFOs and over 200 um east of ``u_lane2`` and ``u_lane3``, and the
+  partition's timing view models the long nets at its outputs less closely
+  than flat timing does.
