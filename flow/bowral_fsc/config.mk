@@ -59,7 +59,7 @@ export POST_FLOORPLAN_TCL  = flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pin_place.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(TOP_FLOW_DIR)/bumps.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/post_pdn.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
@@ -162,6 +162,7 @@ $(top_results)/4_1_cts.odb: flow/common/pre_cts.tcl flow/common/post_cts.tcl $(T
 $(top_results)/5_1_grt.odb: flow/common/pre_grt.tcl
 $(top_results)/5_2_route.odb: $(TOP_FLOW_DIR)/wide_guides.tcl
 $(top_results)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
-$(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl
+$(top_results)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/post_pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl \
+  flow/common/pdn_vias.tcl
 # Synthesis copies the SDC that every later stage starts from, and takes its settings from this file.
 $(top_results)/1_2_yosys.v: sdc/bowral_fsc.func.sdc $(TOP_FLOW_DIR)/config.mk
