@@ -10,6 +10,8 @@ CHECK_LANE_ODB     ?= build/frl_lane/results/asap7/frl_lane/base/6_final.odb
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_ODB:.odb=.v)
 CHECK_TOP_ODB      ?= build/bowral_fsc/results/asap7/bowral_fsc/eco2/6_final.odb
 CHECK_TOP_NETLIST  ?= $(CHECK_TOP_ODB:.odb=.v)
+CHECK_LANE_GDS     ?= $(CHECK_LANE_ODB:.odb=.gds)
+CHECK_TOP_GDS      ?= $(CHECK_TOP_ODB:.odb=.gds)
 CHECK_LANE_LOGS    ?= build/frl_lane/logs/asap7/frl_lane/base/[456]_*.log
 CHECK_TOP_LOGS     ?= build/bowral_fsc/logs/asap7/bowral_fsc/base/[456]_*.log build/bowral_fsc/logs/asap7/bowral_fsc/eco/6_0_eco.log \
   build/bowral_fsc/logs/asap7/bowral_fsc/eco2/6_0_eco.log
@@ -19,11 +21,11 @@ checks_top_stage = $(notdir $(basename $(CHECK_TOP_ODB)))
 
 .PHONY: own-checks own-checks-selftest own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share
 .PHONY: own-utilization own-channels own-scan-chains own-m6-bands own-spef
-.PHONY: own-view-agreement own-view-agreement-selftest own-reset-bound
+.PHONY: own-view-agreement own-view-agreement-selftest own-reset-bound own-short-edge-gaps
 
 # Every check runs, and the target fails if any of them failed.
 own_check_targets = own-flat-timing own-clock-tree own-hold-buffers own-hold-report own-vt-share own-utilization \
-  own-channels own-scan-chains own-m6-bands own-view-agreement own-reset-bound
+  own-channels own-scan-chains own-m6-bands own-view-agreement own-reset-bound own-short-edge-gaps
 
 own-checks:
 	@$(MAKE) --no-print-directory -k $(own_check_targets) && echo "own-checks: all passed"
@@ -213,6 +215,15 @@ own-channels:
 own-scan-chains:
 	@$(call checks_both_levels,LANE_DB=$(CHECK_LANE_ODB),scripts/scan_chains.tcl)
 
+# The design rule manual's spacing rules at short edges, which the flow's deck cannot report, over each level's
+# whole final GDS (scripts/short_edge_gaps.py); the markers land in build/checks.
+own-short-edge-gaps:
+	@mkdir -p $(checks_dir)
+	@status=0; \
+	python3 scripts/short_edge_gaps.py $(CHECK_LANE_GDS) --markers $(checks_dir)/short_edge_gaps.frl_lane.txt || status=1; \
+	python3 scripts/short_edge_gaps.py $(CHECK_TOP_GDS) --markers $(checks_dir)/short_edge_gaps.bowral_fsc.txt || status=1; \
+	exit $$status
+
 # SELF-TEST
 # Each check is run on a bad input, a tightened limit or a copy broken here, and must fail on it: with exit
 # code 1 where a figure misses and the named item reads FAIL, with 2 where an input is missing or unusable.
@@ -268,6 +279,7 @@ own-checks-selftest: $(checks_lane_spef) $(checks_top_spef)
 	$(call checks_bad_judge,flat_timing_no_spef,2,); \
 	$(call checks_bad_judge,clock_tree_limit,1,core_clk.insertion_max_ps); \
 	$(call checks_bad_judge,flat_timing_no_crossings,2,); \
+	python3 scripts/short_edge_gaps.py --selftest $(checks_bad)/short_edge_gaps || failed=1; \
 	exit $$failed
 
 # The four flat cases at TT in parallel: a setup limit no design meets, a missing partition SPEF, an insertion
