@@ -9,12 +9,14 @@ FIFOs and the SDI formatters. The FRL lanes enter on the west edge, the SDI
 links leave on the east edge, and clocks, resets and test are on the south
 edge.
 
-Every figure here names the run that made it. Release 1.2 is the partition
-of run ``seventh_pass`` and the top of run ``tenth_pass``, whose records are
-in the run notes (Seventh pass, Tenth pass). In ``tenth_pass`` the top was
-laid out again from placement on the netlist and partition of
-``seventh_pass``, with the clock trees redesigned since release 1.1 (Design
-review, R14 to R23), and then went through two scripted ECO rounds. The
+Every figure here names the run that made it. Release 1.3 is the partition
+of run ``seventh_pass`` and the top of run ``eleventh_pass``, whose records
+are in the run notes (Seventh pass, Tenth pass, Eleventh pass). In
+``eleventh_pass`` the top was laid out from synthesis against the partition
+of ``seventh_pass``, with the clock trees redesigned since release 1.1
+(Design review, R14 to R23) and the flow of ``tenth_pass``, whose stages it
+repeats figure for figure, but with no supply via whose cuts stand outside
+its metal; it then went through two scripted ECO rounds. The
 first gives the database ``eco``. It splits 37 nets and sizes up 10 drivers
 for slew and adds 176 hold buffers. The second gives ``eco2``, the final
 one. It moves eight port registers of the core tree to leaf nets nearer the
@@ -31,7 +33,7 @@ wide and 11 triples of M6 bands of 30 tracks (1.92 um) high.
 
 The top's floorplan is computed from the partition's size, so the die, the
 partition origins and every macro east of them move with it. In
-``tenth_pass`` the top is 378.0 x 285.12 um, and the partitions stand at
+``eleventh_pass`` the top is 378.0 x 285.12 um, and the partitions stand at
 x = 6.48 um and y = 6.48, 75.6, 144.72 and 213.84 um, orientation R0,
 69.12 um apart. The channels between the partitions are 5.76 um wide, and
 the logic column between the partitions and the line store is 9.504 um
@@ -62,7 +64,7 @@ Top
 ~~~
 
 =====  =====  ===========================================  ==================================
-edge   layer  pins                                         tenth_pass position (um)
+edge   layer  pins                                         eleventh_pass position (um)
 =====  =====  ===========================================  ==================================
 west   M4     ``frl_data_N``, level with the partition     lane 0 y 43.164 to 67.164, each
               pin that takes each bit                      next lane 69.12 higher
@@ -98,12 +100,12 @@ Both PHY interfaces are timed at the block's pins, not at its registers.
   absorb phase only.
 
 The insertion below runs from our clock pin to each register or macro clock
-pin, through a partition for its sinks, from the flat run of ``tenth_pass``
+pin, through a partition for its sinks, from the flat run of ``eleventh_pass``
 at SS. The insertion of each lane clock is its latest register, which lies in
 its partition, and the four lanes span the range given.
 
 ==============  =========  ======  ============================  ==============
-pin             period     limit   insertion, tenth_pass (SS)    skew (limit)
+pin             period     limit   insertion, SS                 skew (limit)
 ==============  =========  ======  ============================  ==============
 ``lane_clk_N``  6.0 ns     350 ps  at most 265.8 to 347.8 ps     26.9 ps (80)
 ``core_clk``    0.8888 ns  595 ps  registers 415.2 to 516.1 ps,  100.8 ps (100)
@@ -115,13 +117,13 @@ pin             period     limit   insertion, tenth_pass (SS)    skew (limit)
 
 No port of the block is synchronous to ``core_clk``, so the chip keeps no
 arrival at that pin. The tester's timing counts from the mean ``scan_clk``
-arrival at our registers, which the top's sign-off of ``tenth_pass`` gives as
+arrival at our registers, which the top's sign-off of ``eleventh_pass`` gives as
 480.4 ps after the pin at SS, 362.7 ps at TT and 297.1 ps at FF. The registers
 at the ports lie within 84.8 ps of that mean at SS (limit 500 ps). The flat
-run of ``tenth_pass`` puts the mean over all 17,760 ``scan_clk`` sinks, the
+run of ``eleventh_pass`` puts the mean over all 17,760 ``scan_clk`` sinks, the
 26 memory clock pins among them, at 504.5 ps after the pin at SS. The lane
 clocks and ``sdi_clk`` must arrive with their PHYs' data as above. In
-``tenth_pass`` the ``core_clk`` skew at SS is open (Open items).
+``eleventh_pass`` the ``core_clk`` skew at SS is open (Open items).
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -136,26 +138,26 @@ and corner.
   The top therefore brings ``core_clk`` to the pin at its registers' mean less
   the partition's own mean insertion. At SS the partition's sign-off of
   ``seventh_pass`` puts its mean core insertion at 135.3 ps after its pin,
-  and the top's sign-off of ``tenth_pass`` puts the mean of the top's own
+  and the top's sign-off of ``eleventh_pass`` puts the mean of the top's own
   core registers at 426.8 ps after the top's pin. The hand-off's clock
-  arrival file gives the target from the two. The flat run of ``tenth_pass`` measures
+  arrival file gives the target from the two. The flat run of ``eleventh_pass`` measures
   ``core_clk`` at the four copies' pins 299.9 to 311.0 ps after the top's pin
   at SS, 230.0 to 241.1 ps at TT and 190.5 to 201.5 ps at FF.
 - ``lane_clk``, func: the partition's ``frl_data`` hold allows the lane clock
   at its pin up to 230 ps after the lane clock at the top's port, with the
   lane word brought from the top's pins by wire and buffers only. In
-  ``tenth_pass`` each lane clock reaches its partition's pin over a trunk
+  ``eleventh_pass`` each lane clock reaches its partition's pin over a trunk
   built in the clock-tree stage, a column above the pin on the wide rule on
   M6 and M7. It starts at a BUFx12f beside the mux and ends at another 3 um
   before the pin, and the trunk of ``u_lane3`` has one more in a channel.
-  The flat run of ``tenth_pass`` measures the lane clock at the pins of
+  The flat run of ``eleventh_pass`` measures the lane clock at the pins of
   ``u_lane0`` to ``u_lane3`` 86.4, 102.1, 130.5 and 167.6 ps after the port
   at SS, 62.9 to 131.8 ps at TT and 49.8 to 111.5 ps at FF, every copy and
   corner within the allowance.
 - Both pins, shift: the partition's shift constraints state ``scan_clk`` at
   445 ps at ``core_clk`` and 450 ps at ``lane_clk`` as source latency, the
   means over the four copies in the top's tree at SS with placement
-  parasitics. The routed top of ``tenth_pass`` reaches 398.0 to 409.1 ps at
+  parasitics. The routed top of ``eleventh_pass`` reaches 398.0 to 409.1 ps at
   ``core_clk`` and 290.3 to 374.4 ps at ``lane_clk`` at SS. The partition's
   hold between its two trees is closed for the stated difference, and the
   flat run, which times the copies as built, meets shift hold at every corner
@@ -201,7 +203,7 @@ Test
 is detached and ``scan_clk`` and every ``scan_in`` are held low. With
 ``test_mode`` at 1, a clock mux at the top passes ``scan_clk`` to all six
 clock trees and to both pins of every two-clock macro. Each memory's wrapper
-gates its enables with ``test_mode``, so the release 1.2 netlists hold every
+gates its enables with ``test_mode``, so the release 1.3 netlists hold every
 SRAM enable at 0 while ``test_mode`` is 1. ``scan_en`` at 1 makes every
 scan flop take its scan input. While the chains shift the functional clocks
 are stopped, the resets are released and ``frl_data`` is held low.
@@ -221,9 +223,9 @@ to 47 +     of copy N, the other nine on     and 216 or
 12N         its ``lane_clk_N``               217
 ==========  ===============================  ==========  ===========
 
-In ``tenth_pass`` the chains hold 17,567 flops, the longest chain 242. The
+In ``eleventh_pass`` the chains hold 17,567 flops, the longest chain 242. The
 synchronizer first stages stay off the chains (67 at the top, 25 in each
-partition). The scan shift simulation of the netlists of ``tenth_pass`` and
+partition). The scan shift simulation of the netlists of ``eleventh_pass`` and
 ``seventh_pass`` passes, with 563 cycles shifted through the 84 chains, and
 holds the 36 enable pins of the 18 SRAMs at 0 on all 1,125 ``scan_clk``
 edges. The tester times the chains against the mean ``scan_clk`` arrival at
@@ -264,7 +266,7 @@ band   y (um)               tracks k
 The partition's LEF abstract draws its M6 obstruction band by band, so a
 reserved band shows as an obstruction of its own. In ``seventh_pass`` the
 partition has 1,531 signal and 550 supply shapes on M6, none in a reserved
-band. In ``tenth_pass`` the top has no signal shape over a partition on any
+band. In ``eleventh_pass`` the top has no signal shape over a partition on any
 layer but M7, apart from its 912 landings on the partitions' pins.
 
 Supplies and IR drop
@@ -284,7 +286,7 @@ part                                              budget  static drop at sign-of
 ================================================  ======  =================================================
 inside a partition, from its M6 pins              0.8%    0.48% (3.35 mV at the skew RAM), ``seventh_pass``
 top, from the bumps to any cell or partition pin  2.2%    1.41% on ``VSS`` (9.87 mV) and 1.37% on
-                                                          ``VDD`` (9.60 mV), ``tenth_pass`` on ``eco2``
+                                                          ``VDD`` (9.60 mV), ``eleventh_pass`` on ``eco2``
 ================================================  ======  =================================================
 
 ======================  ======  ==============
@@ -297,7 +299,7 @@ macro                   copies  power for IR
 
 Both levels take the drop statically, with ideal supplies at their pins.
 The power of the workload at TT is 8.52 mW in each partition, from the
-partition's sign-off of ``seventh_pass``. The top's sign-off of ``tenth_pass``
+partition's sign-off of ``seventh_pass``. The top's sign-off of ``eleventh_pass``
 puts the whole block at 167.7 mW on the same workload at TT. Of that,
 145.5 mW is in the macros, which are the four partitions at 8.52 mW each and
 the memories, whose power is an estimate.
@@ -318,12 +320,12 @@ Crossings
 
 Every clock is asynchronous to every other. The partition's crossing check
 passed in ``seventh_pass`` over 1,427 crossings, and the top's in
-``tenth_pass`` over 422, with none lacking an entry at either level. Each
+``eleventh_pass`` over 422, with none lacking an entry at either level. Each
 synchronizer input is bounded to one core period (880 ps) and has no hold
 relation. At the partitions' ``core_rst_n`` pins the top's constraints bound
 only the capture by the lane clocks, since the same pins reset core-clock
 registers inside the partitions, and those paths are timed for setup and
-hold like any other. On ``eco2`` of ``tenth_pass`` the bound ends only at
+hold like any other. On ``eco2`` of ``eleventh_pass`` the bound ends only at
 the four ``core_rst_n`` pins, and their core-clock setup and hold are met at
 every corner (at least 376.9 ps of setup at SS and 70.2 ps of hold at FF,
 ``make own-reset-bound``).
@@ -365,8 +367,8 @@ and the flat run of the own checks. The text views go to
 ``build/handoff/handoff``, which is committed as ``handoff/``, and the
 layouts, netlists, parasitics and databases to ``build/handoff/layout``. The
 manifest names every file with what it is, the run that made it and its
-SHA-256 checksum. The package of release 1.2 is built with
-``HANDOFF_RUN=tenth_pass`` and ``HANDOFF_LANE_RUN=seventh_pass``, which
+SHA-256 checksum. The package of release 1.3 is built with
+``HANDOFF_RUN=eleventh_pass`` and ``HANDOFF_LANE_RUN=seventh_pass``, which
 name the runs of its top and partition files.
 
 =========================================  =====================================================
@@ -395,21 +397,21 @@ registers that sign-off took for its port budgets at each corner, selected by
 
 Hold buffers stay within their budget at both levels. The partition has
 2,365 in ``seventh_pass`` (241.4 um2, 6.66% of standard-cell area, limit 8%)
-and the top 4,681 in ``tenth_pass`` (477.7 um2, 6.48%, limit 10%).
+and the top 4,681 in ``eleventh_pass`` (477.7 um2, 6.48%, limit 10%).
 
 Open items
 ----------
 
 Both levels pass sign-off. The partition gives SIGNOFF PASS in
 ``seventh_pass`` with 30 checks in its release run. The top gives SIGNOFF
-PASS in ``tenth_pass`` on ``eco2`` with 29 checks in its record run and
-30 in its release run. Its timing there is setup +30.8 ps (SS), hold +5.1 ps
+PASS in ``eleventh_pass`` on ``eco2`` with 30 checks in its release run.
+Its timing there is setup +30.8 ps (SS), hold +5.1 ps
 (FF) and output hold +17.7 ps (FF, shift), with no pin over the slew or
 capacitance limit and no router violation.
 
 The design is not signed off as a whole, since the project's own checks on the
 final databases still miss the items below. Every figure is from the own
-checks of ``tenth_pass`` on ``eco2``.
+checks of ``eleventh_pass`` on ``eco2``.
 
 ===================  ==========================================================================
 item                 figure
@@ -421,13 +423,20 @@ view agreement       on the paths out of the partitions, flat and view slack dif
                      5.2 ps at SS (hold), 8.3 ps at TT and 9.0 ps at FF (setup), against
                      5 ps. The widest is from ``u_lane2``'s ``st_code_err[2]`` to
                      ``u_status.snap_status[106]``, a path with at least 148.1 ps of slack.
+short-edge spacing   the design rule manual's M1 to M3 S.2 to S.5 (25 to 31 nm between edges
+                     of 36 nm or less and their neighbours), which the deck that sign-off
+                     runs cannot report, measured over the whole GDS: 4,741 M1.S.2, 1,996
+                     M1.S.4, 1,010 M1.S.5 and 822 M3.S.2 gaps in the partition of
+                     ``seventh_pass``, and 25,223, 13,259, 6,303 and 5,975 in the top's GDS
+                     with its four partitions, down to 18 nm, nearly all at via pads. None on
+                     M2, M8 or M9.
 ===================  ==========================================================================
 
 The ``sdi_clk`` and lane clock trees, which release 1.1 missed, meet their
-limits at every corner in ``tenth_pass`` (``sdi_clk`` registers up to
+limits at every corner in ``eleventh_pass`` (``sdi_clk`` registers up to
 309.8 ps and ``lane_clk_3`` up to 347.8 ps at SS, against 350 ps).
 
-The flat run of ``tenth_pass`` times both netlists, each with its own
+The flat run of ``eleventh_pass`` times both netlists, each with its own
 extraction, on ``eco2`` and the partition of ``seventh_pass``, and meets
 setup and hold in both modes at every corner:
 
@@ -441,7 +450,7 @@ shift hold    +31.5 ps     +19.3 ps     +5.1 ps
 ============  ===========  ===========  ===========
 
 View and flat slack on the boundary paths agreed within 4.2 ps in run
-``view_agreement``. On ``eco2`` of ``tenth_pass`` the paths into the
+``view_agreement``. On ``eco2`` of ``eleventh_pass`` the paths into the
 partitions agree within 1.9 ps, and the paths out of them miss the check's
 5 ps (above).
 
@@ -451,4 +460,4 @@ FIFOs' write pins by -23.3 to 43.7 ps and their read pins by 38.8 to
 93.4 ps. In the partitions the skew RAM's write clock leads by 75.0 ps and
 its read clock by 31.3 ps. Every SRAM input meets hold at every corner
 without the planned 60 ps lead, by 5.1 ps or more (flat at FF on ``eco2`` of
-``tenth_pass``, bit 33 of link FIFO 2's write data).
+``eleventh_pass``, bit 33 of link FIFO 2's write data).

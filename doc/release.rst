@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Bowral-FSC is release 1.2's design: the lane partition
+``frl_lane`` of run ``seventh_pass`` and the top ``bowral_fsc``, laid out
+again in run ``eleventh_pass`` after its two ECO rounds (database ``eco2``).
+It goes to chip integration with the hand-off package in ``handoff/`` and
+the integration notes. The design is not signed off as a whole: both levels
+pass sign-off and flat timing across the hierarchy is met, but three of the
+project's own checks miss (Open, below).
+
+Changes from release 1.2:
+
+- The top's power grid has no via whose cuts stand outside its metal. Release
+  1.2's GDS holds one, a V7 array on ``VSS`` at 354.392 to 354.936 x 115.850
+  to 115.882 um, which breaks V7.AUX.1; the grid stage now removes such a via
+  where its strap keeps another, and stops where it would not (run notes,
+  Eleventh pass). Everything else in the top's layout repeats the tenth
+  pass's stages figure for figure.
+- The project's own checks measure the design rule manual's spacing rules at
+  short edges over each level's whole GDS (``make own-short-edge-gaps``),
+  which the flow's deck, run by sign-off, cannot report. Both levels break
+  them (Open).
+
+Sign-off
+~~~~~~~~
+
+==========  ==============  ======  =============================================
+level       run             cores   verdict
+==========  ==============  ======  =============================================
+frl_lane    ``--release``   4       SIGNOFF PASS, 30 checks (frozen, antenna,
+                                    levels and faults not applicable), on the
+                                    partition built again from an empty build
+bowral_fsc  ``--release``   10      SIGNOFF PASS, 30 checks (frozen, antenna,
+                                    rebuilt and faults not applicable); its
+                                    16 recorded figures as recorded
+==========  ==============  ======  =============================================
+
+Each run is ``signoff run signoff/LEVEL.toml`` with the options given, at
+commit e0fd769, whose flow built the released databases; the commits after it
+change only documents, records, ``signoff/pending`` and the hand-off
+package. The records of ``runs/signoff.csv`` are those of release 1.2: no
+record run was made on ``eleventh_pass``, and its release run gave every
+figure of release 1.2 (setup +30.8 ps, hold +5.1 ps, 167.73 mW, 832,138 um
+of wire, 7,370.9 um2 of standard cells, static IR drop 1.41%). Sign-off's
+``drc`` read 221 of the top's 1,102 windows of 10 um. A ``--only drc --seed
+1`` run, whose draw holds the place of release 1.2's V7 fault, was stopped
+before it ended; the deck run by itself on that draw's clip of the place
+gives no V7.AUX.1 marker (run notes, Eleventh pass).
+
+Own checks on the released databases (``make own-checks``,
+``scan-shift-top``, ``reset-x``) give release 1.2's figures: flat timing
+met in both modes at SS, TT and FF (func setup +30.8 ps at SS, func and
+shift hold +5.1 ps at FF); every clock tree within its limits at every corner
+but ``core_clk``'s skew at SS; the ``core_rst_n`` bound met at the four
+partition pins; hold buffers 6.66% and 6.48%; SLVT 0.32% and 6.62%;
+channels at most 9.504 um; the scan shift simulation of the top's final
+netlist returns all 84 chains (17,567 flops) and holds the 36 SRAM enable
+pins at 0 on all 1,125 ``scan_clk`` edges; the reset runs pass at both
+levels. The partition's scan shift run is release 1.2's, on the same
+partition, and was not run again.
+
+Open
+~~~~
+
+- ``core_clk`` skew is 100.8 ps at SS against 100 ps (92.9 and 93.6 ps at TT
+  and FF). One register, ``u_front.u_gap.queue[0][11]``, is reached at
+  516.1 ps, 5.2 ps after the next latest.
+- View and flat slack differ by up to 9.0 ps at FF against 5 ps on the paths
+  from the status outputs of ``u_lane2`` and ``u_lane3`` to the snapshot
+  registers 210 um east of them, at 134 ps of hold slack and 330 ps of setup
+  slack or more; within 1.9 ps on every path into the partitions.
+- The design rule manual's spacing rules at short edges (M1 to M3 S.2 to
+  S.5), which the deck that sign-off runs cannot report, are broken at both
+  levels: 4,741 M1.S.2, 1,996 M1.S.4, 1,010 M1.S.5 and 822 M3.S.2 gaps in
+  the partition, and 25,223, 13,259, 6,303 and 5,975 in the top's GDS with
+  its four partitions, down to 18 nm. Nearly all stand at via pads: the
+  router's V1 pads on the cells' pins, and the pads of the supply grid's M2
+  to M5 via stacks on M3. The platform's technology LEF gives the router
+  18 nm at an end of line where the manual asks 25 nm. None is on M2, M8 or
+  M9.
+- The SRAM clock pins lead their registers by -26.7 to 68.3 ps (core) and
+  38.8 to 93.4 ps (SDI) at SS, not by the planned 60 ps; sign-off's hold is
+  met at every corner.
+
+Each stands in ``signoff/pending``.
+
+Reproduction and times
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were built from an empty build at commit 47f6c47 (the flow of
+release 1.3): the partition gave views byte for byte equal to release 1.2's
+in ``handoff/``, and the top repeated the stages of ``tenth_pass``. A complete
+``make signoff`` and ``make handoff`` from a clean checkout was not run.
+Stage times are in the run notes (Eleventh pass).
+
 Release 1.2
 -----------
 

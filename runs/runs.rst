@@ -61,6 +61,12 @@ tenth_pass         bowral_fsc, glob. rte  -25.4       -72.6      n/a        0   
 tenth_pass         bowral_fsc, GDS        +14.8       n/a        -15.2      0         0      n/a
 tenth_pass         bowral_fsc, ECO        +29.2       n/a        +4.1       0         0      n/a
 tenth_pass         bowral_fsc, ECO 2      +30.8       0          +5.1       0         0      7,371
+eleventh_pass      frl_lane, GDS          +129.4      0          +16.4      0         0      3,623
+eleventh_pass      bowral_fsc, tree       +39.7       n/a        +14.9      n/a       n/a    n/a
+eleventh_pass      bowral_fsc, glob. rte  -25.4       -72.6      n/a        0         n/a    n/a
+eleventh_pass      bowral_fsc, GDS        +14.8       n/a        -15.2      0         0      n/a
+eleventh_pass      bowral_fsc, ECO        +29.2       n/a        +4.1       0         0      n/a
+eleventh_pass      bowral_fsc, ECO 2      +30.8       0          +5.1       0         0      7,371
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -154,3 +160,9 @@ sign-off's extraction (setup: func at SS; hold: shift at FF), with the
 router's DRC count. The ECO row is the first round's own timing after
 routing (hold at FF), the ECO 2 row sign-off's record and release runs on
 ``eco2`` (release 1.2).
+
+``eleventh_pass``: both levels from an empty build, the top with no supply
+via whose cuts stand outside its metal (Eleventh pass). The partition row is
+its release run, equal to ``seventh_pass``; the top's rows are as for the
+second base of ``tenth_pass``, and the ECO 2 row is sign-off's release run on
+``eco2`` (release 1.3).
