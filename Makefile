@@ -116,7 +116,7 @@ ci-top: bowral_fsc-synth
 pictures: runs/frl_lane_place.png runs/bowral_fsc_place.png runs/frl_lane_final.png runs/bowral_fsc_final.png
 
 runs/frl_lane_final.png: build/frl_lane/results/asap7/frl_lane/base/6_final.gds scripts/gds_picture.py
-runs/bowral_fsc_final.png: build/bowral_fsc/results/asap7/bowral_fsc/eco2/6_final.gds scripts/gds_picture.py
+runs/bowral_fsc_final.png: build/bowral_fsc/results/asap7/bowral_fsc/eco3/6_final.gds scripts/gds_picture.py
 
 runs/%_final.png:
 	klayout -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$@ -rd width=1200 \
@@ -144,11 +144,11 @@ signoff_out = build/signoff
 signoff-lane: frl_lane-final frl_lane-views
 	signoff run signoff/frl_lane.toml --out $(signoff_out)/frl_lane -j $(NUM_CORES)
 
-# The top is signed off after two ECO rounds on the routed base database (flow/bowral_fsc/eco.mk): the first
+# The top is signed off after three ECO rounds on the routed base database (flow/bowral_fsc/eco.mk): the first
 # repairs timing, slew and hold on sign-off's extraction, the second the slews and hold that the first left once
-# routed.
+# routed, and the third buffers the partition outputs that drive long nets.
 signoff-top: frl_lane-views bowral_fsc-final
-	$(MAKE) --no-print-directory bowral_fsc-eco2
+	$(MAKE) --no-print-directory bowral_fsc-eco3
 	signoff run signoff/bowral_fsc.toml --out $(signoff_out)/bowral_fsc -j $(NUM_CORES)
 
 # Every part runs whatever an earlier one gave, and the target fails at the end with the list of those that missed,

@@ -8,13 +8,13 @@ checks_sta = sta -no_init -no_splash -exit
 
 CHECK_LANE_ODB     ?= build/frl_lane/results/asap7/frl_lane/base/6_final.odb
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_ODB:.odb=.v)
-CHECK_TOP_ODB      ?= build/bowral_fsc/results/asap7/bowral_fsc/eco2/6_final.odb
+CHECK_TOP_ODB      ?= build/bowral_fsc/results/asap7/bowral_fsc/eco3/6_final.odb
 CHECK_TOP_NETLIST  ?= $(CHECK_TOP_ODB:.odb=.v)
 CHECK_LANE_GDS     ?= $(CHECK_LANE_ODB:.odb=.gds)
 CHECK_TOP_GDS      ?= $(CHECK_TOP_ODB:.odb=.gds)
 CHECK_LANE_LOGS    ?= build/frl_lane/logs/asap7/frl_lane/base/[456]_*.log
 CHECK_TOP_LOGS     ?= build/bowral_fsc/logs/asap7/bowral_fsc/base/[456]_*.log build/bowral_fsc/logs/asap7/bowral_fsc/eco/6_0_eco.log \
-  build/bowral_fsc/logs/asap7/bowral_fsc/eco2/6_0_eco.log
+  build/bowral_fsc/logs/asap7/bowral_fsc/eco2/6_0_eco.log build/bowral_fsc/logs/asap7/bowral_fsc/eco3/6_0_eco.log
 
 checks_lane_stage = $(notdir $(basename $(CHECK_LANE_ODB)))
 checks_top_stage = $(notdir $(basename $(CHECK_TOP_ODB)))

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/bowral_fsc/results/asap7/bowral_fsc/base/1_2_yosys.v"
-odb = "build/bowral_fsc/results/asap7/bowral_fsc/eco2/6_final.odb"
-gds = "build/bowral_fsc/results/asap7/bowral_fsc/eco2/6_final.gds"
+odb = "build/bowral_fsc/results/asap7/bowral_fsc/eco3/6_final.odb"
+gds = "build/bowral_fsc/results/asap7/bowral_fsc/eco3/6_final.gds"
 
 [[mode]]
 name = "func"

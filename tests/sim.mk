@@ -6,7 +6,7 @@ scan_top_results = build/bowral_fsc/results/asap7/bowral_fsc/base
 SCAN_LANE_NETLIST ?= $(scan_lane_results)/6_final.v
 SCAN_LANE_CHAINS ?= $(scan_lane_results)/scan_chains.txt
 # The top's final netlist is the ECO stage's (eco); it keeps every chain's order, so the chain map is the flow's.
-SCAN_TOP_NETLIST ?= build/bowral_fsc/results/asap7/bowral_fsc/eco2/6_final.v
+SCAN_TOP_NETLIST ?= build/bowral_fsc/results/asap7/bowral_fsc/eco3/6_final.v
 SCAN_TOP_CHAINS ?= $(scan_top_results)/scan_chains.txt
 scan_shift = python3 scripts/scan_shift.py
 scan_library = --library-root build/scan_sim/library

@@ -1,7 +1,7 @@
 # ECO
 # A round of fixes on the routed top, in a flow variant of its own. It reads the base variant's final database and
 # never writes it. A second round starts from the first one's results in a variant of its own (bowral_fsc-eco2),
-# whose 6_final.odb and 6_final.gds are what sign-off reads.
+# and a third one from the second one's (bowral_fsc-eco3), whose 6_final.odb and 6_final.gds are what sign-off reads.
 BOWRAL_FSC_ECO_BASE     ?= $(BOWRAL_FSC_RESULTS)
 BOWRAL_FSC_ECO_VARIANT  ?= eco
 BOWRAL_FSC_ECO_RESULTS   = $(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/$(BOWRAL_FSC_ECO_VARIANT)
@@ -16,12 +16,17 @@ BOWRAL_FSC_ECO_SETUP_MARGIN ?= 30
 BOWRAL_FSC_ECO_SLEW ?=
 # Port register clock settings of a round (eco.tcl); the first round leaves them unset.
 BOWRAL_FSC_ECO_PORT_CLOCKS ?=
+# The edits of a round: the repairs of eco.tcl, or the third round's partition output buffers (eco_lane_outputs.tcl)
+BOWRAL_FSC_ECO_SCRIPT ?= flow/bowral_fsc/eco.tcl
+# The buffer that the third round puts beside a partition output
+BOWRAL_FSC_ECO_LANE_OUTPUT_BUFFER ?= BUFx4_ASAP7_75t_L
 # Sign-off's three corners, each with the partition's view of its own
 BOWRAL_FSC_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BOWRAL_FSC_CONFIG) \
   WORK_HOME=$(BOWRAL_FSC_WORK) \
   FLOW_VARIANT=$(BOWRAL_FSC_ECO_VARIANT) \
   ECO_SETUP_MARGIN=$(BOWRAL_FSC_ECO_SETUP_MARGIN) $(BOWRAL_FSC_ECO_SLEW) $(BOWRAL_FSC_ECO_PORT_CLOCKS) \
+  ECO_LANE_OUTPUT_BUFFER=$(BOWRAL_FSC_ECO_LANE_OUTPUT_BUFFER) \
   NUM_CORES=$(BOWRAL_FSC_ECO_NUM_CORES) \
   BOWRAL_FSC_LANE_VIEWS=$(BOWRAL_FSC_LANE_VIEWS) \
   DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" \
@@ -31,7 +36,7 @@ BOWRAL_FSC_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ECO_BASE_ODB=$(BOWRAL_FSC_ECO_BASE)/6_final.odb
 
 # The base database is a file prerequisite, so the ECO never starts the flow behind it.
-bowral_fsc_eco_inputs = $(BOWRAL_FSC_ECO_BASE)/6_final.odb $(BOWRAL_FSC_ECO_BASE)/6_final.sdc flow/bowral_fsc/eco.tcl \
+bowral_fsc_eco_inputs = $(BOWRAL_FSC_ECO_BASE)/6_final.odb $(BOWRAL_FSC_ECO_BASE)/6_final.sdc $(BOWRAL_FSC_ECO_SCRIPT) \
   sdc/bowral_fsc.func.sdc sdc/bowral_fsc.shift.sdc $(BOWRAL_FSC_LANE_VIEWS)/frl_lane.lef \
   $(foreach corner,slow typical fast,$(BOWRAL_FSC_LANE_VIEWS)/frl_lane_$(corner).lib)
 
@@ -47,7 +52,7 @@ $(BOWRAL_FSC_ECO_LOGS)/6_0_eco_before.log: $(bowral_fsc_eco_inputs) flow/bowral_
 	mv $(@D)/6_0_eco_before.partial.log $@
 
 $(BOWRAL_FSC_ECO_RESULTS)/6_0_eco.odb: $(BOWRAL_FSC_ECO_LOGS)/6_0_eco_before.log $(bowral_fsc_eco_inputs)
-	$(BOWRAL_FSC_ECO_FLOW) run RUN_SCRIPT=flow/bowral_fsc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(BOWRAL_FSC_ECO_FLOW) run RUN_SCRIPT=$(BOWRAL_FSC_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 
 bowral_fsc_eco_route_args = DETAILED_ROUTE_END_ITERATION=$(BOWRAL_FSC_DRT_END_ITERATION) \
   ECO_ROUTE_ALL=$(BOWRAL_FSC_ECO_ROUTE_ALL) NUM_CORES=$(BOWRAL_FSC_ECO_ROUTE_CORES)
@@ -88,8 +93,7 @@ $(BOWRAL_FSC_ECO_RESULTS)/6_final.odb: $(BOWRAL_FSC_ECO_RESULTS)/6_1_fill.odb
 $(BOWRAL_FSC_ECO_RESULTS)/6_final.gds: $(BOWRAL_FSC_ECO_RESULTS)/6_final.odb $(BOWRAL_FSC_LANE_VIEWS)/6_final.gds
 	$(BOWRAL_FSC_ECO_FLOW) ADDITIONAL_GDS=$(BOWRAL_FSC_LANE_VIEWS)/6_final.gds do-gds
 
-# A second round on the first one's routed database, timed with a new extraction of it, in the variant eco2; sign-off
-# reads its database. Its slew repair sizes drivers first on their routed wires and splits only nets with setup slack
+# A second round on the first one's routed database, timed with a new extraction of it, in the variant eco2. Its slew repair sizes drivers first on their routed wires and splits only nets with setup slack
 # to spare, and aims 9% under the limit: in the fifth pass the first round's split nets of the status report's SDI
 # side came out at up to 365 ps once routed. Its hold repair gives the paths that the first round left within its
 # margin their delay cells. Port registers more than 10 ps inside sign-off's limit from their clock's mean arrival
@@ -101,3 +105,12 @@ bowral_fsc-eco2: bowral_fsc-eco
 	  BOWRAL_FSC_ECO_BASE=$(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/eco BOWRAL_FSC_ECO_ROUTE_ALL=0 \
 	  BOWRAL_FSC_ECO_SLEW="ECO_SLEW_SIZE_FIRST=1 ECO_SLEW_TARGET_PS=290 ECO_SLEW_SPLIT_SLACK_PS=60" \
 	  BOWRAL_FSC_ECO_PORT_CLOCKS="ECO_PORT_SKEW_MARGIN_PS=10 ECO_PORT_SKEW_REACH_UM=60"
+
+# A third round on the second one's routed database, in the variant eco3, whose database sign-off reads. It buffers
+# each partition output whose top net loads it past the load that the partition's views are characterized for
+# (eco_lane_outputs.tcl), and changes nothing else; the routing keeps the wires of the nets that it does not change.
+.PHONY: bowral_fsc-eco3
+bowral_fsc-eco3: bowral_fsc-eco2
+	$(MAKE) --no-print-directory bowral_fsc-eco BOWRAL_FSC_ECO_VARIANT=eco3 \
+	  BOWRAL_FSC_ECO_BASE=$(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/eco2 BOWRAL_FSC_ECO_ROUTE_ALL=0 \
+	  BOWRAL_FSC_ECO_SCRIPT=flow/bowral_fsc/eco_lane_outputs.tcl
