@@ -20,13 +20,15 @@ BOWRAL_FSC_ECO_PORT_CLOCKS ?=
 BOWRAL_FSC_ECO_SCRIPT ?= flow/bowral_fsc/eco.tcl
 # The buffer that the third round puts beside a partition output
 BOWRAL_FSC_ECO_LANE_OUTPUT_BUFFER ?= BUFx4_ASAP7_75t_L
+# Nets that the routing repair puts on a rule of wider M6 and M7 spacing and routes again (eco_route_fix.tcl)
+BOWRAL_FSC_ECO_SPACED_NETS ?=
 # Sign-off's three corners, each with the partition's view of its own
 BOWRAL_FSC_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BOWRAL_FSC_CONFIG) \
   WORK_HOME=$(BOWRAL_FSC_WORK) \
   FLOW_VARIANT=$(BOWRAL_FSC_ECO_VARIANT) \
   ECO_SETUP_MARGIN=$(BOWRAL_FSC_ECO_SETUP_MARGIN) $(BOWRAL_FSC_ECO_SLEW) $(BOWRAL_FSC_ECO_PORT_CLOCKS) \
-  ECO_LANE_OUTPUT_BUFFER=$(BOWRAL_FSC_ECO_LANE_OUTPUT_BUFFER) \
+  ECO_LANE_OUTPUT_BUFFER=$(BOWRAL_FSC_ECO_LANE_OUTPUT_BUFFER) ECO_SPACED_NETS='$(BOWRAL_FSC_ECO_SPACED_NETS)' \
   NUM_CORES=$(BOWRAL_FSC_ECO_NUM_CORES) \
   BOWRAL_FSC_LANE_VIEWS=$(BOWRAL_FSC_LANE_VIEWS) \
   DONT_USE_CELLS="$(BOWRAL_FSC_DONT_USE)" \
@@ -109,8 +111,9 @@ bowral_fsc-eco2: bowral_fsc-eco
 # A third round on the second one's routed database, in the variant eco3, whose database sign-off reads. It buffers
 # each partition output whose top net loads it past the load that the partition's views are characterized for
 # (eco_lane_outputs.tcl), and changes nothing else; the routing keeps the wires of the nets that it does not change.
+# Its routing repair routes the buffers' long nets again on a rule that keeps them a track from the wide clock wires.
 .PHONY: bowral_fsc-eco3
 bowral_fsc-eco3: bowral_fsc-eco2
 	$(MAKE) --no-print-directory bowral_fsc-eco BOWRAL_FSC_ECO_VARIANT=eco3 \
 	  BOWRAL_FSC_ECO_BASE=$(BOWRAL_FSC_WORK)/results/asap7/bowral_fsc/eco2 BOWRAL_FSC_ECO_ROUTE_ALL=0 \
-	  BOWRAL_FSC_ECO_SCRIPT=flow/bowral_fsc/eco_lane_outputs.tcl
+	  BOWRAL_FSC_ECO_SCRIPT=flow/bowral_fsc/eco_lane_outputs.tcl BOWRAL_FSC_ECO_SPACED_NETS='eco_lane_out_net_*'

@@ -44,6 +44,32 @@ if {[regexp -all {violation type} $text] && ![llength $nets]} {
 }
 utl::report "ECO routing repair: [llength $nets] nets with violations: $nets"
 
+# SPACING FROM THE WIDE RULE
+# The wide rule (clock_trunk) gives its nets twice the M6 and M7 spacing, 64 nm, but the technology LEF's spacing
+# table asks 72 nm from any wire wider than 33 nm, so a signal on the track beside a wide clock wire breaks the LEF's
+# spacing while the router, which holds the pair to the rule, reports nothing; sign-off's routing check holds them
+# to the LEF. The third round's long nets from the partition outputs ran so beside the core tree's wide nets on M6
+# and M7 (62 markers). With ECO_SPACED_NETS set, every net of that name pattern gets a rule of its own, three times
+# the spacing on M6 and M7 (96 nm, a track left free beside a wide wire), and is routed again.
+if {[info exists ::env(ECO_SPACED_NETS)] && $::env(ECO_SPACED_NETS) ne ""} {
+  create_ndr -name eco_spaced -spacing {M6:M7 *3}
+  set spaced 0
+  foreach net [$block getNets] {
+    if {![string match $::env(ECO_SPACED_NETS) [$net getName]]} {
+      continue
+    }
+    assign_ndr -ndr eco_spaced -net [$net getName]
+    incr spaced
+    if {[lsearch -exact $nets [$net getName]] < 0} {
+      lappend nets [$net getName]
+    }
+  }
+  if {!$spaced} {
+    error "no net matches ECO_SPACED_NETS ($::env(ECO_SPACED_NETS))"
+  }
+  utl::report "ECO routing repair: $spaced nets of $::env(ECO_SPACED_NETS) on the spaced rule, routed again"
+}
+
 if {[llength $nets]} {
   remove_fillers
   foreach name $nets {
