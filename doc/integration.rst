@@ -9,20 +9,23 @@ FIFOs and the SDI formatters. The FRL lanes enter on the west edge, the SDI
 links leave on the east edge, and clocks, resets and test are on the south
 edge.
 
-Every figure here names the run that made it. Release 1.3 is the partition
+Every figure here names the run that made it. Release 1.4 is the partition
 of run ``seventh_pass`` and the top of run ``eleventh_pass``, whose records
 are in the run notes (Seventh pass, Tenth pass, Eleventh pass). In
 ``eleventh_pass`` the top was laid out from synthesis against the partition
 of ``seventh_pass``, with the clock trees redesigned since release 1.1
 (Design review, R14 to R23) and the flow of ``tenth_pass``, whose stages it
 repeats figure for figure, but with no supply via whose cuts stand outside
-its metal; it then went through two scripted ECO rounds. The
+its metal; it then went through three scripted ECO rounds. The
 first gives the database ``eco``. It splits 37 nets and sizes up 10 drivers
-for slew and adds 176 hold buffers. The second gives ``eco2``, the final
-one. It moves eight port registers of the core tree to leaf nets nearer the
+for slew and adds 176 hold buffers. The second gives ``eco2``. It moves eight port registers of the core tree to leaf nets nearer the
 tree's mean arrival, splits one net and sizes up eight drivers for slew, and
-adds seven hold buffers. The top's sign-off, the own checks and the flat
-run read ``eco2`` with the partition of ``seventh_pass``. The hand-off
+adds seven hold buffers. The third gives ``eco3``, the final one. It puts a
+BUFx4 beside each of the 105 partition outputs whose top net loaded them
+with more than 10 fF, the load for which the partition's views are written,
+and routes the buffers' long nets a track away from the wide clock wires.
+The top's sign-off, the own checks and the flat run read ``eco3`` with the
+partition of ``seventh_pass``. The hand-off
 package is built by ``make handoff`` (below).
 
 Outlines
@@ -59,6 +62,14 @@ inside    M6      ``VDD``, ``VSS``: one strap each in the first two bands of    
 
 Test and static pins are on the east edge with the core side, since the top
 reaches a stacked partition only from the logic column east of it.
+
+The partition's timing views are written with 10 fF on every output (its
+SDC's ``set_load``). An output that drives a longer net at the top is timed
+in the views through its output buffer's table, which on a 130 um wire read
+about 10 ps less delay than flat timing. In ``eco3`` every output whose top
+net loaded it with more than 10 fF, 105 of them, has a BUFx4 beside its pin
+(at most 2.5 um away) that drives the net. Where the partition is placed
+anew, its outputs want the same.
 
 Top
 ~~~
@@ -325,9 +336,9 @@ synchronizer input is bounded to one core period (880 ps) and has no hold
 relation. At the partitions' ``core_rst_n`` pins the top's constraints bound
 only the capture by the lane clocks, since the same pins reset core-clock
 registers inside the partitions, and those paths are timed for setup and
-hold like any other. On ``eco2`` of ``eleventh_pass`` the bound ends only at
+hold like any other. On ``eco3`` of ``eleventh_pass`` the bound ends only at
 the four ``core_rst_n`` pins, and their core-clock setup and hold are met at
-every corner (at least 376.9 ps of setup at SS and 70.2 ps of hold at FF,
+every corner (at least 378.9 ps of setup at SS and 69.4 ps of hold at FF,
 ``make own-reset-bound``).
 
 ==========  ============  =======================================================================
@@ -397,37 +408,33 @@ registers that sign-off took for its port budgets at each corner, selected by
 
 Hold buffers stay within their budget at both levels. The partition has
 2,365 in ``seventh_pass`` (241.4 um2, 6.66% of standard-cell area, limit 8%)
-and the top 4,681 in ``eleventh_pass`` (477.7 um2, 6.48%, limit 10%).
+and the top 4,681 in ``eleventh_pass`` (477.7 um2, 6.47% on ``eco3``, limit 10%).
 
 Open items
 ----------
 
 Both levels pass sign-off. The partition gives SIGNOFF PASS in
 ``seventh_pass`` with 30 checks in its release run. The top gives SIGNOFF
-PASS in ``eleventh_pass`` on ``eco2`` with 30 checks in its release run.
-Its timing there is setup +30.8 ps (SS), hold +5.1 ps
-(FF) and output hold +17.7 ps (FF, shift), with no pin over the slew or
+PASS in ``eleventh_pass`` on ``eco3`` with 30 checks in its release run.
+Its timing there is setup +30.0 ps (SS), hold +4.7 ps
+(FF), output hold +17.7 ps (FF, shift, read on ``eco2``), with no pin over the slew or
 capacitance limit and no router violation.
 
 The design is not signed off as a whole, since the project's own checks on the
 final databases still miss the items below. Every figure is from the own
-checks of ``eleventh_pass`` on ``eco2``.
+checks of ``eleventh_pass`` on ``eco3``.
 
 ===================  ==========================================================================
 item                 figure
 ===================  ==========================================================================
-``core_clk`` tree    registers 415.2 to 516.1 ps and skew 100.8 ps at SS, against 595 and
+``core_clk`` tree    registers 415.2 to 515.5 ps and skew 100.3 ps at SS, against 595 and
                      100 ps. The latest register is ``u_front.u_gap.queue[0][11]``. The skew
-                     is 92.9 ps at TT and 93.6 ps at FF, within the limit.
-view agreement       on the paths out of the partitions, flat and view slack differ by up to
-                     5.2 ps at SS (hold), 8.3 ps at TT and 9.0 ps at FF (setup), against
-                     5 ps. The widest is from ``u_lane2``'s ``st_code_err[2]`` to
-                     ``u_status.snap_status[106]``, a path with at least 148.1 ps of slack.
+                     is 93.5 ps at TT and 94.2 ps at FF, within the limit.
 short-edge spacing   the design rule manual's M1 to M3 S.2 to S.5 (25 to 31 nm between edges
                      of 36 nm or less and their neighbours), which the deck that sign-off
                      runs cannot report, measured over the whole GDS: 4,741 M1.S.2, 1,996
                      M1.S.4, 1,010 M1.S.5 and 822 M3.S.2 gaps in the partition of
-                     ``seventh_pass``, and 25,223, 13,259, 6,303 and 5,975 in the top's GDS
+                     ``seventh_pass``, and 25,236, 13,259, 6,303 and 5,977 in the top's GDS
                      with its four partitions, down to 18 nm, nearly all at via pads. None on
                      M2, M8 or M9.
 ===================  ==========================================================================
@@ -437,27 +444,28 @@ limits at every corner in ``eleventh_pass`` (``sdi_clk`` registers up to
 309.8 ps and ``lane_clk_3`` up to 347.8 ps at SS, against 350 ps).
 
 The flat run of ``eleventh_pass`` times both netlists, each with its own
-extraction, on ``eco2`` and the partition of ``seventh_pass``, and meets
+extraction, on ``eco3`` and the partition of ``seventh_pass``, and meets
 setup and hold in both modes at every corner:
 
 ============  ===========  ===========  ===========
 mode          SS           TT           FF
 ============  ===========  ===========  ===========
-func setup    +30.8 ps     +157.8 ps    +205.7 ps
-func hold     +31.5 ps     +19.3 ps     +5.1 ps
-shift setup   +6,152.5 ps  +6,289.7 ps  +6,357.9 ps
-shift hold    +31.5 ps     +19.3 ps     +5.1 ps
+func setup    +30.0 ps     +157.0 ps    +206.0 ps
+func hold     +29.0 ps     +17.2 ps     +4.7 ps
+shift setup   +6,152.4 ps  +6,289.0 ps  +6,355.2 ps
+shift hold    +29.0 ps     +17.2 ps     +5.1 ps
 ============  ===========  ===========  ===========
 
 View and flat slack on the boundary paths agreed within 4.2 ps in run
-``view_agreement``. On ``eco2`` of ``eleventh_pass`` the paths into the
-partitions agree within 1.9 ps, and the paths out of them miss the check's
-5 ps (above).
+``view_agreement``. On ``eco2`` of ``eleventh_pass`` the paths out of the
+partitions differed by up to 9.0 ps, on status outputs that drove long
+nets; on ``eco3``, with those outputs buffered (Pins), every boundary path
+agrees within 2.6 ps at SS, TT and FF (``make own-view-agreement``).
 
 The SRAM clock lead is reported and has no limit. At SS the line store's
-clock pins lead the registers that drive them by -26.7 to 68.3 ps, the link
-FIFOs' write pins by -23.3 to 43.7 ps and their read pins by 38.8 to
+clock pins lead the registers that drive them by -28.0 to 68.0 ps, the link
+FIFOs' write pins by -23.4 to 43.7 ps and their read pins by 38.8 to
 93.4 ps. In the partitions the skew RAM's write clock leads by 75.0 ps and
 its read clock by 31.3 ps. Every SRAM input meets hold at every corner
-without the planned 60 ps lead, by 5.1 ps or more (flat at FF on ``eco2`` of
-``eleventh_pass``, bit 33 of link FIFO 2's write data).
+without the planned 60 ps lead: the flat run's hold over every endpoint is
++4.7 ps or more on ``eco3`` (func at FF).

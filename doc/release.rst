@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Bowral-FSC is release 1.3 with one more ECO round on the top:
+the lane partition ``frl_lane`` of run ``seventh_pass`` and the top
+``bowral_fsc`` of run ``eleventh_pass`` after its three ECO rounds (database
+``eco3``). It goes to chip integration with the hand-off package in
+``handoff/`` and the integration notes. The design is not signed off as a
+whole: both levels pass sign-off and flat timing across the hierarchy is
+met, but two of the project's own checks miss (Open, below).
+
+Changes from release 1.3:
+
+- Every partition output whose net at the top loads it with more than the
+  10 fF that the partition's views are written for (the partition SDC's
+  ``set_load``) has a BUFx4 beside its pin that drives the net: 105 outputs
+  of ``u_lane1`` to ``u_lane3``, up to 34.1 fF before. The views modelled
+  such long nets less closely than flat timing: on release 1.3 view and flat
+  slack differed by up to 9.0 ps at FF on the status outputs, against 5 ps;
+  now by at most 2.6 ps (run notes, Eleventh pass, Third ECO round).
+- The buffers' long nets are routed on a rule that keeps them a track from
+  the wide clock wires on M6 and M7, since the clock rule's 64 nm is less
+  than the 72 nm that the technology LEF asks beside a wide wire.
+
+Sign-off
+~~~~~~~~
+
+==========  ==============  ======  =============================================
+level       run             cores   verdict
+==========  ==============  ======  =============================================
+frl_lane    ``--record``    3       SIGNOFF PASS, 29 checks (frozen, antenna,
+                                    levels, faults and record not applicable);
+                                    figures as recorded, file unchanged
+frl_lane    ``--release``   3       SIGNOFF PASS, 30 checks
+bowral_fsc  ``--record``    5       SIGNOFF PASS, 29 checks (frozen, antenna,
+                                    rebuilt, faults and record not
+                                    applicable); ``runs/signoff.csv``
+                                    renewed
+bowral_fsc  ``--release``   5       SIGNOFF PASS, 30 checks (frozen, antenna,
+                                    rebuilt and faults not applicable); its
+                                    16 recorded figures as recorded
+==========  ==============  ======  =============================================
+
+Each run is ``signoff run signoff/LEVEL.toml`` with the options given, at
+commit 0076b3e, whose flow built the released databases; the top's record
+and release runs ran side by side on the same files. The top's figures:
+setup +30.0 ps, hold +4.7 ps, 167.74 mW, 832,779 um of wire, 7,381.6 um2 of standard cells (7,370.9 in release 1.3), static IR drop 1.41% (9.88 mV); its ``drc`` read 221 of the die's 1,102 windows of 10 um.
+
+Own checks on the released databases (``make own-checks``,
+``scan-shift-top``, ``reset-x``): flat timing met in both modes at SS, TT
+and FF (func setup +30.0 ps at SS, func hold +4.7 ps at FF); view and flat
+slack on every boundary path within 2.6 ps at SS, TT and FF; every clock tree within its limits at every corner but ``core_clk``'s skew at SS (100.3 ps); the ``core_rst_n`` bound met at the four partition pins; hold buffers 6.66% and 6.47%; SLVT 0.32% and 6.61%; channels at most 9.504 um; the
+scan shift simulation of the top's final netlist returns all 84 chains
+(17,567 flops) and holds the 36 SRAM enable pins at 0 on all 1,125
+``scan_clk`` edges; the reset runs pass at both levels.
+
+Open
+~~~~
+
+- ``core_clk`` skew is 100.3 ps at SS against 100 ps. One register,
+  ``u_front.u_gap.queue[0][11]``, is reached last, 5.2 ps after the next.
+- The design rule manual's spacing rules at short edges (M1 to M3 S.2 to
+  S.5), which the deck that sign-off runs cannot report, are broken at both
+  levels: 4,741 M1.S.2, 1,996 M1.S.4, 1,010 M1.S.5 and 822 M3.S.2 gaps in
+  the partition, and 25,236 M1.S.2, 13,259 M1.S.4, 6,303 M1.S.5 and 5,977 M3.S.2 in the top's GDS with its four partitions,
+  nearly all at via pads. The deck was run again on the own check's
+  self-test GDS with signoff 1.6d, and still reports none of them.
+- The SRAM clock pins lead their registers by -28.0 to 68.0 ps (core) and 38.8 to 93.4 ps (SDI) at SS, not by the
+  planned 60 ps; sign-off's hold is met at every corner.
+
+Each stands in ``signoff/pending``.
+
+Times
+~~~~~
+
+The third round took 89 minutes on 8 threads with routing on 12 (edits
+2 min, a routing run stopped on DRT-1231 35 min, its retry 42 min, final
+report and extraction 11 min); its routing repair, run again with the
+spacing rule, took 62 minutes, most of it the router's passes over the
+whole die.
+
 Release 1.3
 -----------
 

@@ -133,3 +133,65 @@ again from these runs (``make handoff HANDOFF_RUN=eleventh_pass
 HANDOFF_LANE_RUN=seventh_pass HANDOFF_LANE_SIGNOFF=build/signoff/frl_lane_release
 HANDOFF_TOP_SIGNOFF=build/signoff/bowral_fsc_release``); its files differ from
 release 1.2's only in the run they name.
+
+Third ECO round: partition outputs on long nets
+-----------------------------------------------
+
+On ``eco2`` the own check ``make own-view-agreement`` missed its 5 ps on the
+paths out of the partitions: view and flat slack differed by up to 9.0 ps at
+FF, 8.3 ps at TT and 5.2 ps at SS, widest from ``u_lane2``'s
+``st_code_err[2]`` to ``u_status.snap_status[106]``. Both descriptions of
+that path were read side by side at FF. The partition's output buffer
+(``output643``, BUFx2) drives 33.5 fF at the top: a wire of 130 um to a
+BUFx2 that placement had put near the snapshot registers. Flat timing gives
+that wire 60.1 ps and a slew of 189 ps at its end; the view, whose output
+arc is a table over load, gives 49.7 ps and 163 ps, and the path reads 9 ps
+better. The partition's views are written for the 10 fF that its SDC sets
+on every output (``set_load``); of the 536 partition outputs that drive a
+net, 105 carried more, up to 34.1 fF, all on ``u_lane1``, ``u_lane2`` and
+``u_lane3`` (read data and controls to the lane merge, status outputs to the
+status report, eleven scan outputs of ``u_lane2``).
+
+The third round (``make bowral_fsc-eco3``, ``flow/bowral_fsc/eco_lane_outputs.tcl``,
+database ``eco3``) reads ``eco2`` and its extraction, and gives each of
+those 105 outputs a BUFx4 beside its pin that takes over the whole net, so
+that the pin drives a short wire into the buffer's input. Nothing else is
+edited: no repair runs, and every other cell keeps its place. The buffers
+were legalised with every other cell locked, at most 2.5 um from their pins,
+and their 210 nets were routed again with every other wire kept. The first
+routing run stopped on DRT-1231 at ``u_front.u_merge.last_word``'s scan
+input, a pin the round had not touched; the stage's retry took the wires of
+226 nets round it and routed them with 0 violations.
+
+Sign-off's routing check then found 62 spacing markers on M6 and M7, each
+between one of the new long nets and a core clock net on the wide rule
+(``clock_trunk``: three times the width, twice the spacing). The rule lets
+the router put a signal 64 nm from a 96 nm wide wire, on the next track;
+the technology LEF's spacing table asks 72 nm from any wire wider than
+33 nm, and sign-off holds nets on a rule to the LEF. The router reports
+nothing there. The round's routing repair (``eco_route_fix.tcl``, with
+``ECO_SPACED_NETS``) now puts the 105 long nets on a rule of their own,
+three times the spacing on M6 and M7 (96 nm, a free track beside a wide
+wire), and routes them again.
+The repair took 62 minutes and left 0 router violations, and sign-off's
+routing check then passed.
+
+Results on ``eco3``, with the partition of ``seventh_pass``:
+
+- ``make own-view-agreement``: view and flat slack within 2.6 ps on every
+  boundary path at SS, TT and FF (out of the partitions 2.6, 1.8 and 2.1 ps;
+  into them 1.9, 1.5 and 1.2 ps), against 9.0 ps on ``eco2``.
+- The round's own timing on a new extraction (``6_2_eco_after.log``): func
+  setup +30.0 ps (SS), hold +29.0, +17.2 and +4.7 ps (SS, TT, FF), shift
+  hold +5.1 ps (FF), no slew miss; on ``eco2`` +30.8, +31.5, +19.3 and
+  +5.1 ps.
+- The rest of ``make own-checks``: flat timing as above in both modes;
+  ``core_clk`` registers 415.2 to 515.5 ps at SS with 100.3 ps of skew (93.5
+  and 94.2 ps at TT and FF); hold buffers 6.66% and 6.47%; SLVT 0.32% and
+  6.61%; widest channel 9.504 um; ``core_rst_n`` bound met (setup +378.9 ps
+  at SS, hold +69.4 ps at FF, at least); short-edge gaps at the top 25,236
+  M1.S.2, 13,259 M1.S.4, 6,303 M1.S.5 and 5,977 M3.S.2. It fails on the
+  ``core_clk`` skew and the short-edge gaps only.
+- ``make scan-shift-top`` (84 chains, 17,567 flops, 36 SRAM enable pins at
+  0 on all 1,125 ``scan_clk`` edges) and ``make reset-x`` pass.
+- Sign-off: ``signoff/bowral_fsc.toml --record`` SIGNOFF PASS (29 checks) and ``--release`` SIGNOFF PASS (30 checks) at commit 0076b3e, 5 cores each, side by side, 55 min: setup +30.0 ps, hold +4.7 ps, 167.74 mW, 832,779 um of wire, 7,381.6 um2 of standard cells, IR drop 1.41%. The partition's ``--record`` (29 checks, figures as recorded) and ``--release`` (30 checks) runs gave SIGNOFF PASS on ``seventh_pass``.

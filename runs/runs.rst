@@ -67,6 +67,7 @@ eleventh_pass      bowral_fsc, glob. rte  -25.4       -72.6      n/a        0   
 eleventh_pass      bowral_fsc, GDS        +14.8       n/a        -15.2      0         0      n/a
 eleventh_pass      bowral_fsc, ECO        +29.2       n/a        +4.1       0         0      n/a
 eleventh_pass      bowral_fsc, ECO 2      +30.8       0          +5.1       0         0      7,371
+eleventh_pass      bowral_fsc, ECO 3      +30.0       0          +4.7       0         0      7,382
 =================  =====================  ==========  =========  =========  ========  =====  ========
 
 The ``clock_trees`` rows are the flow's own figures with two corners and
@@ -166,3 +167,7 @@ via whose cuts stand outside its metal (Eleventh pass). The partition row is
 its release run, equal to ``seventh_pass``; the top's rows are as for the
 second base of ``tenth_pass``, and the ECO 2 row is sign-off's release run on
 ``eco2`` (release 1.3).
+
+The ECO 3 row is sign-off's record and release runs on ``eco3``, the third
+round on ``eleventh_pass``'s ``eco2``: a buffer beside each partition output
+that drives more than 10 fF (release 1.4; run notes, Eleventh pass).
