@@ -8,15 +8,15 @@ if {![info exists handoff_corner]} {
 }
 set reference_registers {
   SS {
-    core_clk {u_store.u_line_store.written_line[3]$_DFFE_PP_/CLK}
+    core_clk {u_front.u_gap.entry_char[0][123]$_DFFE_PP_/CLK}
     sdi_clk {u_status.u_sdi.status[87]$_SDFFE_PP0P_/CLK}
   }
   TT {
-    core_clk {u_store.g_link[3].u_reader.luma[1][73]$_DFFE_PP_/CLK}
+    core_clk {u_store.g_link[1].u_reader.luma[0][51]$_DFFE_PP_/CLK}
     sdi_clk {u_sdi2.crc_group[2][7]$_DFF_P_/CLK}
   }
   FF {
-    core_clk {u_store.g_link[1].u_reader.group[9]$_SDFFE_PP0P_/CLK}
+    core_clk {u_front.u_merge.slot[0][34]$_DFFE_PP_/CLK}
     sdi_clk {u_sdi1.crc_group[3][23]$_DFF_P_/CLK}
   }
 }

@@ -8,13 +8,13 @@ if {![info exists handoff_corner]} {
 }
 set reference_registers {
   SS {
-    scan_clk {u_store.g_link[3].u_reader.luma[0][19]$_DFFE_PP_/CLK}
+    scan_clk {u_store.g_link[3].u_reader.luma[1][19]$_DFFE_PP_/CLK}
   }
   TT {
-    scan_clk {u_front.u_unpack.wr_line[0]$_DFFE_PP_/CLK}
+    scan_clk {u_front.u_unpack.wr_line[10]$_DFFE_PP_/CLK}
   }
   FF {
-    scan_clk {u_front.u_gap.queue[2][10]$_DFFE_PP_/CLK}
+    scan_clk {u_front.u_gap.entry_char[0][46]$_DFFE_PP_/CLK}
   }
 }
 proc at_mean_arrival {clock} {
